@@ -1,0 +1,385 @@
+Dearborn-FRA design plan
+========================
+
+Dearborn-FRA is the transmit FlexE shim and client rate adapter of one
+400G FlexE group. Up to 32 clients arrive from the switch core as 64b/66b
+blocks on eight ingress lanes, wait in client queues in eight SRAM banks,
+and leave as one block per PHY cycle on eight 50G PHY outputs. It is built
+in ASAP7 with a 1.0625 GHz core clock (0.94118 ns). The ports, registers
+and rules that can be seen from outside are in the Interface
+specification. This document is the plan behind them: levels, pipeline,
+sizes, clocks, floorplan and budgets.
+
+Levels
+------
+
+The design has two levels.
+
+* ``fra_top`` holds the shared logic and all eight banks, about 20,000
+  cells.
+* ``fra_phy`` is one partition per PHY, hardened once and placed eight
+  times as ``u_phy0`` to ``u_phy7``, about 18,000 cells each.
+
+The partition contains the calendar sequencer with its A and B tables,
+the overhead generator with its CRC-16, idle and fault substitution, the
+in-order merge, and the elastic FIFO into its PHY clock. The top contains
+the register port, the configuration, the ingress lanes with deletion,
+the client queues, the credit unit and the slot crossbar.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - work
+   * - fra_top
+     - ``fra_reg_if``
+     - register port on ``reg_clk``, handshake into ``core_clk``
+   * - fra_top
+     - ``fra_config``
+     - client table, global registers and counters, configuration bus to
+       the partitions
+   * - fra_top
+     - ``fra_ingress`` (x8)
+     - skid buffer, client lookup, lane checks
+   * - fra_top
+     - ``fra_delete`` (x8)
+     - ordered-set-aware deletion
+   * - fra_top
+     - ``fra_queue``
+     - per-client pointers and counts, bank writes and reads, flag flops
+   * - fra_top
+     - ``fra_bank`` (x8)
+     - wrapper around one ``fakeregfile_64x64``
+   * - fra_top
+     - ``fra_credit``
+     - 32 sigma-delta credits with A and B increments
+   * - fra_top
+     - ``fra_xbar``
+     - slot crossbar from 8 bank read ports to 8 block lanes
+   * - fra_phy
+     - ``fra_calendar``
+     - A and B tables, slot sequencer, table switch
+   * - fra_phy
+     - ``fra_overhead``
+     - overhead blocks and their CRC-16
+   * - fra_phy
+     - ``fra_subst``
+     - idle and error substitution, in-order merge
+   * - fra_phy
+     - ``fra_efifo``
+     - elastic FIFO from ``core_clk`` into ``phy_clk``
+   * - fra_phy
+     - ``fra_phy_out``
+     - PHY-side read, fault substitution, output register
+   * - both
+     - ``fra_clock_gate``, ``fra_clock_mux``, ``fra_sync``
+     - clock gate, scan clock mux and synchronizer wrappers
+
+Data flow decisions
+-------------------
+
+* A client's slots lie on one PHY, so a client is at most 50G. The PHY
+  clocks drift against each other, and a client spread over two PHYs
+  could not be put back in order at the far end.
+* Ingress lane L carries the clients of PHY L, and bank L holds their
+  queues. Each bank then has one writer and one reader, and in a correct
+  configuration no bank is read twice in a cycle.
+* The pool holds 512 blocks for 80 slots of 5G, 6.4 blocks a slot and
+  exactly one bank of 64 per PHY.
+* Each bank word holds one block payload. Three flags per word sit in
+  flops beside the bank: the control flag (the sync header), the boundary
+  flag and the end flag. The end flag lets the queue count terminate
+  blocks, which the start rule needs.
+* The read path has no arbitration, so the top answers each partition's
+  demands in order. The partition pairs each answer with its oldest open
+  top slot, and its own overhead and idle slots wait in slot order, so
+  the FIFO order is the calendar order whatever the top's latency.
+* A queue word is released to the writer only at the edge where its read
+  samples the macro. A word is never read and written in one cycle.
+* A packet does not start from a queue that could run dry inside it. The
+  start level holds a start block until enough of the packet, or its
+  end, is queued.
+
+Slot pipeline
+-------------
+
+Cycles are core cycles from the cycle in which a slot starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - work
+   * - 0
+     - fra_phy
+     - the sequencer reserves a FIFO entry, picks the slot and registers
+       the demand
+   * - 1
+     - fra_top
+     - demand register in partition K's column
+   * - 2
+     - fra_top
+     - client and bank conflict check, masked demand registered
+   * - 3
+     - fra_top
+     - credit step and queue check, read address registered and driven
+       to the bank
+   * - 4
+     - fra_top
+     - the macro samples the address at the end of the cycle
+   * - 5
+     - fra_top
+     - read data, 0.227 ns after the edge, registered beside the bank
+       with its control flag
+   * - 6
+     - fra_top
+     - crossbar bus and 8:1 select, lane register in column K
+   * - 7
+     - fra_phy
+     - block input register
+   * - 8
+     - fra_phy
+     - in-order merge and FIFO write
+
+The partition's ports are registered on both sides, so the conflict check
+cannot sit between the port and the top's demand register. It takes a
+stage of its own, and the pipeline is 9 cycles against the bound of 10.
+A further transport register, if the read data cannot cross the strip in
+cycle 6, makes it 10.
+
+The credit step is a one-cycle loop on each client's own registered
+credit and head state. A client belongs to one partition, and a partition
+makes at most one demand a cycle, so a client's demands come at most once
+a cycle. Each client has its own step logic, selected by a one-hot hit
+from cycle 2, so no 32-way selection sits inside the loop.
+
+Rates and FIFO depth
+--------------------
+
+Each PHY takes one block every 1.28 ns, so the group takes 6.25
+Gblocks/s, or 5.88 blocks per core cycle. A partition needs one block
+every 1.36 core cycles, and its pipeline accepts one every cycle.
+
+The FIFO must cover the round trip from the read of an entry to its
+refill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - read pointer into ``core_clk``, one missed edge and two stages
+     - 2.82 ns
+   * - slot pipeline, 9 cycles
+     - 8.47 ns
+   * - write pointer register
+     - 0.94 ns
+   * - write pointer into ``phy_clk``, one missed edge and two stages
+     - 3.84 ns
+   * - total
+     - 16.07 ns, 12.6 PHY cycles
+
+The refilled entry is readable at PHY edge 13, or 14 with a 10-cycle
+pipeline, so the depth must be at least 14. We plan 16, within the
+accepted 12 to 24. A depth that is not a power of two steps its pointers
+through ``2 * DEPTH`` codes taken evenly about the middle of the next
+larger reflected Gray code, so that the wrap changes one bit too.
+
+Memories
+--------
+
+Each bank is a ``fakeregfile_64x64``: 64 words of 64 bits, one write port
+on ``wclk`` and one read port on ``rclk``, 8.36 x 28 um, with every pin on
+M4 on its west edge. Both clocks are the core clock. The read is
+registered inside the macro, and data follows the clock edge by 0.227 ns
+in its Liberty view. The kit's Verilog model has other pin names than
+the abstract, so ``fra_bank`` is simulated with our own model. The
+Liberty view is typical only, so it carries a 10% derate, and figures
+that rest on it are estimates.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - hold, setup uncertainty
+     - drives
+   * - ``core_clk``
+     - 0.94118 ns
+     - 8 ps, 28.24 ps
+     - the top, the core side of every partition, the banks
+   * - ``phy_clk0`` to ``phy_clk7``
+     - 1.27987 ns at +100 ppm
+     - 8 ps, 38.4 ps
+     - the PHY side of partition K
+   * - ``reg_clk``
+     - 4.0 ns
+     - 8 ps, 120 ps
+     - the register port front end
+   * - ``scan_clk``
+     - 10 ns
+     - 8 ps, 300 ps
+     - every flop in shift
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1). A ``fra_clock_mux`` at each clock
+root selects ``scan_clk`` in shift, at the top's ``core_clk`` and
+``reg_clk`` roots and at each partition's ``phy_clk`` root. The
+partition's ``core_clk`` pin receives the top's muxed clock.
+
+Setup is timed at SS (0.63 V, 100 C) with 5% on-chip variation, and hold
+at SS, TT and FF.
+
+Crossings are the register handshake between ``reg_clk`` and
+``core_clk`` (address and data held stable), the FIFO's Gray pointers and
+reset-status flags between ``core_clk`` and each ``phy_clk`` (storage read
+as qualified data), and the resets. Every synchronizer is a ``fra_sync``.
+Each crossing path is bounded by a maximum delay of one period of the
+faster clock.
+
+Resets
+------
+
+Resets are asynchronous at the pins and active low. Each level
+synchronizes each reset in every domain that uses it, and every flop has
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+The Interface specification gives what each reset alone does and its
+minimum length.
+
+Scan
+----
+
+Scan is muxed-D with full scan. Chains never cross a functional clock
+domain, so no lockup latches are needed, and every chain starts and ends
+at a port of its level. Clock gates are ``fra_clock_gate`` around the
+ASAP7 ICG, with the test enable on ``scan_en``. We gate the FIFO entries,
+the client-table rows, the configuration registers and the flag rows.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:1. The eight partitions lie in one row
+along the south edge, and the top's logic and banks in a strip north of
+them. The strip is laid out in columns that follow the data. Column L
+holds lane L's ingress pins, its deletion unit, bank L, and the crossbar
+select and lane register of partition L, directly above partition L. Each
+bank's pin edge faces its column's logic. The client table and credit
+unit sit in the middle columns, and the register front end at the north
+centre by its pins. The crossbar buses (8 x 65 bits) run east and west
+across the strip.
+
+The first estimate, at 0.14 um2 a cell and 10% growth for the tree and
+repair, is 2,800 um2 of cells per partition. At 58% that is a partition
+of about 50 x 96 um. With channels of 5 um the row is about 445 um wide,
+the die about 445 x 150 um, and the strip about 42 um high. The synthesis
+figures in the runs record replace these estimates.
+
+Partitions route M1 to M5 and have their power pins on M5. The top
+routes M1 to M7 with a third of the M7 tracks held back for the chip's
+port-to-port routes, and carries power on M8 and M9.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - pins
+   * - fra_top
+     - north, above column L
+     - ``ing_valid[L]``, ``ing_client`` and ``ing_data`` of lane L,
+       ``ing_ready[L]``
+   * - fra_top
+     - north centre
+     - register port, ``core_clk``, ``reg_clk``, resets
+   * - fra_top
+     - north, west end
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - fra_top
+     - south, below partition K
+     - ``phy_dataK``, ``pcs_readyK``, ``phy_clkK``, ``phy_rst_nK``
+   * - fra_phy
+     - north
+     - ``dmd_``, ``blk_``, ``cfg_``, ``part_ready``, ``core_clk``, test
+       and scan
+   * - fra_phy
+     - south
+     - ``phy_data``, ``pcs_ready``, ``phy_clk``, ``phy_rst_n``
+
+Clock trees
+-----------
+
+``core_clk`` enters at the north centre. A trunk along the strip feeds
+the eight partition ``core_clk`` pins, the top's registers and the banks.
+We budget 220 ps inside a partition and 330 ps from the pin to a
+partition pin, so a partition flop sees at most about 550 ps against the
+limit of 595 ps. The top's registers and the banks' clock pins are
+balanced to the partitions' flops within 100 ps across the hierarchy,
+measured flat. The top's port-facing registers (demand, lane and
+configuration registers in each column) are clocked from the branch that
+feeds that partition's ``core_clk`` pin, so that they sit within about
+10 ps of the partition's port registers.
+
+Each ``phy_clkK`` enters at the south edge below partition K and feeds
+that partition alone, within 350 ps of insertion and 80 ps of skew. In
+shift mode ``scan_clk`` reaches each partition's PHY mux with a delay
+chosen to match the core path, so that the domain boundaries need few
+hold buffers.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the level's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+   * - ``ing_*`` in
+     - 420 ps after the edge
+   * - ``ing_ready`` out
+     - 400 ps before the edge
+   * - register port
+     - 2.0 ns each way on ``reg_clk``
+   * - ``phy_dataK`` out, ``pcs_readyK`` in
+     - 450 ps and 510 ps on ``phy_clkK``
+   * - scan ports in shift
+     - 2.0 ns each way
+   * - partition core-side ports
+     - 25% of the period inside the partition, 235 ps
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads
+10 fF. The partition's core-side ports are flop to flop with only buffers
+between, so 235 ps covers the clock-to-output or the input buffering and
+setup inside the partition, and the rest of the period is the top's.
+
+Hold
+----
+
+Hold buffers may take 8% of the standard-cell area at each level. We
+expect them at the partition ports, where the two sides' insertion
+differs, at the bank inputs, which need hold at every corner, and at the
+domain boundaries in shift mode. Every hold buffer is reported by cause
+in these three classes and "other". The partition's hold margin at its
+core-side ports covers the residual skew to the top's port registers and
+the 4 to 6 ps by which flat timing is worse than the partition alone. The
+top does not fix partition-port hold that the partition's own margin
+should have covered.
+
+Power and IR drop
+-----------------
+
+The IR-drop limit of 3% is shared as 1.0% inside a partition and 2.0% at
+the top, since the drops add. The top is fed at bump points on M9 every
+50 um on each rail, and each bank counts 2.0 mW.
