@@ -1,0 +1,152 @@
+# MODE
+# The flow reads this file alone and times both modes at once, so that shift
+# paths get hold repair. The mode files set sdc_mode and hold the pins constant.
+if {![info exists sdc_mode]} {
+    set sdc_mode both
+}
+set_units -time ps -capacitance fF
+
+# CLOCKS
+set core_period 941.18
+set phy_period 1279.87
+set scan_period 10000.0
+
+# The top's clock mux drives scan_clk down the core_clk pin in shift, so
+# there the clock has both pins as sources and core_clk is not defined.
+if {$sdc_mode ne "shift"} {
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
+    set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
+    set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
+}
+create_clock -name phy_clk -period $phy_period [get_ports phy_clk]
+set_clock_uncertainty -setup 38.40 [get_clocks phy_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks phy_clk]
+if {$sdc_mode eq "func"} {
+    create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+} else {
+    create_clock -name scan_clk -period $scan_period -add [get_ports {scan_clk core_clk}]
+}
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
+
+if {$sdc_mode eq "both"} {
+    # The clock muxes pass either the functional clocks or scan_clk, never
+    # both, so no register launches on one group and captures on the other.
+    set_clock_groups -logically_exclusive -group {core_clk phy_clk} -group scan_clk
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Clock per side of the partition in this mode
+switch $sdc_mode {
+    func {
+        set core_clocks core_clk
+        set phy_clocks phy_clk
+    }
+    shift {
+        set core_clocks scan_clk
+        set phy_clocks scan_clk
+    }
+    default {
+        set core_clocks {core_clk scan_clk}
+        set phy_clocks {phy_clk scan_clk}
+    }
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CORE-SIDE PORTS
+# Each of these ports sits between a register here and one in the top, so the
+# partition keeps a quarter of the period and the top the rest.
+set core_share [expr {0.25 * $core_period}]
+set core_outside [expr {$core_period - $core_share}]
+set core_inputs [get_ports {blk_valid blk_kind* blk_data* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set core_outputs [get_ports {dmd_valid dmd_client* dmd_table cfg_ack cfg_rdata* part_ready}]
+
+set add {}
+foreach clock $core_clocks {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside {*}$add -max $core_outside $core_inputs
+    set_input_delay {*}$outside -add_delay -min 0.0 $core_inputs
+    set_output_delay {*}$outside {*}$add -max $core_outside $core_outputs
+    set_output_delay {*}$outside -add_delay -min 0.0 $core_outputs
+    set add -add_delay
+}
+
+# PHY PORTS
+set add {}
+foreach clock $phy_clocks {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside {*}$add -max 510.0 [get_ports pcs_ready]
+    set_input_delay {*}$outside -add_delay -min 0.0 [get_ports pcs_ready]
+    set_output_delay {*}$outside {*}$add -max 450.0 [get_ports phy_data*]
+    set_output_delay {*}$outside -add_delay -min 0.0 [get_ports phy_data*]
+    set add -add_delay
+}
+
+# SCAN PORTS
+if {$sdc_mode eq "func"} {
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside 0.0 [get_ports scan_in*]
+    set_output_delay {*}$outside 0.0 [get_ports scan_out*]
+    # The chains carry nothing in functional mode, so their ports are bounded
+    # like asynchronous pins and no path through them goes unchecked.
+    set_max_delay -ignore_clock_latency 2000.0 -from [get_ports scan_in*]
+    # Scan inputs are unused in functional mode
+    set_false_path -hold -from [get_ports scan_in*]
+    # Scan outputs are unused in functional mode, bounded as the inputs
+    set_max_delay -ignore_clock_latency 2000.0 -to [get_ports scan_out*]
+    # Scan outputs are unused in functional mode
+    set_false_path -hold -to [get_ports scan_out*]
+} else {
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$outside -max 2000.0 [get_ports scan_in*]
+    set_input_delay {*}$outside -add_delay -min 0.0 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 2000.0 [get_ports scan_out*]
+    set_output_delay {*}$outside -add_delay -min 0.0 [get_ports scan_out*]
+}
+
+if {$sdc_mode eq "both"} {
+    # The enable changes only between shift and capture, on the scan clock.
+    set_input_delay {*}$outside -max 2000.0 [get_ports scan_en]
+    set_input_delay {*}$outside -add_delay -min 0.0 [get_ports scan_en]
+}
+
+# RESETS
+# Both resets are asynchronous at the pins and enter through synchronizers.
+# The input delays give the paths a start, and the bound below replaces the
+# clock's requirement.
+set outside [at_mean_arrival [lindex $core_clocks 0]]
+set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
+set outside [at_mean_arrival [lindex $phy_clocks 0]]
+set_input_delay {*}$outside 0.0 [get_ports phy_rst_n]
+# Each synchronizer's first stage within one core_clk period of the pin
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n phy_rst_n}]
+# Reset synchronizers take the hold side
+set_false_path -hold -from [get_ports {core_rst_n phy_rst_n}]
+
+# CORE_CLK AND PHY_CLK CROSSINGS
+# Gray pointers, reset-status flags and FIFO words read as qualified data.
+# Within one core_clk period no pointer bit lands a sample late.
+if {$sdc_mode ne "shift"} {
+    # Core side to PHY side crossings
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks phy_clk]
+    # PHY side to core side crossings
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks phy_clk] -to [get_clocks core_clk]
+    # The synchronizers and the FIFO's valid flags settle hold on crossings
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk]
+    # Hold on crossings into core_clk, as above
+    set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
+}
