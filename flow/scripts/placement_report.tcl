@@ -1,0 +1,71 @@
+# PLACEMENT TIMING
+# The placed database at the slow corner with the functional mode's
+# constraints, derates and uncertainty, and wires estimated from placement.
+set level $::env(LEVEL)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+read_db $::env(RESULTS)/3_place.odb
+foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+    }
+}
+foreach view [split [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : ""}]] {
+    read_liberty $view
+}
+read_sdc $::env(FRA_ROOT)/constraints/${level}_func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+# SUMMARY
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+puts [format "%s: %d cells, %.1f um2, %.1f%% of the core" $level $cells $area [expr {100 * $area / $core_area}]]
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set failing {}
+    foreach path_end [find_timing_paths -path_delay max -path_group $name -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        lappend failing [expr {[$path_end slack] * 1e12}]
+    }
+    set setup [find_timing_paths -path_delay max -path_group $name -group_path_count 1]
+    set hold [find_timing_paths -path_delay min -path_group $name -group_path_count 1]
+    puts [format "%-10s setup worst %8.1f ps  TNS %10.1f ps  failing %5d  hold worst %7.1f ps" $name \
+        [expr {[llength $setup] ? [[lindex $setup 0] slack] * 1e12 : 0}] [tcl::mathop::+ 0 {*}$failing] [llength $failing] \
+        [expr {[llength $hold] ? [[lindex $hold 0] slack] * 1e12 : 0}]]
+}
+
+# WORST PATHS
+# Slack, cells between the registers, start and end of the worst path to
+# each of the worst endpoints of every clock.
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    puts "\n$name: slack (ps), cells, start, end"
+    foreach path_end [find_timing_paths -path_delay max -path_group $name -group_path_count 15 -endpoint_path_count 1] {
+        set path [$path_end path]
+        set pins [$path pins]
+        set insts {}
+        foreach pin [lrange $pins 1 end-1] {
+            set owner [get_cells -quiet -of_objects $pin]
+            if {$owner ne ""} {
+                dict set insts [get_full_name $owner] 1
+            }
+        }
+        set start [sta::path_end_property $path_end startpoint]
+        puts [format "%8.1f %3d  %s  %s" [expr {[$path_end slack] * 1e12}] [expr {max(0, [dict size $insts] - 1)}] \
+            [get_full_name $start] [get_full_name [lindex $pins 0]]]
+    }
+}
