@@ -2,18 +2,9 @@
 # The placed database at the slow corner with the functional mode's
 # constraints, derates and uncertainty, and wires estimated from placement.
 set level $::env(LEVEL)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source $::env(FRA_ROOT)/flow/scripts/libraries.tcl
 read_db $::env(RESULTS)/3_place.odb
-foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    foreach group {SIMPLE AO OA} {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
-    }
-}
-foreach view [split [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : ""}]] {
-    read_liberty $view
-}
+read_libraries slow
 read_sdc $::env(FRA_ROOT)/constraints/${level}_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement

@@ -1,0 +1,20 @@
+# PARTITION VIEWS
+# One corner per session, so that each view carries its own corner's
+# clock-to-output. The constraints are read without port drivers, which the
+# model would otherwise count into every arc.
+source $::env(FRA_ROOT)/flow/scripts/libraries.tcl
+set corner $::env(CORNER)
+set out $::env(ABSTRACT_DIR)
+file mkdir $out
+
+read_db $::env(RESULTS)/$::env(STAGE).odb
+read_libraries $corner
+set sdc_timing_view 1
+read_sdc $::env(FRA_ROOT)/constraints/fra_phy_func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name fra_phy_$corner -cell_name fra_phy $out/fra_phy_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/fra_phy.lef
+}
