@@ -1,0 +1,49 @@
+// OVERHEAD block of the current slot and the CRC-16 over its overhead frame.
+module fra_overhead (
+  input  logic        core_clk,
+  input  logic        core_reset,
+  input  logic        update,          // an overhead slot starts
+  input  logic [2:0]  index,
+  input  logic        table_select,
+  input  logic        switch_pending,
+  input  logic [2:0]  phy_number,
+  input  logic [7:0]  group_number,
+  output logic [65:0] block
+);
+
+  localparam logic [15:0] CRC_POLYNOMIAL = 16'h1021;
+  localparam logic [15:0] CRC_INITIAL = 16'hFFFF;
+
+  // Bit 0 enters first, into a register that shifts toward bit 15.
+  function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic [47:0] data);
+    logic [15:0] value;
+    logic        feedback;
+    value = crc;
+    for (int i = 0; i < 48; i++) begin
+      feedback = value[15] ^ data[i];
+      value = {value[14:0], 1'b0} ^ (feedback ? CRC_POLYNOMIAL : 16'h0);
+    end
+    return value;
+  endfunction
+
+  logic [47:0] payload;
+  logic [15:0] crc;
+  logic [15:0] crc_start;
+  logic [15:0] crc_next;
+
+  assign payload = {12'h0, 4'h5, 8'h0, group_number, phy_number, index, switch_pending, table_select, 8'h4B};
+
+  assign crc_start = index == 3'd0 ? CRC_INITIAL : crc;
+  assign crc_next = crc_step(crc_start, payload);
+
+  assign block = {index == 3'd7 ? crc_next : 16'h0, payload, 2'b10};
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      crc <= CRC_INITIAL;
+    end else if (update) begin
+      crc <= crc_next;
+    end
+  end
+
+endmodule
