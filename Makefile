@@ -34,6 +34,22 @@ place-phy: $(PHY_RESULTS)/1_2_yosys.v
 	LEVEL=fra_phy RESULTS=$(PHY_RESULTS) $(LAYOUT_SHELL) flow/scripts/placement_report.tcl \
 		| tee $(PHY_WORK)/placement_report.txt
 
+TOP_WORK = $(FRA_ROOT)/build/flow/fra_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/fra_top/base
+TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(FRA_ROOT)/flow/fra_top/config.mk WORK_HOME=$(TOP_WORK) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_VIEWS = slow {$(PHY_ABSTRACT)/fra_phy_slow.lib $(MACRO_LIBS)} fast {$(PHY_ABSTRACT)/fra_phy_fast.lib $(MACRO_LIBS)}
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_DIR)/fra_top.v constraints/fra_top.sdc
+	mkdir -p $(@D)
+	cp $(TOP_SYNTH_DIR)/fra_top.v $@
+	cp constraints/fra_top.sdc $(@D)/1_2_yosys.sdc
+
+place-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) place
+	LEVEL=fra_top RESULTS=$(TOP_RESULTS) MACRO_VIEWS="$(TOP_VIEWS)" $(LAYOUT_SHELL) flow/scripts/placement_report.tcl \
+		| tee $(TOP_WORK)/placement_report.txt
+
 # The partition's views for the top, from its placed database
 abstract-phy:
 	for corner in slow fast; do \

@@ -1,0 +1,42 @@
+export DESIGN_NAME = fra_top
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+# The partition enters as its abstract, one timing view per corner, and the
+# banks with their kit views, which are typical only.
+PARTITION_VIEWS = $(FRA_ROOT)/build/flow/fra_phy/abstract
+BANK_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PARTITION_VIEWS)/fra_phy.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS) $(PARTITION_VIEWS)/fra_phy_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS) $(PARTITION_VIEWS)/fra_phy_fast.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+export SYNTH_NETLIST_FILES = $(FRA_ROOT)/build/synth/fra_top/fra_top.v
+export SDC_FILE = $(FRA_ROOT)/constraints/fra_top.sdc
+export FRA_SDC_FILE = $(SDC_FILE)
+
+# Registers map to DFFHQN only, whose scan twin SDFH is swapped in after the
+# floorplan; the platform's list is replaced because it is set after this file.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
+
+# FLOORPLAN
+# Rows stop 2.5 um from every macro, so the 5 um channels between partitions
+# hold no cells and the banks keep a keep-out for their pins.
+export PRE_FLOORPLAN_TCL = $(FRA_ROOT)/flow/scripts/top_size.tcl
+export FOOTPRINT_TCL = $(FRA_ROOT)/flow/scripts/floorplan_top.tcl
+export POST_FLOORPLAN_TCL = $(FRA_ROOT)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(FRA_ROOT)/flow/scripts/pdn_top.tcl
+export MACRO_ROWS_HALO_X = 2.5
+export MACRO_ROWS_HALO_Y = 2.5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FRA_ROOT)/flow/scripts/route_layers_top.tcl
+
+# PLACEMENT
+export FRA_SCAN_CHAINS = core_clk:0,1,2,3 reg_clk:4
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FRA_ROOT)/flow/scripts/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,33 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2, upright M5 straps in the strip, flat M6 straps over
+# everything, and the chip's M8 and M9 mesh, whose M9 straps are the pins.
+# M7 carries no supply: a third of its tracks are the chip's, the rest are
+# signal tracks. Via pitches keep the cuts at the deck's spacing.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# BANKS
+# Their M4 rails meet the strip's M5 straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# PARTITIONS
+# Their M5 straps are their supply pins; the top's M6 straps cross them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fra_phy
+add_pdn_connect -grid partitions -layers {M5 M6}
