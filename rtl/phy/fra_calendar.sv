@@ -68,12 +68,28 @@ module fra_calendar (
     end
   end
 
-  assign table_read_data = table_read_slot <= SLOT_LAST ? table_rows[table_read_select][table_read_slot] : 6'h0;
+  always_comb begin
+    table_read_data = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (table_read_slot == 4'(s)) begin
+        table_read_data = table_rows[table_read_select][s];
+      end
+    end
+  end
 
   // SEQUENCER
   // A slot starts in every cycle that the FIFO has an entry to reserve.
   assign slot_start = running & fifo_room;
-  assign slot_entry = table_rows[active_table][slot_index];
+
+  always_comb begin
+    slot_entry = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_index == 4'(s)) begin
+        slot_entry = table_rows[active_table][s];
+      end
+    end
+  end
+
   assign slot_overhead = at_overhead;
   assign slot_top = !at_overhead && slot_entry[5];
   assign frame_start = slot_start && at_overhead && overhead_index == 3'd0;

@@ -8,6 +8,7 @@ module fra_efifo #(
   input  logic                  scan_en,
   input  logic                  drained,       // no top slot open
   output logic                  running,       // both sides out of reset
+  output logic                  part_ready,
   output logic                  room,
   input  logic                  reserve,
   output logic [ADDR_WIDTH-1:0] reserve_addr,
@@ -57,6 +58,8 @@ module fra_efifo #(
 
   // CORE SIDE STATE
   logic                   core_flush;       // core pointers held empty
+  logic                   core_flush_next;
+  logic                   running_next;
   logic                   phy_flush_seen;
   logic                   phy_echo_seen;
   logic [INDEX_WIDTH-1:0] reserve_behind_index;  // DEPTH entries behind the reserve pointer
@@ -102,22 +105,28 @@ module fra_efifo #(
     .q        (phy_echo_seen)
   );
 
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      core_flush <= 1'b1;
-      running <= 1'b0;
-    end else if (phy_flush_seen) begin
-      core_flush <= 1'b1;
-      running <= 1'b0;
+  always_comb begin
+    core_flush_next = core_flush;
+    running_next = running;
+    if (core_reset || phy_flush_seen) begin
+      core_flush_next = 1'b1;
+      running_next = 1'b0;
     end else if (core_flush) begin
       if (phy_echo_seen && drained && write_gray == GRAY_FIRST) begin
-        core_flush <= 1'b0;
+        core_flush_next = 1'b0;
       end
     end else if (!running) begin
       if (!phy_echo_seen) begin
-        running <= 1'b1;
+        running_next = 1'b1;
       end
     end
+  end
+
+  // part_ready is a copy of running that drives the port alone.
+  always_ff @(posedge core_clk) begin
+    core_flush <= core_flush_next;
+    running <= running_next;
+    part_ready <= running_next;
   end
 
   fra_sync u_core_flush_sync (
@@ -251,8 +260,10 @@ module fra_efifo #(
   assign read_valid = !read_hold && write_gray_seen != read_gray;
   assign read_data = entry_data[read_addr];
 
+  // The read pointer jumps back only once the core side is flushing, since
+  // the jump is not a one-bit change. Until then it stands still.
   always_ff @(posedge phy_clk) begin
-    if (read_hold) begin
+    if (core_flush_seen) begin
       read_addr <= '0;
       read_index <= INDEX_FIRST;
       read_gray <= GRAY_FIRST;

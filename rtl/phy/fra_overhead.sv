@@ -26,16 +26,35 @@ module fra_overhead (
     return value;
   endfunction
 
-  logic [47:0] payload;
+  logic [47:0] fixed_payload;
+  logic [47:0] fixed_payload_ahead;
   logic [15:0] crc;
   logic [15:0] crc_start;
+  logic [15:0] crc_fixed_ahead;
   logic [15:0] crc_next;
+  logic [47:0] payload;
 
-  assign payload = {12'h0, 4'h5, 8'h0, group_number, phy_number, index, switch_pending, table_select, 8'h4B};
-
+  // CRC AHEAD OF THE SLOT
+  // The index, the CRC and OH_ID change at an overhead slot or by a write,
+  // so their share of the CRC is taken a cycle ahead. The CRC is linear, and
+  // only the table and pending bits, which a switch can change in the cycle
+  // before the slot, are added at the slot itself.
+  assign fixed_payload = {12'h0, 4'h5, 8'h0, group_number, phy_number, index, 2'b00, 8'h4B};
   assign crc_start = index == 3'd0 ? CRC_INITIAL : crc;
-  assign crc_next = crc_step(crc_start, payload);
 
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      fixed_payload_ahead <= '0;
+      crc_fixed_ahead <= '0;
+    end else begin
+      fixed_payload_ahead <= fixed_payload;
+      crc_fixed_ahead <= crc_step(crc_start, fixed_payload);
+    end
+  end
+
+  // BLOCK
+  assign payload = fixed_payload_ahead | {38'h0, switch_pending, table_select, 8'h0};
+  assign crc_next = crc_fixed_ahead ^ crc_step(16'h0, {38'h0, switch_pending, table_select, 8'h0});
   assign block = {index == 3'd7 ? crc_next : 16'h0, payload, 2'b10};
 
   always_ff @(posedge core_clk) begin

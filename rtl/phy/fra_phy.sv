@@ -31,6 +31,7 @@ module fra_phy #(
 );
 
   localparam int ADDR_WIDTH = $clog2(DEPTH);
+  localparam int RESET_COPIES = 5;
 
   localparam logic [5:0] ADDR_CAL_CTRL = 6'h20;
   localparam logic [5:0] ADDR_OH_ID = 6'h21;
@@ -39,6 +40,7 @@ module fra_phy #(
   logic                  phy_clock;
   logic                  core_rst_n_synced;
   logic                  phy_rst_n_synced;
+  logic [RESET_COPIES-1:0] core_reset_copies;
   logic                  core_reset;
   logic                  phy_reset;
 
@@ -100,7 +102,13 @@ module fra_phy #(
     .q        (phy_rst_n_synced)
   );
 
-  assign core_reset = !core_rst_n_synced;
+  // One registered copy of the core reset per unit keeps each fanout small.
+  // All copies load from one synchronizer, so the units leave reset together.
+  always_ff @(posedge core_clk) begin
+    core_reset_copies <= {RESET_COPIES{!core_rst_n_synced}};
+  end
+
+  assign core_reset = core_reset_copies[0];
   assign phy_reset = !phy_rst_n_synced;
 
   // Chains are stitched in layout.
@@ -160,12 +168,10 @@ module fra_phy #(
     end
   end
 
-  assign part_ready = running;
-
   // UNITS
   fra_calendar u_calendar (
     .core_clk           (core_clk),
-    .core_reset         (core_reset),
+    .core_reset         (core_reset_copies[1]),
     .scan_en            (scan_en),
     .table_write        (cfg_access && cfg_write_in && table_address),
     .table_write_select (cfg_addr_in[4]),
@@ -192,7 +198,7 @@ module fra_phy #(
 
   fra_overhead u_overhead (
     .core_clk       (core_clk),
-    .core_reset     (core_reset),
+    .core_reset     (core_reset_copies[2]),
     .update         (slot_start && slot_overhead),
     .index          (overhead_index),
     .table_select   (overhead_table),
@@ -204,7 +210,7 @@ module fra_phy #(
 
   fra_subst #(.DEPTH(DEPTH)) u_subst (
     .core_clk       (core_clk),
-    .core_reset     (core_reset),
+    .core_reset     (core_reset_copies[3]),
     .running        (running),
     .slot_start     (slot_start),
     .slot_overhead  (slot_overhead),
@@ -225,10 +231,11 @@ module fra_phy #(
 
   fra_efifo #(.DEPTH(DEPTH)) u_efifo (
     .core_clk     (core_clk),
-    .core_reset   (core_reset),
+    .core_reset   (core_reset_copies[4]),
     .scan_en      (scan_en),
     .drained      (drained),
     .running      (running),
+    .part_ready   (part_ready),
     .room         (fifo_room),
     .reserve      (slot_start),
     .reserve_addr (reserve_addr),
