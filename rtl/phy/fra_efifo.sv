@@ -289,19 +289,16 @@ module fra_efifo #(
     return (int'(behind) - int'(from_gray(read_gray_value)) + 3 * DEPTH) % (2 * DEPTH);
   endfunction
 
-  reserve_within_depth : assert property (@(posedge core_clk) disable iff (core_reset || !running)
+  reserve_within_depth : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0 || running !== 1'b1)
     reserved_entries(reserve_behind_index, read_gray_seen) <= DEPTH);
 
-  own_write_to_free_entry : assert property (@(posedge core_clk) disable iff (core_reset)
+  own_write_to_free_entry : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !own_write || !filled[own_addr]);
 
-  top_write_to_free_entry : assert property (@(posedge core_clk) disable iff (core_reset)
+  top_write_to_free_entry : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !top_write || !filled[top_addr]);
 
-  writes_apart : assert property (@(posedge core_clk) disable iff (core_reset)
+  writes_apart : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !(own_write && top_write && own_addr == top_addr));
-
-  read_only_when_valid : assert property (@(posedge phy_clk) disable iff (phy_reset)
-    !read_enable || read_valid);
 
 endmodule

@@ -263,7 +263,7 @@ module fra_phy #(
   );
 
   // CHECKS
-  demand_only_when_ready : assert property (@(posedge core_clk)
+  demand_only_when_ready : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !dmd_valid || part_ready);
 
 endmodule

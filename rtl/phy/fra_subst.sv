@@ -131,13 +131,13 @@ module fra_subst #(
     end
   end
 
-  top_block_in_time : assert property (@(posedge core_clk) disable iff (core_reset)
+  top_block_in_time : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     open_count == '0 || 4'(check_cycle - check_started[open_head]) <= 4'd10);
 
-  answer_has_open_slot : assert property (@(posedge core_clk) disable iff (core_reset)
+  answer_has_open_slot : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !answer_valid || open_count != '0);
 
-  open_slots_bounded : assert property (@(posedge core_clk) disable iff (core_reset)
+  open_slots_bounded : assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
     !open_push || open_count < (OPEN_WIDTH + 1)'(OPEN_DEPTH));
 
 endmodule
