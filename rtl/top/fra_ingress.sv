@@ -1,0 +1,182 @@
+// Ingress lane: skid buffer, client lookup, lane checks and the write stage.
+module fra_ingress #(
+  parameter int LANE = 0
+) (
+  input  logic             clk,
+  input  logic             reset,
+  // INGRESS PORT
+  input  logic             ing_valid,
+  input  logic [4:0]       ing_client,
+  input  logic [65:0]      ing_data,
+  output logic             ing_ready,
+  // CLIENT TABLE
+  input  logic [31:0]      enable,
+  input  logic [31:0][2:0] lane,
+  input  logic [31:0]      above_watermark,
+  // WRITE STAGE
+  input  logic             write_hold,
+  output logic             write_valid,
+  output logic [4:0]       write_client,
+  output logic [63:0]      write_payload,
+  output logic             write_control,
+  output logic             write_boundary,
+  output logic             write_end,
+  // COUNTER EVENTS
+  output logic             discard_event,
+  output logic             header_error_event,
+  output logic             delete_event,
+  output logic [4:0]       delete_client,
+  output logic             stall_event,
+  output logic [4:0]       stall_client
+);
+
+  localparam logic [65:0] ERROR = {56'h3C78F1E3C78F1E, 8'h1E, 2'b10};
+
+  logic [1:0]        entry_valid;
+  logic [1:0][4:0]   entry_client;
+  logic [1:0][65:0]  entry_data;
+  logic              push;
+  logic              pop;
+  logic              entry_valid_first;
+  logic              entry_valid_second;
+
+  logic              in_lane;
+  logic              above;
+  logic              header_valid;
+  logic [65:0]       block;
+  logic [7:0]        block_type;
+  logic              is_control;
+  logic              is_start;
+  logic              is_terminate;
+  logic              is_idle_type;
+  logic              is_ordered_set;
+  logic              boundary;
+  logic              end_flag;
+  logic              drop;
+  logic              keep;
+  logic              last_valid;
+
+  // SKID BUFFER
+  assign push = ing_valid && ing_ready;
+  assign pop = entry_valid[0] && (!write_valid || !write_hold);
+
+  assign entry_valid_first = (entry_valid[0] && !pop) || entry_valid[1] || push;
+  assign entry_valid_second = (entry_valid[0] && !pop && (entry_valid[1] || push)) || (pop && entry_valid[1] && push);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+      entry_client <= '0;
+      entry_data <= '0;
+      ing_ready <= 1'b0;
+    end else begin
+      entry_valid <= {entry_valid_second, entry_valid_first};
+      ing_ready <= !entry_valid_second;
+      if (pop || !entry_valid[0]) begin
+        entry_client[0] <= entry_valid[1] ? entry_client[1] : ing_client;
+        entry_data[0] <= entry_valid[1] ? entry_data[1] : ing_data;
+      end
+      if (push) begin
+        entry_client[1] <= ing_client;
+        entry_data[1] <= ing_data;
+      end
+    end
+  end
+
+  // CLIENT LOOKUP
+  always_comb begin
+    in_lane = 1'b0;
+    above = 1'b0;
+    for (int c = 0; c < 32; c++) begin
+      in_lane = in_lane | (entry_client[0] == 5'(c) && enable[c] && lane[c] == 3'(LANE));
+      above = above | (entry_client[0] == 5'(c) && above_watermark[c]);
+    end
+  end
+
+  // HEADER CHECK AND FLAGS
+  // An invalid sync header is replaced by ERROR, queued with both flags 0.
+  assign header_valid = entry_data[0][1] ^ entry_data[0][0];
+  assign block = header_valid ? entry_data[0] : ERROR;
+  assign block_type = block[9:2];
+  assign is_control = block[1:0] == 2'b10;
+  assign is_start = block_type == 8'h78;
+  assign is_idle_type = block_type == 8'h1E;
+  assign is_ordered_set = block_type == 8'h4B;
+
+  always_comb begin
+    case (block_type)
+      8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF: is_terminate = 1'b1;
+      default: is_terminate = 1'b0;
+    endcase
+  end
+
+  assign boundary = header_valid && is_control && (is_start || is_idle_type || is_ordered_set);
+  assign end_flag = header_valid && is_control && (is_terminate || is_idle_type || is_ordered_set);
+
+  // DELETION against the block this lane queued last
+  fra_delete u_delete (
+    .above_watermark (above),
+    .block           (block),
+    .client          (entry_client[0]),
+    .last_valid      (last_valid),
+    .last_block      ({write_payload, write_control, !write_control}),
+    .last_client     (write_client),
+    .drop            (drop)
+  );
+
+  assign keep = in_lane && !drop;
+
+  // WRITE STAGE
+  // Its registers keep the block after the write, as the last queued block.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+      write_client <= '0;
+      write_payload <= '0;
+      write_control <= 1'b0;
+      write_boundary <= 1'b0;
+      write_end <= 1'b0;
+      last_valid <= 1'b0;
+    end else begin
+      if (pop) begin
+        write_valid <= keep;
+      end else if (!write_hold) begin
+        write_valid <= 1'b0;
+      end
+      if (pop && keep) begin
+        write_client <= entry_client[0];
+        write_payload <= block[65:2];
+        write_control <= block[1];
+        write_boundary <= boundary;
+        write_end <= end_flag;
+        last_valid <= 1'b1;
+      end
+    end
+  end
+
+  // COUNTER EVENTS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      discard_event <= 1'b0;
+      header_error_event <= 1'b0;
+      delete_event <= 1'b0;
+      delete_client <= '0;
+      stall_event <= 1'b0;
+      stall_client <= '0;
+    end else begin
+      discard_event <= pop && !in_lane;
+      header_error_event <= pop && in_lane && !header_valid;
+      delete_event <= pop && in_lane && drop;
+      delete_client <= entry_client[0];
+      stall_event <= write_hold;
+      stall_client <= write_client;
+    end
+  end
+
+  // INVARIANTS
+  hold_only_when_valid : assert property (@(posedge clk) disable iff (reset)
+    write_hold |-> write_valid);
+  no_push_when_full : assert property (@(posedge clk) disable iff (reset)
+    push |-> !entry_valid[1]);
+
+endmodule
