@@ -1,0 +1,29 @@
+// Saturating 16-bit event counter, cleared by a register write.
+module fra_counter (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        increment,
+  input  logic        clear,
+  output logic [15:0] count
+);
+
+  logic gated_clock;
+
+  fra_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (increment | clear | reset),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clock)
+  );
+
+  // Clear wins over an event in the same cycle.
+  always_ff @(posedge gated_clock) begin
+    if (reset || clear) begin
+      count <= '0;
+    end else if (count != 16'hFFFF) begin
+      count <= count + 16'd1;
+    end
+  end
+
+endmodule
