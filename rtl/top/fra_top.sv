@@ -1,0 +1,378 @@
+// FlexE transmit shim and rate adapter for one group of eight PHYs.
+module fra_top (
+  // CLOCKS, RESETS AND TEST
+  input  logic         core_clk,
+  input  logic         reg_clk,
+  input  logic         scan_clk,
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic         core_rst_n,
+  input  logic         reg_rst_n,
+  input  logic [20:0]  scan_in,
+  output logic [20:0]  scan_out,
+  // INGRESS LANES
+  input  logic [7:0]   ing_valid,
+  input  logic [39:0]  ing_client,
+  input  logic [527:0] ing_data,
+  output logic [7:0]   ing_ready,
+  // REGISTER PORT
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  // PHY PORTS
+  input  logic         phy_clk0,
+  input  logic         phy_clk1,
+  input  logic         phy_clk2,
+  input  logic         phy_clk3,
+  input  logic         phy_clk4,
+  input  logic         phy_clk5,
+  input  logic         phy_clk6,
+  input  logic         phy_clk7,
+  input  logic         phy_rst_n0,
+  input  logic         phy_rst_n1,
+  input  logic         phy_rst_n2,
+  input  logic         phy_rst_n3,
+  input  logic         phy_rst_n4,
+  input  logic         phy_rst_n5,
+  input  logic         phy_rst_n6,
+  input  logic         phy_rst_n7,
+  output logic [65:0]  phy_data0,
+  output logic [65:0]  phy_data1,
+  output logic [65:0]  phy_data2,
+  output logic [65:0]  phy_data3,
+  output logic [65:0]  phy_data4,
+  output logic [65:0]  phy_data5,
+  output logic [65:0]  phy_data6,
+  output logic [65:0]  phy_data7,
+  input  logic         pcs_ready0,
+  input  logic         pcs_ready1,
+  input  logic         pcs_ready2,
+  input  logic         pcs_ready3,
+  input  logic         pcs_ready4,
+  input  logic         pcs_ready5,
+  input  logic         pcs_ready6,
+  input  logic         pcs_ready7
+);
+
+  logic                core_clock;
+  logic                reg_clock;
+  logic                core_reset_n_synced;
+  logic                reg_reset_n_synced;
+  logic                core_reset;
+  logic                reg_reset;
+
+  logic [7:0]          phy_clock;
+  logic [7:0]          phy_reset_n;
+  logic [7:0][65:0]    phy_data;
+  logic [7:0]          pcs_ready;
+
+  // Register access
+  logic                access_valid;
+  logic                access_write;
+  logic [15:0]         access_address;
+  logic [31:0]         access_wdata;
+  logic                access_done;
+  logic [31:0]         access_rdata;
+
+  // Client table
+  logic [31:0]         enable;
+  logic [31:0][2:0]    lane;
+  logic [31:0][5:0]    base;
+  logic [31:0][6:0]    size;
+  logic [31:0][6:0]    high_watermark;
+  logic [31:0][6:0]    start_level;
+  logic [31:0][16:0]   increment_a;
+  logic [31:0][16:0]   increment_b;
+  logic [31:0][6:0]    avail;
+  logic [31:0][6:0]    in_use;
+
+  // Ingress
+  logic [7:0]          write_valid;
+  logic [7:0][4:0]     write_client;
+  logic [7:0][63:0]    write_payload;
+  logic [7:0]          write_control;
+  logic [7:0]          write_boundary;
+  logic [7:0]          write_end;
+  logic [7:0]          write_hold;
+  logic [31:0]         above_watermark;
+  logic [7:0]          discard_event;
+  logic [7:0]          header_error_event;
+  logic [7:0]          delete_event;
+  logic [7:0][4:0]     delete_client;
+  logic [7:0]          stall_event;
+  logic [7:0][4:0]     stall_client;
+
+  // Slots
+  logic [31:0]         step_valid;
+  logic [31:0]         step_table;
+  logic [7:0]          token_valid;
+  logic [7:0]          token_served;
+  logic [7:0][4:0]     token_client;
+  logic [7:0][2:0]     token_bank;
+  logic [7:0]          conflict_event;
+  logic [31:0]         queue_empty;
+  logic [31:0]         between_packets;
+  logic [31:0]         head_boundary;
+  logic [31:0]         may_start;
+  logic [31:0]         send;
+  logic [31:0]         sent;
+  logic [31:0]         underrun;
+  logic [7:0][64:0]    bank_data;
+
+  // Partition ports
+  logic [7:0]          dmd_valid;
+  logic [7:0][4:0]     dmd_client;
+  logic [7:0]          dmd_table;
+  logic [7:0]          blk_valid;
+  logic [7:0][1:0]     blk_kind;
+  logic [7:0][65:0]    blk_data;
+  logic [7:0]          cfg_valid;
+  logic [7:0]          cfg_write;
+  logic [7:0][5:0]     cfg_addr;
+  logic [7:0][31:0]    cfg_wdata;
+  logic [7:0]          cfg_ack;
+  logic [7:0][31:0]    cfg_rdata;
+  logic [7:0][1:0]     partition_scan_out;
+
+  // CLOCK ROOTS
+  fra_clock_mux u_core_clock_mux (
+    .clk_func    (core_clk),
+    .clk_scan    (scan_clk),
+    .select_scan (test_mode),
+    .clk_out     (core_clock)
+  );
+
+  fra_clock_mux u_reg_clock_mux (
+    .clk_func    (reg_clk),
+    .clk_scan    (scan_clk),
+    .select_scan (test_mode),
+    .clk_out     (reg_clock)
+  );
+
+  // RESET SYNCHRONIZERS
+  fra_sync u_core_reset_sync (
+    .clk      (core_clock),
+    .rst_sync (1'b0),
+    .d        (core_rst_n),
+    .q        (core_reset_n_synced)
+  );
+
+  fra_sync u_reg_reset_sync (
+    .clk      (reg_clock),
+    .rst_sync (1'b0),
+    .d        (reg_rst_n),
+    .q        (reg_reset_n_synced)
+  );
+
+  assign core_reset = !core_reset_n_synced;
+  assign reg_reset = !reg_reset_n_synced;
+
+  // REGISTER PORT
+  fra_reg_if u_reg_if (
+    .reg_clock      (reg_clock),
+    .reg_reset      (reg_reset),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .core_clock     (core_clock),
+    .core_reset     (core_reset),
+    .access_valid   (access_valid),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_wdata   (access_wdata),
+    .access_done    (access_done),
+    .access_rdata   (access_rdata)
+  );
+
+  fra_config u_config (
+    .clk                (core_clock),
+    .reset              (core_reset),
+    .scan_en            (scan_en),
+    .access_valid       (access_valid),
+    .access_write       (access_write),
+    .access_address     (access_address),
+    .access_wdata       (access_wdata),
+    .access_done        (access_done),
+    .access_rdata       (access_rdata),
+    .enable             (enable),
+    .lane               (lane),
+    .base               (base),
+    .size               (size),
+    .high_watermark     (high_watermark),
+    .start_level        (start_level),
+    .increment_a        (increment_a),
+    .increment_b        (increment_b),
+    .avail              (avail),
+    .in_use             (in_use),
+    .discard_event      (discard_event),
+    .header_error_event (header_error_event),
+    .conflict_event     (conflict_event),
+    .underrun_event     (underrun),
+    .stall_event        (stall_event),
+    .stall_client       (stall_client),
+    .delete_event       (delete_event),
+    .delete_client      (delete_client),
+    .cfg_valid          (cfg_valid),
+    .cfg_write          (cfg_write),
+    .cfg_addr           (cfg_addr),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_ack            (cfg_ack),
+    .cfg_rdata          (cfg_rdata)
+  );
+
+  // INGRESS LANES
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    fra_ingress #(.LANE(l)) u_ingress (
+      .clk                (core_clock),
+      .reset              (core_reset),
+      .ing_valid          (ing_valid[l]),
+      .ing_client         (ing_client[5*l +: 5]),
+      .ing_data           (ing_data[66*l +: 66]),
+      .ing_ready          (ing_ready[l]),
+      .enable             (enable),
+      .lane               (lane),
+      .above_watermark    (above_watermark),
+      .write_hold         (write_hold[l]),
+      .write_valid        (write_valid[l]),
+      .write_client       (write_client[l]),
+      .write_payload      (write_payload[l]),
+      .write_control      (write_control[l]),
+      .write_boundary     (write_boundary[l]),
+      .write_end          (write_end[l]),
+      .discard_event      (discard_event[l]),
+      .header_error_event (header_error_event[l]),
+      .delete_event       (delete_event[l]),
+      .delete_client      (delete_client[l]),
+      .stall_event        (stall_event[l]),
+      .stall_client       (stall_client[l])
+    );
+  end
+
+  // SLOT PATH
+  fra_demand u_demand (
+    .clk          (core_clock),
+    .reset        (core_reset),
+    .dmd_valid    (dmd_valid),
+    .dmd_client   (dmd_client),
+    .dmd_table    (dmd_table),
+    .lane         (lane),
+    .step_valid   (step_valid),
+    .step_table   (step_table),
+    .token_valid  (token_valid),
+    .token_served (token_served),
+    .token_client (token_client),
+    .token_bank   (token_bank),
+    .conflict     (conflict_event)
+  );
+
+  fra_credit u_credit (
+    .clk             (core_clock),
+    .reset           (core_reset),
+    .enable          (enable),
+    .increment_a     (increment_a),
+    .increment_b     (increment_b),
+    .step_valid      (step_valid),
+    .step_table      (step_table),
+    .queue_empty     (queue_empty),
+    .between_packets (between_packets),
+    .head_boundary   (head_boundary),
+    .may_start       (may_start),
+    .send            (send),
+    .sent            (sent),
+    .underrun        (underrun)
+  );
+
+  fra_queue u_queue (
+    .clk             (core_clock),
+    .reset           (core_reset),
+    .scan_en         (scan_en),
+    .enable          (enable),
+    .lane            (lane),
+    .base            (base),
+    .size            (size),
+    .high_watermark  (high_watermark),
+    .start_level     (start_level),
+    .step_valid      (step_valid),
+    .send            (send),
+    .sent            (sent),
+    .queue_empty     (queue_empty),
+    .between_packets (between_packets),
+    .head_boundary   (head_boundary),
+    .may_start       (may_start),
+    .bank_data       (bank_data),
+    .write_valid     (write_valid),
+    .write_client    (write_client),
+    .write_payload   (write_payload),
+    .write_control   (write_control),
+    .write_boundary  (write_boundary),
+    .write_end       (write_end),
+    .write_hold      (write_hold),
+    .above_watermark (above_watermark),
+    .avail           (avail),
+    .in_use          (in_use)
+  );
+
+  fra_xbar u_xbar (
+    .clk          (core_clock),
+    .reset        (core_reset),
+    .token_valid  (token_valid),
+    .token_served (token_served),
+    .token_client (token_client),
+    .token_bank   (token_bank),
+    .sent         (sent),
+    .underrun     (underrun),
+    .bank_data    (bank_data),
+    .blk_valid    (blk_valid),
+    .blk_kind     (blk_kind),
+    .blk_data     (blk_data)
+  );
+
+  // PARTITIONS
+  assign phy_clock = {phy_clk7, phy_clk6, phy_clk5, phy_clk4, phy_clk3, phy_clk2, phy_clk1, phy_clk0};
+  assign phy_reset_n = {phy_rst_n7, phy_rst_n6, phy_rst_n5, phy_rst_n4, phy_rst_n3, phy_rst_n2, phy_rst_n1, phy_rst_n0};
+  assign pcs_ready = {pcs_ready7, pcs_ready6, pcs_ready5, pcs_ready4, pcs_ready3, pcs_ready2, pcs_ready1, pcs_ready0};
+
+  for (genvar k = 0; k < 8; k++) begin : g_phy
+    // Software reads part_ready through PART_STATUS, so the top leaves it open.
+    fra_phy u_phy (
+      .core_clk   (core_clock),
+      .phy_clk    (phy_clock[k]),
+      .scan_clk   (scan_clk),
+      .core_rst_n (core_rst_n),
+      .phy_rst_n  (phy_reset_n[k]),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .scan_in    (scan_in[5 + 2*k +: 2]),
+      .scan_out   (partition_scan_out[k]),
+      .dmd_valid  (dmd_valid[k]),
+      .dmd_client (dmd_client[k]),
+      .dmd_table  (dmd_table[k]),
+      .blk_valid  (blk_valid[k]),
+      .blk_kind   (blk_kind[k]),
+      .blk_data   (blk_data[k]),
+      .cfg_valid  (cfg_valid[k]),
+      .cfg_write  (cfg_write[k]),
+      .cfg_addr   (cfg_addr[k]),
+      .cfg_wdata  (cfg_wdata[k]),
+      .cfg_ack    (cfg_ack[k]),
+      .cfg_rdata  (cfg_rdata[k]),
+      .part_ready (),
+      .phy_data   (phy_data[k]),
+      .pcs_ready  (pcs_ready[k])
+    );
+  end
+
+  assign {phy_data7, phy_data6, phy_data5, phy_data4, phy_data3, phy_data2, phy_data1, phy_data0} = phy_data;
+
+  // SCAN
+  // The top's own chains 0 to 4 are stitched in layout, and tied off until then.
+  assign scan_out[4:0] = '0;
+  assign scan_out[20:5] = partition_scan_out;
+
+endmodule
