@@ -28,3 +28,25 @@ $(TOP_SYNTH_DIR)/fra_top.v: $(TOP_SOURCES) constraints/fra_top.sdc tools/synth.t
 	SYNTH_SDC=constraints/fra_top.sdc SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	tools/cell_counts.sh $(@D)/cells.txt | tee $(@D)/summary.txt
+
+# EQUIVALENCE
+# The netlist of the flow's last step against the RTL, with scan held off
+# and the scan outputs taken off both sides. The checker refuses paths
+# through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one level down.
+CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+comma = ,
+empty =
+space = $(empty) $(empty)
+
+equivalence-phy:
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	DB=$(EQ_DB) NETLIST=$(EQ_DIR)/in/placed.v $(LAYOUT_SHELL) flow/scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	tools/remove_port.py $(EQ_DIR)/in/placed.v $(EQ_DIR)/in/net.v fra_phy scan_out
+	$(SYNTHESIS) ref --top fra_phy $(addprefix --lib ,$(CELL_LIBS)) -G DEPTH=$(PHY_DEPTH) --remove-port scan_out \
+		-o $(EQ_DIR)/in/ref.v $(PHY_SOURCES) > $(EQ_DIR)/reference.log 2>&1
+	cp -r $(PHY_SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(strip $(CELL_LIBS)))|" tools/equivalence_phy.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > equivalence.log 2>&1; status=$$?; tail -1 equivalence.log; exit $$status
