@@ -8,7 +8,7 @@ TOP_BOX_LIBS = $(wildcard $(PHY_ABSTRACT)/fra_phy_slow.lib)
 
 include tools/tools.mk
 
-.PHONY: synth-phy synth-top place-phy abstract-phy place-top ci-flow ci-check clean-flow
+.PHONY: synth-phy synth-top place-phy abstract-phy place-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -57,6 +57,41 @@ abstract-phy:
 		$(LAYOUT_SHELL) flow/scripts/write_abstract.tcl > $(PHY_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 	ls $(PHY_ABSTRACT)
+
+# CI
+# The partition through global placement, its constraints in every mode,
+# the floorplan and scan check, and the equivalence of the placed netlist.
+CI_WORK = $(FRA_ROOT)/build/flow/ci
+CI_RESULTS = $(CI_WORK)/results/asap7/fra_phy/base
+CI_FLOW = $(FLOW) DESIGN_CONFIG=$(FRA_ROOT)/flow/fra_phy/config.mk WORK_HOME=$(CI_WORK) \
+	-o $(CI_RESULTS)/1_2_yosys.v -o $(CI_RESULTS)/1_2_yosys.sdc
+EQ_DIR = $(realpath build)/flow/ci/equivalence
+EQ_DB = $(CI_RESULTS)/3_3_place_gp.odb
+
+ci-flow: synth-phy
+	rm -rf $(CI_WORK) && mkdir -p $(CI_RESULTS)
+	cp $(PHY_SYNTH_DIR)/fra_phy.v $(CI_RESULTS)/1_2_yosys.v
+	cp constraints/fra_phy.sdc $(CI_RESULTS)/1_2_yosys.sdc
+	$(CI_FLOW) $(EQ_DB) > $(CI_WORK)/flow.log 2>&1 || (tail -30 $(CI_WORK)/flow.log; exit 1)
+	for sdc in constraints/fra_phy*.sdc; do \
+		DB=$(EQ_DB) SDC=$$sdc $(LAYOUT_SHELL) checks/constraints.tcl > $(CI_WORK)/constraints.log 2>&1 \
+			|| { grep FAIL $(CI_WORK)/constraints.log | head -20; exit 1; }; \
+		tail -1 $(CI_WORK)/constraints.log; \
+	done
+	LEVEL=fra_phy DB=$(EQ_DB) CONFIG=flow/fra_phy/config.mk $(LAYOUT_SHELL) checks/placement.tcl \
+		> $(CI_WORK)/placement.log 2>&1 || { grep FAIL $(CI_WORK)/placement.log | head -20; exit 1; }
+	tail -1 $(CI_WORK)/placement.log
+	$(MAKE) equivalence-phy EQ_DIR=$(EQ_DIR) EQ_DB=$(EQ_DB)
+
+# The placement check must fail on each bad case.
+ci-check-cases:
+	for case in tests/cases/placement_check_*.tcl; do \
+		if LEVEL=fra_phy DB=$(EQ_DB) CONFIG=flow/fra_phy/config.mk EDIT=$$case \
+			$(LAYOUT_SHELL) checks/placement.tcl > $(CI_WORK)/case.log 2>&1; then \
+			echo "$$case passed the check"; exit 1; \
+		fi; \
+		echo "$$case: $$(grep -c FAIL $(CI_WORK)/case.log) failures found"; \
+	done
 
 clean-flow:
 	rm -rf build/flow
