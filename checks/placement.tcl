@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
 if {$level eq "fra_top"} {
     set partitions {}
     foreach macro $macros {
-        if {[regexp {u_phy(\d)$} [$macro getName] -> lane]} {
+        if {[[$macro getMaster] getName] eq "fra_phy" && [regexp {(\d)} [$macro getName] -> lane]} {
             dict set partitions $lane [$macro getBBox]
         }
     }
@@ -136,7 +136,7 @@ if {$level eq "fra_top"} {
                 set home $lane
             }
         }
-        if {$home eq "" || ![regexp "\\\[$home\\\]|$home\\D*\$" [$macro getName]]} {
+        if {$home eq "" || ![regexp {(\d)} [$macro getName] -> lane] || $lane != $home} {
             fail "bank [$macro getName] is not above the partition of its lane"
         }
     }

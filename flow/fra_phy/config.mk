@@ -28,3 +28,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FRA_ROOT)/flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FRA_ROOT)/flow/scripts/place_repair.tcl
+
+# CLOCK TREE
+# The constraints are read again after the tree, so that port budgets count
+# from it, and timing is repaired then. The hold margin covers the residual
+# skew to the top's port registers and the few ps by which flat timing is
+# worse than the partition alone.
+export PRE_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_plan_phy.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_tree_post.tcl
+export HOLD_SLACK_MARGIN = 20

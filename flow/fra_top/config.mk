@@ -40,3 +40,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FRA_ROOT)/flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FRA_ROOT)/flow/scripts/place_repair.tcl
+
+# CLOCK TREE
+# The constraints are read again after the tree, so that port budgets count
+# from it, and timing is repaired then. The top leaves partition-port hold
+# to the partition's own margin.
+export PRE_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_plan_top.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_tree_post.tcl
+export HOLD_SLACK_MARGIN = 5

@@ -29,13 +29,14 @@ proc place_fixed {inst x y orient} {
 }
 
 # PARTITIONS
+# The first digit in an instance's name is its lane.
 set partitions {}
 set banks {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq "fra_phy" && [regexp {u_phy(\d)$} [$inst getName] -> lane]} {
+    if {$master eq "fra_phy" && [regexp {(\d)} [$inst getName] -> lane]} {
         dict set partitions $lane $inst
-    } elseif {$master eq "fakeregfile_64x64" && [regexp {(\d)\D*$} [$inst getName] -> lane]} {
+    } elseif {$master eq "fakeregfile_64x64" && [regexp {(\d)} [$inst getName] -> lane]} {
         dict set banks $lane $inst
     }
 }

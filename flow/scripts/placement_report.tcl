@@ -14,17 +14,29 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set area 0.0
+set macro_area 0.0
+set thresholds {SL 0 L 0 R 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        continue
+    }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         continue
     }
     incr cells
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+        dict incr thresholds $vt
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-puts [format "%s: %d cells, %.1f um2, %.1f%% of the core" $level $cells $area [expr {100 * $area / $core_area}]]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu) - $macro_area}]
+puts [format "%s: %d cells, %.1f um2, %.1f%% of the core outside macros" $level $cells $area [expr {100 * $area / $core_area}]]
+puts [format "thresholds: SLVT %.1f%%, LVT %.1f%%, RVT %.1f%% of cells" \
+    [expr {100.0 * [dict get $thresholds SL] / $cells}] [expr {100.0 * [dict get $thresholds L] / $cells}] \
+    [expr {100.0 * [dict get $thresholds R] / $cells}]]
 
 foreach clock [all_clocks] {
     set name [get_name $clock]

@@ -1,0 +1,132 @@
+# CORE_CLK PLAN
+# core_clk enters at the north centre, where its root mux is placed. A tap
+# above each partition's core_clk pin drives that pin and the top's
+# port-facing registers of the same column, so that both sides of a
+# partition port hang on one branch. The other registers hang on the
+# register tree of the root net, and the banks are joined to its leaves
+# after the tree is built, because the tree builder would put them on a
+# macro tree of their own.
+global bank_clock_pins
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set tap_master [$db findMaster BUFx12f_ASAP7_75t_R]
+
+proc is_buffer {inst} {
+    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+# Registers beyond buffers from a pin, either way
+proc registers_at {iterm} {
+    set found {}
+    set pending [list [$iterm getNet]]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq [$iterm getInst]} {
+                continue
+            }
+            if {[is_buffer $inst]} {
+                foreach pin [$inst getITerms] {
+                    if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+                        lappend pending [$pin getNet]
+                    }
+                }
+            } elseif {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+# ROOT
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fra_phy" && [regexp {(\d)} [$inst getName] -> lane]} {
+        dict set partitions $lane $inst
+    }
+}
+set root [[[dict get $partitions 0] findITerm core_clk] getNet]
+set mux ""
+foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set mux [$iterm getInst]
+    }
+}
+set pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+$mux setLocation [$pin xMin] [expr {[$pin yMin] - round(3.0 * $dbu)}]
+$mux setPlacementStatus PLACED
+
+# BANKS
+# Taken off the tree here and joined to its leaves afterwards.
+set bank_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+        continue
+    }
+    foreach name {rclk wclk} {
+        set iterm [$inst findITerm $name]
+        lappend bank_clock_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+
+# BRANCHES
+set clock_nets [list [$root getName]]
+dict for {lane partition} $partitions {
+    set sinks [list [$partition findITerm core_clk]]
+    foreach iterm [$partition getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {core_clk phy_clk scan_clk}} {
+            continue
+        }
+        foreach register [registers_at $iterm] {
+            set clock [$register findITerm CLK]
+            set driver ""
+            foreach other [[$clock getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {[$clock getNet] eq $root} {
+                lappend sinks $clock
+            } elseif {$driver ne "" && [regexp {^ICG} [[$driver getMaster] getName]] &&
+                      [[$driver findITerm CLK] getNet] eq $root} {
+                lappend sinks [$driver findITerm CLK]
+            }
+        }
+    }
+    set sinks [lsort -unique $sinks]
+
+    set branch [odb::dbNet_create $block core_clk_branch_$lane]
+    $branch setSigType CLOCK
+    set tap [odb::dbInst_create $block $tap_master core_clk_tap_$lane]
+    [$tap findITerm A] connect $root
+    [$tap findITerm Y] connect $branch
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $branch
+    }
+    set port [[$partition findITerm core_clk] getBBox]
+    $tap setLocation [$port xMin] [expr {[$port yMax] + round(1.5 * $dbu)}]
+    $tap setPlacementStatus PLACED
+    lappend clock_nets [$branch getName]
+    puts "clock plan: branch $lane drives [llength $sinks] sinks"
+}
+
+# Gated nets get a tree only if they are named.
+foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        lappend clock_nets [[$inst findITerm GCLK] getNet] getName]
+    }
+}
+global_connect
+set_wire_rc -clock -layer M5
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $clock_nets]

@@ -1,0 +1,33 @@
+# AFTER THE TREE
+# Banks join the leaf net of their nearest register, then the constraints
+# are read again so that port budgets count from the built tree, and timing
+# is repaired against them.
+global bank_clock_pins
+if {[info exists bank_clock_pins]} {
+    set block [ord::get_db_block]
+    foreach entry $bank_clock_pins {
+        lassign $entry iterm name
+        set bank [$iterm getInst]
+        set here [$bank getBBox]
+        set best ""
+        set distance 0
+        foreach inst [$block getInsts] {
+            set clock [$inst findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set gap [expr {abs([$box xCenter] - [$here xMin]) + abs([$box yCenter] - [$here yCenter])}]
+            if {$best eq "" || $gap < $distance} {
+                set best [$clock getNet]
+                set distance $gap
+            }
+        }
+        $iterm connect $best
+    }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FRA_SDC_FILE)
+repair_timing_helper
+detailed_placement
