@@ -200,11 +200,14 @@ low while the core domain is in reset. The lane has a two-entry skid
 buffer, so ``ing_ready`` falls one cycle after the lane's write stage
 stops.
 
-Lane L carries only clients whose ``lane`` field is L. A block for a
-client that is disabled, or whose ``lane`` is not L, is accepted and
-discarded, and ``LANE_DISCARD[L]`` counts it. A block with header
-``2'b00`` or ``2'b11`` is replaced by ERROR, which is queued with both
-flags 0, and ``LANE_HDRERR[L]`` counts it.
+Lane L carries only clients whose ``lane`` field is L. A block is queued
+only if its client is enabled and its ``lane`` is L in the cycle of its
+queue write. Any other block is accepted and discarded, and
+``LANE_DISCARD[L]`` counts it, whatever its header. A block with header
+``2'b00`` or ``2'b11`` for a client of the lane is replaced by ERROR and
+``LANE_HDRERR[L]`` counts it. That ERROR is queued with its boundary flag
+clear and the end flag equal to the client's current state, so it leaves
+the client inside or between packets as it was.
 
 Blocks of one client leave in the order in which they arrived, less the
 blocks that the deletion unit drops, with idles and ERROR blocks added as
@@ -219,8 +222,14 @@ has yet taken. When ``avail`` is greater than the client's ``hwm``, the
 unit drops the block if it is
 
 * an idle (the IDLE value exactly), or
-* a sequence ordered set equal in all 66 bits to the block that lane L
-  queued last, where that block was for the same client.
+* a sequence ordered set equal in all 66 bits to the last block that
+  lane L queued, for any client, where that block was for the same
+  client.
+
+The count compared with ``hwm`` is the client's ``avail`` in the cycle of
+the check, plus one if the lane's write stage holds a block of the same
+client in that cycle. An idle that finds the count equal to ``hwm`` is
+queued.
 
 Data, start, terminate and every other block are never dropped. A lone
 ordered set is never dropped, because the first copy of a run is always
@@ -246,19 +255,26 @@ Pacing rule
 ~~~~~~~~~~~
 
 One client stalled on a full queue stalls its whole lane. The switch core
-must therefore pace each client. Let ``r`` be the client's share of slots
-in the active calendar (its slots in the table divided by 10, times the
-PHY block rate). Over any interval of length ``t`` the switch core may
-send at most ``r * t + B`` blocks of the client, where ``B`` is the burst
-allowance. The registers must satisfy
+must therefore pace each client. The guaranteed drain rate of a client
+with ``n`` slots in the active table is
+
+``r = n / 10 * 781.25e6 * (1 - 100e-6) * 10230 / 10231 * (1 - g) * inc / ONE``
+
+blocks per second, where ``g`` is the share of PHY cycles that the PCS
+holds ``pcs_ready`` low. Over any interval of length ``t`` the switch
+core may send at most ``r * t + B`` blocks of the client that are not
+deletable (idles and repeated sequence ordered sets are deletable), where
+``B`` is the burst allowance. The registers must satisfy
 
 * ``start_level <= hwm``, and
-* ``hwm + B + 2 <= size``.
+* ``hwm + B + 3 <= size``, and
+* ``inc`` within 1000 ppm of ``ONE``, since a packet is sent at the slot
+  rate once it has started.
 
 Within this rule a client never stalls its lane, since deletion holds
-``avail`` near ``hwm`` when the client runs faster than its slots by up
-to 200 ppm. The two extra words cover the write stage and a read in
-flight. A client that breaks the rule stalls its lane and is seen in its
+``avail`` near ``hwm`` when the client sends deletable blocks faster
+than its slots drain. The three extra words cover the idle that finds
+``avail`` at ``hwm``, the write stage and a read in flight. A client that breaks the rule stalls its lane and is seen in its
 ``STALL`` counter.
 
 Calendar and demands
@@ -298,16 +314,20 @@ slot came from, and the step uses that table's increment. The constant
    ``credit = max(sum - ONE, -2*ONE)``. A refusal inside a packet
    becomes a deficit.
 #. If the head block has its boundary flag set, it is sent when
-   ``sum >= ONE`` and the client may start, with ``credit = sum - ONE``.
-   Otherwise the slot gets IDLE and ``credit = min(sum, ONE)``.
+   ``sum >= ONE``, and for a start block also the start rule below holds,
+   with ``credit = sum - ONE``. Otherwise the slot gets IDLE and
+   ``credit = min(sum, ONE)``.
 
-A client may start when ``avail >= start_level`` or when its queue holds
-a terminate block. Until then a start block waits at the head and the
-slots get IDLE, so that a late block inside a burst cannot empty the
+A start block (boundary flag set, end flag clear) at the head is sent
+only when ``avail >= start_level`` or when the queue holds a terminate
+block (boundary flag clear, end flag set). Until then the start block
+waits at the head and the slots get IDLE, so that a late block inside a burst cannot empty the
 queue in the middle of the packet. ``start_level`` must cover the
 lateness that the switch core may have within a burst.
 
-A demand for a disabled client gets IDLE and changes nothing.
+A demand for a disabled client gets IDLE, changes nothing, and takes no
+part in the conflict check. Blocks already read for a client when it is
+disabled are still sent.
 
 Idles therefore go only in front of a block with the boundary flag, and
 an ERROR falls inside a packet only as a counted underrun.
@@ -317,11 +337,14 @@ Conflicts
 
 Each bank has one read per cycle, and each client one step per cycle.
 When two partitions demand the same client, or clients in the same bank,
-in one core cycle, the partition with the lower index is served. Each
-other demand gets IDLE, changes no credit, queue or counter but its own
-partition's ``CONFLICT``, and costs the client no block. This can only
-happen when a calendar names a client whose ``lane`` is not its
-partition's index.
+in one core cycle, one demand is served: the demand of the partition
+whose index equals the bank, if there is one, and otherwise the demand
+of the partition with the lower index. Each other demand gets IDLE,
+changes no credit, queue or counter but its own partition's
+``CONFLICT``, and costs the client no block. A conflict arises only when
+a calendar names a client whose ``lane`` is not its partition's index,
+so a correctly configured partition never loses one. The IDLE of a lost
+conflict may fall inside the losing client's packet.
 
 Calendar switch
 ~~~~~~~~~~~~~~~
@@ -329,9 +352,12 @@ Calendar switch
 Software writes the inactive table and the clients' increments of that
 table, then writes ``CAL_CTRL`` with the request bit. The request is
 pending until the next overhead frame starts. The OVERHEAD block of index
-0 that follows is the first to show the new table, and every slot after
-it uses the new table and its increments. A request while one is pending
-changes nothing. The switch of each partition is separate.
+0 that follows is the first to show the new table, with ``cr`` 0, and
+every slot after it uses the new table and its increments. A request
+while one is pending changes nothing, and writing 0 to the request bit
+has no effect. The switch of each partition is separate. The tables,
+``CAL_CTRL`` with a pending request, and ``OH_ID`` are reset only by the
+core reset, and are kept through a PHY reset.
 
 A client's queue region must not change while it is enabled, so it is
 sized for the larger of its two rates.
@@ -366,6 +392,9 @@ An OVERHEAD block has header ``2'b10`` and this payload:
      - 0
    * - ``[63:48]``
      - CRC-16 in index 7, 0 in the others
+
+Each OVERHEAD block carries the ``OH_ID`` value of the cycle in which its
+slot starts, and the CRC covers the blocks as sent.
 
 The CRC-16 uses the polynomial ``x^16 + x^12 + x^5 + 1``, starts at
 0xFFFF at index 0, and takes payload bits 0 to 47 of indices 0 to 7 in
@@ -454,11 +483,11 @@ leaves it at 0 and the event is not counted.
    * - 0x0102 + 16c
      - ``INC_A[c]``
      - RW
-     - ``[16:0]`` inc_a, at most 65536
+     - ``[16:0]`` inc_a; a value above 65536 is stored as 65536
    * - 0x0103 + 16c
      - ``INC_B[c]``
      - RW
-     - ``[16:0]`` inc_b, at most 65536
+     - ``[16:0]`` inc_b; a value above 65536 is stored as 65536
    * - 0x0104 + 16c
      - ``CLIENT_STATUS[c]``
      - RO
@@ -493,19 +522,24 @@ leaves it at 0 and the event is not counted.
      - ``OH_ID[K]``
      - RW
      - ``[2:0]`` PHY number, ``[15:8]`` group number
-   * - 0x1022 + 0x100K
+   * - 0x0020 + K
      - ``PART_STATUS[K]``
      - RO
-     - ``[0]`` partition ready (both sides out of reset)
+     - ``[0]`` partition K ready (``part_ready``)
 
-All registers reset to 0 on ``core_rst_n``. Partition registers reset on
-the core reset as seen by the partition. After reset every client is
+All registers reset to 0 on ``core_rst_n``. The top forwards an access
+in a partition's window (0x1000 + 0x100K to 0x103F + 0x100K) to that
+partition only while its ``part_ready`` is high. Otherwise the top
+answers the access itself: a read gives 0 and a write is ignored. While
+PHY K is in reset its calendar can therefore be neither read nor
+written. After reset every client is
 disabled and every slot has no client, so the PHY outputs carry OVERHEAD
 and IDLE blocks.
 
 Writes to ``CLIENT_CFG`` change ``lane``, ``base`` and ``size`` only when
-the client is disabled before the write. A write that enables a client
-empties its queue and sets its credit to 0. A write that disables it
+the client is disabled before the write. A write that enables a disabled
+client empties its queue and sets its credit to 0. A write with the enable
+bit set to a client that is already enabled keeps its queue and credit. A write that disables it
 discards its queued blocks, which are lost.
 
 Requests on one address or resource
@@ -536,6 +570,19 @@ Requests on one address or resource
      - The slot sees the queue without that block.
    * - A register read of ``CLIENT_STATUS`` while the queue moves
      - The value of some cycle during the request; the order is free.
+   * - ``CLIENT_CFG`` enable or disable while a block of the client is in
+       its lane
+     - The enable in the cycle of the queue write decides; a discarded
+       block counts in ``LANE_DISCARD``.
+   * - ``hwm`` written during a deletion check
+     - The check uses the value before the write.
+   * - A client disabled while its blocks are read (cycles 4 to 8)
+     - Those blocks are sent.
+   * - ``OH_ID`` written within an overhead frame
+     - Each OVERHEAD block carries the value when its slot starts, and
+       the CRC covers the blocks as sent.
+   * - An access to partition K while its ``part_ready`` is low
+     - The top answers: a read gives 0 and a write is ignored.
 
 Partition ports
 ---------------
@@ -603,8 +650,11 @@ The partition ``fra_phy`` is placed eight times as ``u_phy0`` to
      - as at the top
 
 The top answers each demand with exactly one ``blk_valid``, in demand
-order, at most 8 core cycles after the demand leaves the partition, so a
-slot's block is in the FIFO at most 10 cycles after its slot starts.
+order. The partition registers the demand at the end of the cycle in
+which its slot starts, and its input register captures the answer at
+most 8 core clock edges later (7 in this design), so the FIFO write
+follows at most 9 edges after the slot starts, within the bound of 10.
+The partition's merge does not depend on the answer's latency.
 
 Scan
 ----
@@ -653,12 +703,15 @@ synchronously, so each reset needs its clocks running.
      - the PHY side of partition K, and through it the partition's core
        side and FIFO
 
-A reset of one domain alone does this:
+A reset takes effect within 4 cycles of its domain's clock after the pin
+falls, the time of its synchronizer. A transfer accepted, or a block sent,
+within that window may be lost. A reset of one domain alone does this:
 
 * ``core_rst_n``: ``ing_ready`` falls, all queued and in-flight blocks are
   lost, the configuration returns to its reset values, and every PHY
-  output sends LOCAL_FAULT from the time that its FIFO is empty until the
-  core side writes OVERHEAD index 0 again. A register request in progress
+  output sends LOCAL_FAULT until the core side writes OVERHEAD index 0
+  again. The FIFO is flushed, and no entry written before the reset is
+  sent after the PHY side has seen it. A register request in progress
   completes after the reset, against the reset state.
 * ``reg_rst_n``: ``reg_ack`` stays low. A request in progress may or may
   not have taken effect. The core logic is not disturbed, and the first
@@ -667,7 +720,24 @@ A reset of one domain alone does this:
   its FIFO on both sides, lowers ``part_ready``, waits for the answers to
   its open demands and discards them, and then starts again at OVERHEAD
   index 0. Blocks already taken from client queues by those demands are
-  lost. Other partitions and the top are not disturbed.
+  lost. The calendars and ``OH_ID`` are kept. Other partitions and the
+  top are not disturbed.
+
+The FIFO's two sides reset each other through two ready flags, one from
+each side, each passed through a synchronizer:
+
+#. The side that enters reset lowers its ready flag at once and freezes
+   its pointer.
+#. The other side stops using the pointers when it sees the flag low. The
+   PHY side sends LOCAL_FAULT from then on, and the core side starts no
+   slot.
+#. Each side clears its pointers only while its own reset or the other
+   side's low flag holds it, and raises its own flag again only when it
+   is out of reset, its pointers are clear, and it has seen the other
+   side's flag low since the reset began.
+#. The core side starts slots, and the PHY side reads entries, only while
+   both flags are high. ``part_ready`` is the core side's view of both
+   flags, after its open demands are answered.
 
 No port accepts a transfer while the logic behind it is in reset. A
 request or block offered in the first cycle after a reset ends waits until
