@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work
+started, by working concrete cases through it (R1 to R10). A second
+reading of the plan added S1 to S3. The revised plan, with the conflict
+check in a stage of its own (P1), and the interface specification were
+then read by a reviewer who had only the requirements and those two
+documents, which gave V1 to V10. Each row gives the failing case, its
+severity, the fix now in the plan or the specification, and the run that
+covers it. Runs are named by their testbench plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The macro samples the read address at its own clock edge and gives
+       data after the next one. A separate address register beside the
+       bank put the FIFO write at cycle 8, and two transport registers
+       gave 11 cycles against the bound of 10. A fixed-latency merge then
+       wrote an overhead block into the same cycle as a late top block.
+     - serious
+     - The read address is driven from the credit-step register and the
+       macro's own register is the next stage. The partition pairs each
+       answer with its oldest open top slot, so its merge does not depend
+       on the top's latency.
+     - RTL assertion that each top slot is written within 10 cycles;
+       ``test=order``
+   * - R2
+     - A full 6-word queue issues a read of word B+2. If the count drops at
+       the decision, the writer takes B+2 in the next cycle, before the
+       read samples it, and the head block is lost.
+     - serious
+     - A word is released only at the edge where its read samples the
+       macro, and one word is never read and written in one cycle.
+     - ``test=fullqueue``; RTL assertion on the bank ports
+   * - R3
+     - At depth 12 the pointers wrap from Gray 11100 to 00000, three bits
+       at once, and a sample during the change reads a false count. The
+       round trip also needs more than 12 entries.
+     - serious
+     - Depth from 14 to 24, 16 planned. A depth that is not a power of
+       two uses codes centred in the next larger reflected Gray code.
+     - ``test=ppm``; workload underrun count 0
+   * - R4
+     - A client at 9,999 blocks per 10,000 slots, or with a queue running
+       dry, gets an idle in the middle of a frame, and the far end takes
+       the frame as errored.
+     - serious
+     - Idles go only in front of a block with the boundary flag. A refusal
+       inside a packet becomes a deficit, and an empty queue inside a
+       packet gives a counted ERROR.
+     - ``test=packets``
+   * - R5
+     - With one free entry the partition demanded every cycle until the
+       first answer returned, and overwrote unread entries. From reset
+       with ``pcs_ready`` low, 23 demands went out for 16 entries.
+     - serious
+     - Every slot reserves its FIFO entry when it starts. A PHY reset
+       clears the reserve pointer with the write pointer.
+     - ``test=overfill``; RTL assertion on FIFO occupancy
+   * - R6
+     - Client 9 moves from 2 slots to 4 at a calendar switch. With one
+       increment register the rate is wrong on one side of the switch for
+       up to 104.8 us.
+     - serious
+     - Each client has an A and a B increment, every demand carries its
+       table, and the step uses that table's increment.
+     - ``test=switch``
+   * - R7
+     - The crossbar carried 64 payload bits, so a start block reached the
+       partition without its sync header.
+     - moderate
+     - Each bank's bus carries 65 bits, payload and control flag.
+     - every run; the scoreboard compares all 66 bits
+   * - R8
+     - Partitions 2 and 3 name clients of bank 2 in one cycle. Both credit
+       steps run and both read pointers move, but one read is lost.
+     - moderate
+     - Conflicts are masked in their own stage before the credit step,
+       and a masked demand changes no state but its counter.
+     - ``test=conflict``
+   * - R9
+     - A 190-block burst of a 5G client fills its queue, and lane 3 then
+       accepts one block per 12.8 ns for 2.3 us while its other clients
+       run dry.
+     - moderate
+     - The pacing rule ties the burst allowance to ``hwm`` and ``size``,
+       and lane stalls are counted per client.
+     - ``test=burst``
+   * - R10
+     - With 100 ps of skew, the top's lane register can clock 100 ps
+       before the partition's ``blk_`` registers, and flat hold fails on
+       about 108 inputs per partition.
+     - moderate
+     - The top's port-facing registers are clocked from the branch that
+       feeds their partition's clock pin, and the partition's port hold
+       margin covers the residual skew.
+     - flat timing at SS, TT and FF in both modes; hold-buffer report by
+       cause
+   * - S1
+     - A full-rate client with one slot starts a packet from an empty
+       queue. The next block arrives one core cycle late, as pacing
+       allows, finds the queue empty inside the packet, and an ERROR
+       destroys a good packet.
+     - serious
+     - A client starts a packet only when ``avail`` reaches its
+       ``start_level`` or its queue holds a terminate block. The queue
+       counts terminate blocks through the end flag.
+     - ``test=packets``
+   * - S2
+     - Ingress budgets counted from the clock pin leave 63 ps for the
+       output path and need 450 ps of hold delay on 576 inputs.
+     - none
+     - Port budgets count from the mean clock arrival at the port
+       registers, as the constraints set them, so insertion delay does
+       not enter the budget. The integration notes state the reference.
+     - port budgets in sign-off timing after the clock tree
+   * - S3
+     - With the core side alone in reset, ``phy_data`` had no defined
+       value. Holding the last block repeats client data, and clearing it
+       sends an illegal header.
+     - serious
+     - The PHY output sends LOCAL_FAULT whenever the FIFO is empty or the
+       core side is in reset, and resumes at OVERHEAD index 0.
+     - ``test=resets``
+   * - P1
+     - The partition's ports are registered on both sides, so the
+       conflict check could not sit in the demand register's cycle.
+     - moderate
+     - The check takes its own stage, and the pipeline is 9 cycles
+       against the bound of 10. The FIFO depth is derived for 10.
+     - RTL assertion that each top slot is written within 10 cycles
+   * - V1
+     - PHY 3 is held in reset for milliseconds and software reads a
+       register of partition 3. The partition cannot answer in reset, so
+       the register port waits for ever and blocks every address.
+     - serious
+     - The top forwards an access to a partition only while its
+       ``part_ready`` is high and answers it otherwise. ``PART_STATUS``
+       moved into the top.
+     - ``test=resets``
+   * - V2
+     - A core reset clears the write pointer while the PHY side still
+       reads. The jump back is not a one-bit Gray change, so the PHY side
+       sees 19 entries in a 16-entry FIFO and sends stale blocks.
+     - moderate
+     - The specification gives the handshake of two ready flags. Each
+       side freezes its pointer, and clears it only while the other side
+       holds it.
+     - ``test=resets``; protocol model
+   * - V3
+     - The pacing rate was the slot rate, but overhead takes 97.7 ppm
+       and the PHY may be 100 ppm slow. A 10-slot client with no
+       deletable blocks filled 56 free words in 0.73 ms and stalled its
+       lane within the rule.
+     - moderate
+     - The rule now uses the guaranteed drain rate, and counts only
+       blocks that cannot be deleted.
+     - ``test=burst``
+   * - V4
+     - An idle that finds ``avail`` at ``hwm`` is queued, so a burst of
+       ``B`` reached ``hwm + B + 2`` words in use plus a read in flight.
+     - moderate
+     - ``hwm + B + 3 <= size``.
+     - ``test=burst``
+   * - V5
+     - With an increment of half of ``ONE``, a started packet is sent at
+       the slot rate and runs dry after 16 blocks.
+     - moderate
+     - The increment is a trim within 1000 ppm of ``ONE``, and the rate
+       rule includes it.
+     - ``test=packets``
+   * - V6
+     - The head flags of the next word sit beside the bank, about 195 um
+       from the credit unit, inside the one-cycle loop.
+     - moderate
+     - Each client keeps its head flags in registers, and the lookup of
+       the next word's flags runs beside the bank outside the loop.
+     - placement timing of ``fra_top``
+   * - V7
+     - The collision table left out enable and ``hwm`` writes against
+       blocks in the lane, a disable against blocks being read, and
+       ``OH_ID`` within a frame.
+     - moderate
+     - Rows added to the Interface specification.
+     - ``test=registers``
+   * - V8
+     - An invalid header between packets queued ERROR with its end flag
+       clear, so the client counted underruns for ever once quiet.
+     - minor
+     - The ERROR keeps the client's between-packets state.
+     - ``test=deletion``
+   * - V9
+     - A misconfigured partition 0 names a client of lane 3, and a
+       correct partition 3 loses the conflict and sends an idle inside a
+       packet.
+     - minor
+     - The partition whose index equals the bank wins, so a correct
+       partition never loses.
+     - ``test=conflict``
+   * - V10
+     - The crossbar's 520 bits cross every column boundary. The strip
+       offers about 656 M6 tracks and 290 M4 tracks where a bank blocks
+       M1 to M4.
+     - moderate
+     - Open: the strip height follows the top's global route.
+     - global route of ``fra_top``
