@@ -8,7 +8,7 @@ TOP_BOX_LIBS = $(wildcard $(PHY_ABSTRACT)/fra_phy_slow.lib)
 
 include tools/tools.mk
 
-.PHONY: synth-phy synth-top place-phy abstract-phy place-top ci-flow ci-check-cases equivalence-phy clean-flow
+.PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -49,6 +49,13 @@ place-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) place
 	LEVEL=fra_top RESULTS=$(TOP_RESULTS) MACRO_VIEWS="$(TOP_VIEWS)" $(LAYOUT_SHELL) flow/scripts/placement_report.tcl \
 		| tee $(TOP_WORK)/placement_report.txt
+
+# The clock-tree stage, from the placed databases
+cts-phy: $(PHY_RESULTS)/1_2_yosys.v
+	$(PHY_FLOW) cts
+
+cts-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) cts
 
 # The partition's views for the top, from its placed database
 abstract-phy:

@@ -16,11 +16,13 @@ proc is_buffer {inst} {
     regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
 
-# Registers beyond buffers from a pin, either way
+# The register that drives a partition input, or those that a partition
+# output feeds, through buffers only
 proc registers_at {iterm} {
     set found {}
     set pending [list [$iterm getNet]]
     set seen {}
+    set upstream [$iterm isInputSignal]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
@@ -30,16 +32,17 @@ proc registers_at {iterm} {
         dict set seen [$net getName] 1
         foreach other [$net getITerms] {
             set inst [$other getInst]
-            if {$inst eq [$iterm getInst]} {
+            if {$inst eq [$iterm getInst] || ($upstream ? ![$other isOutputSignal] : ![$other isInputSignal])} {
                 continue
             }
             if {[is_buffer $inst]} {
                 foreach pin [$inst getITerms] {
-                    if {[$pin isInputSignal] || [$pin isOutputSignal]} {
+                    if {$upstream ? [$pin isInputSignal] : [$pin isOutputSignal]} {
                         lappend pending [$pin getNet]
                     }
                 }
-            } elseif {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]} {
+            } elseif {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock] &&
+                      ($upstream || [[$other getMTerm] getName] eq "D")} {
                 lappend found $inst
             }
         }
@@ -80,27 +83,40 @@ foreach inst [$block getInsts] {
 }
 
 # BRANCHES
-set clock_nets [list [$root getName]]
+# Registers that face more than one partition, such as those of the shared
+# configuration bus, stay on the root.
+set test_pins {core_clk phy_clk scan_clk core_rst_n phy_rst_n test_mode scan_en scan_in scan_out}
+set facing {}
 dict for {lane partition} $partitions {
-    set sinks [list [$partition findITerm core_clk]]
     foreach iterm [$partition getITerms] {
-        if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {core_clk phy_clk scan_clk}} {
+        if {[$iterm getSigType] ne "SIGNAL" || [regsub {\[.*} [[$iterm getMTerm] getName] ""] in $test_pins} {
             continue
         }
         foreach register [registers_at $iterm] {
-            set clock [$register findITerm CLK]
-            set driver ""
-            foreach other [[$clock getNet] getITerms] {
-                if {[$other isOutputSignal]} {
-                    set driver [$other getInst]
-                }
+            dict set facing [$register getName] $lane 1
+        }
+    }
+}
+
+set clock_nets [list [$root getName]]
+dict for {lane partition} $partitions {
+    set sinks [list [$partition findITerm core_clk]]
+    dict for {name lanes} $facing {
+        if {[dict size $lanes] != 1 || ![dict exists $lanes $lane]} {
+            continue
+        }
+        set clock [[$block findInst $name] findITerm CLK]
+        set driver ""
+        foreach other [[$clock getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
             }
-            if {[$clock getNet] eq $root} {
-                lappend sinks $clock
-            } elseif {$driver ne "" && [regexp {^ICG} [[$driver getMaster] getName]] &&
-                      [[$driver findITerm CLK] getNet] eq $root} {
-                lappend sinks [$driver findITerm CLK]
-            }
+        }
+        if {[$clock getNet] eq $root} {
+            lappend sinks $clock
+        } elseif {$driver ne "" && [regexp {^ICG} [[$driver getMaster] getName]] &&
+                  [[$driver findITerm CLK] getNet] eq $root} {
+            lappend sinks [$driver findITerm CLK]
         }
     }
     set sinks [lsort -unique $sinks]
@@ -124,7 +140,7 @@ dict for {lane partition} $partitions {
 # Gated nets get a tree only if they are named.
 foreach inst [$block getInsts] {
     if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-        lappend clock_nets [[$inst findITerm GCLK] getNet] getName]
+        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
 global_connect

@@ -97,7 +97,7 @@ proc on_partition_port {pin} {
     if {[$pin getTypeName] eq "dbBTerm"} {
         return [expr {$level eq "fra_phy"}]
     }
-    return [expr {[[$pin getInst] getMaster] getName] eq "fra_phy"}]
+    return [expr {[[[$pin getInst] getMaster] getName] eq "fra_phy"}]
 }
 
 set classes {partition_ports macro_pins shift_domain_boundaries other}
@@ -105,6 +105,7 @@ foreach class $classes {
     dict set count $class 0
     dict set taken $class 0.0
 }
+set chain_links 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -137,6 +138,12 @@ foreach inst [$block getInsts] {
         set class shift_domain_boundaries
     }
     dict incr count $class
+    foreach pin $ends {
+        if {[$pin getTypeName] eq "dbITerm" && [[$pin getMTerm] getName] eq "SI"} {
+            incr chain_links
+            break
+        }
+    }
     dict set taken $class [expr {[dict get $taken $class] + [area $inst]}]
 }
 
@@ -149,3 +156,4 @@ foreach class $classes {
         [expr {100 * [dict get $taken $class] / $cell_area}]]
 }
 puts [format "%-26s %7s %10.2f %7.2f%% of the 8.00%% budget" total "" $total [expr {100 * $total / $cell_area}]]
+puts "$chain_links of the buffers feed a scan input"

@@ -1,0 +1,8 @@
+run,level,rtl,stage reached,setup WNS core_clk (ps),TNS core_clk (ps),hold worst (ps),overflow,DRC,std-cell area (um2),cells,record
+synth_first,fra_phy,27346b0,synthesis,-10 (estimate),,,,,863.7,5052,synth_first.rst
+synth_first,fra_top,27346b0,synthesis,+1 (estimate),,,,,8567.6,60748,synth_first.rst
+placement_first,fra_phy,27346b0,detailed placement,+75.1,0,+19.5 (ideal clock),0.099,,1038.5,5665,placement_first.rst
+placement_first_unrepaired,fra_top,27346b0,detailed placement,-240.7,-31031,+32.1 (ideal clock),0.100,,10694.0,74979,placement_first.rst
+placement_first,fra_top,27346b0,detailed placement,+35.1,0,+37.4 (ideal clock),0.100,,10840.4,76007,placement_first.rst
+cts_trial,fra_phy,27346b0,clock tree,-2.2,,-19.4,,,1158.4,,cts_trial.rst
+cts_trial,fra_top,27346b0,clock tree,+3.2,,+10.8,,,12123.3,,cts_trial.rst
