@@ -8,7 +8,7 @@ TOP_BOX_LIBS = $(wildcard $(PHY_ABSTRACT)/fra_phy_slow.lib)
 
 include tools/tools.mk
 
-.PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top ci-flow ci-check-cases equivalence-phy clean-flow
+.PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -56,6 +56,20 @@ cts-phy: $(PHY_RESULTS)/1_2_yosys.v
 
 cts-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) cts
+
+# Floorplan and scan check, and hold buffers by cause, of a level's stage
+STAGE ?= 3_place
+check-phy:
+	LEVEL=fra_phy DB=$(PHY_RESULTS)/$(STAGE).odb CONFIG=flow/fra_phy/config.mk $(LAYOUT_SHELL) checks/placement.tcl
+
+check-top:
+	LEVEL=fra_top DB=$(TOP_RESULTS)/$(STAGE).odb CONFIG=flow/fra_top/config.mk $(LAYOUT_SHELL) checks/placement.tcl
+
+hold-phy:
+	LEVEL=fra_phy DB=$(PHY_RESULTS)/$(STAGE).odb $(LAYOUT_SHELL) flow/scripts/hold_report.tcl
+
+hold-top:
+	LEVEL=fra_top DB=$(TOP_RESULTS)/$(STAGE).odb $(LAYOUT_SHELL) flow/scripts/hold_report.tcl
 
 # The partition's views for the top, from its placed database
 abstract-phy:

@@ -1,6 +1,4 @@
 # FLOORPLAN AND SCAN CHECK
-# Holds a placed level and its flow settings to the floorplan and scan
-# targets. Every failure is printed, and the session exits 1 if any.
 set level $::env(LEVEL)
 set failures 0
 proc fail {message} {

@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 }
 
 # BRANCHES
-# Registers that face more than one partition, such as those of the shared
+# Registers that face more than one partition, such as those of the common
 # configuration bus, stay on the root.
 set test_pins {core_clk phy_clk scan_clk core_rst_n phy_rst_n test_mode scan_en scan_in scan_out}
 set facing {}

@@ -29,5 +29,5 @@ if {[info exists bank_clock_pins]} {
 
 set ::clock_tree_built 1
 read_sdc $::env(FRA_SDC_FILE)
-repair_timing_helper
+repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 detailed_placement

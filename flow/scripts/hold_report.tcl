@@ -1,9 +1,6 @@
 # HOLD BUFFERS BY CAUSE
-# Every hold buffer of a level is put in one of four classes, in this order:
-# it sits on a path to or from a partition port, it feeds a macro pin, it
-# sits between registers of two functional clock domains (which meet only in
-# shift, on scan_clk), or other. Area is given against the level's
-# standard-cell area and the specification's 8% budget.
+# A buffer takes the first class that fits: partition port, macro pin,
+# registers of two functional domains (these meet only in shift), other.
 set level $::env(LEVEL)
 set prefix [expr {[info exists ::env(HOLD_PREFIX)] ? $::env(HOLD_PREFIX) : "hold"}]
 read_db $::env(DB)

@@ -1,6 +1,4 @@
 # PLACEMENT TIMING
-# The placed database at the slow corner with the functional mode's
-# constraints, derates and uncertainty, and wires estimated from placement.
 set level $::env(LEVEL)
 source $::env(FRA_ROOT)/flow/scripts/libraries.tcl
 read_db $::env(RESULTS)/3_place.odb
