@@ -52,6 +52,7 @@ module fra_config (
   localparam int WORD_DELETE = 7;
 
   logic              decoded;
+  logic              enable_write;
   logic              waiting;
   logic [2:0]        wait_count;
   logic              operation_write;
@@ -89,6 +90,7 @@ module fra_config (
   always_ff @(posedge clk) begin
     if (reset) begin
       decoded <= 1'b0;
+      enable_write <= 1'b0;
       operation_write <= 1'b0;
       select_id <= 1'b0;
       select_scratch <= 1'b0;
@@ -98,6 +100,7 @@ module fra_config (
       select_partition <= '0;
     end else begin
       decoded <= access_valid;
+      enable_write <= decoded && operation_write && select_word[WORD_CONFIG];
       if (access_valid) begin
         operation_write <= access_write;
         select_id <= access_address == 16'h0000;
@@ -171,11 +174,12 @@ module fra_config (
 
     assign write_word = {8{decoded && operation_write && select_client[c]}} & select_word;
 
-    // Enable loads on every write, the region only while disabled.
+    // The region loads only while the client is disabled, and the enable
+    // bit one cycle after it, so the queue clears with the new region.
     always_ff @(posedge clk) begin
       if (reset) begin
         enable[c] <= 1'b0;
-      end else if (write_word[WORD_CONFIG]) begin
+      end else if (enable_write && select_client[c]) begin
         enable[c] <= access_wdata[0];
       end
     end
