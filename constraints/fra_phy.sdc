@@ -39,19 +39,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Clock per side of the partition in this mode
+# Clocks per side of the partition in this mode. In shift only the scan
+# ports carry a budget, as in the specification's limits.
 switch $sdc_mode {
     func {
         set core_clocks core_clk
         set phy_clocks phy_clk
+        set reset_clocks {core_clk phy_clk}
     }
     shift {
-        set core_clocks scan_clk
-        set phy_clocks scan_clk
+        set core_clocks {}
+        set phy_clocks {}
+        set reset_clocks {scan_clk scan_clk}
     }
     default {
         set core_clocks {core_clk scan_clk}
         set phy_clocks {phy_clk scan_clk}
+        set reset_clocks {core_clk phy_clk}
     }
 }
 
@@ -70,6 +74,23 @@ if {![info exists sdc_timing_view]} {
 set_load 10.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+
+# Ports that carry nothing in a mode are bounded like asynchronous pins, so
+# that no path through them goes unchecked.
+proc bound_idle_ports {clock inputs outputs} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside 0.0 $inputs
+    set_output_delay {*}$outside 0.0 $outputs
+    # Idle inputs, bounded
+    set_max_delay -ignore_clock_latency 2000.0 -from $inputs
+    # Idle inputs need no hold
+    set_false_path -hold -from $inputs
+    # Idle outputs, bounded
+    set_max_delay -ignore_clock_latency 2000.0 -to $outputs
+    # Idle outputs need no hold
+    set_false_path -hold -to $outputs
+}
+
 
 # CORE-SIDE PORTS
 # Each of these ports sits between a register here and one in the top, so the
@@ -101,19 +122,10 @@ foreach clock $phy_clocks {
 }
 
 # SCAN PORTS
+# The scan ports are idle in functional mode, and the functional ports in
+# shift.
 if {$sdc_mode eq "func"} {
-    set outside [at_mean_arrival core_clk]
-    set_input_delay {*}$outside 0.0 [get_ports scan_in*]
-    set_output_delay {*}$outside 0.0 [get_ports scan_out*]
-    # The chains carry nothing in functional mode, so their ports are bounded
-    # like asynchronous pins and no path through them goes unchecked.
-    set_max_delay -ignore_clock_latency 2000.0 -from [get_ports scan_in*]
-    # Scan inputs are unused in functional mode
-    set_false_path -hold -from [get_ports scan_in*]
-    # Scan outputs are unused in functional mode, bounded as the inputs
-    set_max_delay -ignore_clock_latency 2000.0 -to [get_ports scan_out*]
-    # Scan outputs are unused in functional mode
-    set_false_path -hold -to [get_ports scan_out*]
+    bound_idle_ports core_clk [get_ports scan_in*] [get_ports scan_out*]
 } else {
     set outside [at_mean_arrival scan_clk]
     set_input_delay {*}$outside -max 2000.0 [get_ports scan_in*]
@@ -121,9 +133,13 @@ if {$sdc_mode eq "func"} {
     set_output_delay {*}$outside -max 2000.0 [get_ports scan_out*]
     set_output_delay {*}$outside -add_delay -min 0.0 [get_ports scan_out*]
 }
+if {$sdc_mode eq "shift"} {
+    bound_idle_ports scan_clk [concat $core_inputs [get_ports pcs_ready]] [concat $core_outputs [get_ports phy_data*]]
+}
 
 if {$sdc_mode eq "both"} {
     # The enable changes only between shift and capture, on the scan clock.
+    set outside [at_mean_arrival scan_clk]
     set_input_delay {*}$outside -max 2000.0 [get_ports scan_en]
     set_input_delay {*}$outside -add_delay -min 0.0 [get_ports scan_en]
 }
@@ -132,9 +148,9 @@ if {$sdc_mode eq "both"} {
 # Both resets are asynchronous at the pins and enter through synchronizers.
 # The input delays give the paths a start, and the bound below replaces the
 # clock's requirement.
-set outside [at_mean_arrival [lindex $core_clocks 0]]
+set outside [at_mean_arrival [lindex $reset_clocks 0]]
 set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
-set outside [at_mean_arrival [lindex $phy_clocks 0]]
+set outside [at_mean_arrival [lindex $reset_clocks 1]]
 set_input_delay {*}$outside 0.0 [get_ports phy_rst_n]
 # Each synchronizer's first stage within one core_clk period of the pin
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n phy_rst_n}]

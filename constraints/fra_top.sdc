@@ -13,19 +13,29 @@ set reg_period 4000.0
 set scan_period 10000.0
 set lanes {0 1 2 3 4 5 6 7}
 
-# Every clock is defined in both modes. In shift the top's root muxes and
-# the partitions' PHY muxes pass scan_clk alone.
+# The top's root muxes pass scan_clk in shift. Each partition's PHY side
+# then runs on scan_clk through a mux of its own, which the partition's
+# timing view does not show, so in shift the view takes scan_clk at its
+# phy_clk pin.
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
-foreach lane $lanes {
-    create_clock -name phy_clk$lane -period $phy_period [get_ports phy_clk$lane]
-}
-create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
 set_clock_uncertainty -setup 120.0 [get_clocks reg_clk]
-set_clock_uncertainty -setup 38.40 [get_clocks phy_clk*]
+set_clock_uncertainty -hold 8.0 [get_clocks {core_clk reg_clk}]
+if {$sdc_mode ne "shift"} {
+    foreach lane $lanes {
+        create_clock -name phy_clk$lane -period $phy_period [get_ports phy_clk$lane]
+    }
+    set_clock_uncertainty -setup 38.40 [get_clocks phy_clk*]
+    set_clock_uncertainty -hold 8.0 [get_clocks phy_clk*]
+}
+if {$sdc_mode eq "func"} {
+    create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+} else {
+    create_clock -name scan_clk -period $scan_period -add [get_ports {scan_clk phy_clk*}]
+}
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8.0 [all_clocks]
+set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 
 if {$sdc_mode eq "both"} {
     # The clock muxes pass either the functional clocks or scan_clk, never
@@ -37,7 +47,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Clock per interface in this mode
+# Clocks per interface in this mode. In shift only the scan ports carry a
+# budget, as in the specification's limits.
 switch $sdc_mode {
     func {
         set core_clocks core_clk
@@ -45,9 +56,9 @@ switch $sdc_mode {
         set phy_clocks {}
     }
     shift {
-        set core_clocks scan_clk
-        set reg_clocks scan_clk
-        set phy_clocks scan_clk
+        set core_clocks {}
+        set reg_clocks {}
+        set phy_clocks {}
     }
     default {
         set core_clocks {core_clk scan_clk}
@@ -75,6 +86,23 @@ set_load 10.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Ports that carry nothing in a mode are bounded like asynchronous pins, so
+# that no path through them goes unchecked.
+proc bound_idle_ports {clock inputs outputs} {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside 0.0 $inputs
+    set_output_delay {*}$outside 0.0 $outputs
+    # Idle inputs, bounded
+    set_max_delay -ignore_clock_latency 2000.0 -from $inputs
+    # Idle inputs need no hold
+    set_false_path -hold -from $inputs
+    # Idle outputs, bounded
+    set_max_delay -ignore_clock_latency 2000.0 -to $outputs
+    # Idle outputs need no hold
+    set_false_path -hold -to $outputs
+}
+
+
 # INGRESS PORTS
 set ingress_inputs [get_ports {ing_valid* ing_client* ing_data*}]
 set add {}
@@ -101,7 +129,7 @@ foreach clock $reg_clocks {
 }
 
 # PHY PORTS
-# Lane K's ports are timed on phy_clkK, and also on scan_clk where it runs.
+# Lane K's ports are timed on phy_clkK, and in the flow on scan_clk too.
 foreach lane $lanes {
     set add {}
     set clocks $phy_clocks
@@ -119,19 +147,10 @@ foreach lane $lanes {
 }
 
 # SCAN PORTS
+# The scan ports are idle in functional mode, and the functional ports in
+# shift.
 if {$sdc_mode eq "func"} {
-    set outside [at_mean_arrival core_clk]
-    set_input_delay {*}$outside 0.0 [get_ports scan_in*]
-    set_output_delay {*}$outside 0.0 [get_ports scan_out*]
-    # The chains carry nothing in functional mode, so their ports are bounded
-    # like asynchronous pins and no path through them goes unchecked.
-    set_max_delay -ignore_clock_latency 2000.0 -from [get_ports scan_in*]
-    # Scan inputs are unused in functional mode
-    set_false_path -hold -from [get_ports scan_in*]
-    # Scan outputs are unused in functional mode, bounded as the inputs
-    set_max_delay -ignore_clock_latency 2000.0 -to [get_ports scan_out*]
-    # Scan outputs are unused in functional mode
-    set_false_path -hold -to [get_ports scan_out*]
+    bound_idle_ports core_clk [get_ports scan_in*] [get_ports scan_out*]
 } else {
     set outside [at_mean_arrival scan_clk]
     set_input_delay {*}$outside -max 2000.0 [get_ports scan_in*]
@@ -139,9 +158,13 @@ if {$sdc_mode eq "func"} {
     set_output_delay {*}$outside -max 2000.0 [get_ports scan_out*]
     set_output_delay {*}$outside -add_delay -min 0.0 [get_ports scan_out*]
 }
+if {$sdc_mode eq "shift"} {
+    bound_idle_ports scan_clk [concat $ingress_inputs $register_inputs [get_ports pcs_ready*]] [concat [get_ports ing_ready*] $register_outputs [get_ports phy_data*]]
+}
 
 if {$sdc_mode eq "both"} {
     # The enable changes only between shift and capture, on the scan clock.
+    set outside [at_mean_arrival scan_clk]
     set_input_delay {*}$outside -max 2000.0 [get_ports scan_en]
     set_input_delay {*}$outside -add_delay -min 0.0 [get_ports scan_en]
 }
@@ -150,9 +173,11 @@ if {$sdc_mode eq "both"} {
 # The resets are asynchronous at the pins and enter through synchronizers.
 # The input delays give the paths a start, and the bound below replaces the
 # clock's requirement.
-set outside [at_mean_arrival [lindex $core_clocks 0]]
+set core_reset_clock [expr {$sdc_mode eq "shift" ? "scan_clk" : "core_clk"}]
+set reg_reset_clock [expr {$sdc_mode eq "shift" ? "scan_clk" : "reg_clk"}]
+set outside [at_mean_arrival $core_reset_clock]
 set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
-set outside [at_mean_arrival [lindex $reg_clocks 0]]
+set outside [at_mean_arrival $reg_reset_clock]
 set_input_delay {*}$outside 0.0 [get_ports reg_rst_n]
 foreach lane $lanes {
     set outside [at_mean_arrival [expr {$sdc_mode eq "shift" ? "scan_clk" : "phy_clk$lane"}]]
