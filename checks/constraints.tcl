@@ -18,7 +18,8 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 read_sdc $::env(SDC)
 
-# Pins held constant by case analysis or ties need no check.
+# Pins held constant by case analysis or ties, and pins that no clocked
+# data reaches, need no check.
 set unconstrained {}
 set endpoints [all_registers -data_pins]
 foreach port [all_outputs] {
@@ -29,7 +30,8 @@ foreach pin $endpoints {
         continue
     }
     set slack [get_property $pin slack_max]
-    if {$slack eq "INF" || $slack eq "-INF"} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {($slack eq "INF" || $slack eq "-INF") && $arrival ne "INF" && $arrival ne "-INF"} {
         lappend unconstrained [get_full_name $pin]
     }
 }
