@@ -103,9 +103,15 @@ ci-flow: synth-phy
 		> $(CI_WORK)/placement.log 2>&1 || { grep FAIL $(CI_WORK)/placement.log | head -20; exit 1; }
 	tail -1 $(CI_WORK)/placement.log
 	$(MAKE) equivalence-phy EQ_DIR=$(EQ_DIR) EQ_DB=$(EQ_DB)
+	$(MAKE) ci-check-cases
 
-# The placement check must fail on each bad case.
+# The placement and constraints checks must fail on each bad case.
 ci-check-cases:
+	if DB=$(EQ_DB) SDC=tests/cases/constraints_check_bad.sdc $(LAYOUT_SHELL) checks/constraints.tcl \
+		> $(CI_WORK)/case.log 2>&1; then \
+		echo "tests/cases/constraints_check_bad.sdc passed the check"; exit 1; \
+	fi
+	grep FAIL $(CI_WORK)/case.log
 	for case in tests/cases/placement_check_*.tcl; do \
 		if LEVEL=fra_phy DB=$(EQ_DB) CONFIG=flow/fra_phy/config.mk EDIT=$$case \
 			$(LAYOUT_SHELL) checks/placement.tcl > $(CI_WORK)/case.log 2>&1; then \
