@@ -336,9 +336,9 @@ module fra_config (
   end
 
   // INVARIANTS
-  one_access : assert property (@(posedge clk) disable iff (reset)
+  one_access : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     access_valid |-> !decoded && !waiting);
-  one_client_selected : assert property (@(posedge clk) disable iff (reset)
+  one_client_selected : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $onehot0(select_client));
 
 endmodule

@@ -81,7 +81,7 @@ module fra_credit (
     end
 
     // INVARIANTS
-    credit_range : assert property (@(posedge clk) disable iff (reset)
+    credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       credit >= FLOOR && credit <= ONE);
   end
 

@@ -98,7 +98,7 @@ module fra_demand (
   // INVARIANTS
   for (genvar k = 0; k < 8; k++) begin : g_check
     for (genvar j = 0; j < k; j++) begin : g_pair
-      one_read_per_bank : assert property (@(posedge clk) disable iff (reset)
+      one_read_per_bank : assert property (@(posedge clk) disable iff (reset !== 1'b0)
         !(token_served[j] && token_served[k] && token_bank[j] == token_bank[k]));
     end
   end

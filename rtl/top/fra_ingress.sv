@@ -174,9 +174,9 @@ module fra_ingress #(
   end
 
   // INVARIANTS
-  hold_only_when_valid : assert property (@(posedge clk) disable iff (reset)
+  hold_only_when_valid : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     write_hold |-> write_valid);
-  no_push_when_full : assert property (@(posedge clk) disable iff (reset)
+  no_push_when_full : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     push |-> !entry_valid[1]);
 
 endmodule

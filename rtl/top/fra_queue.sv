@@ -233,15 +233,15 @@ module fra_queue (
     assign may_start[c] = (avail[c] >= start_level[c]) || (terminate_count[c] != 7'd0);
 
     // INVARIANTS
-    count_order : assert property (@(posedge clk) disable iff (reset)
+    count_order : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       avail[c] <= in_use[c] && in_use[c] <= size[c]);
-    space_exact : assert property (@(posedge clk) disable iff (reset)
+    space_exact : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       enable[c] |-> space[c] == (in_use[c] < size[c]));
-    terminate_bound : assert property (@(posedge clk) disable iff (reset)
+    terminate_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       terminate_count[c] <= avail[c]);
-    head_flags_exact : assert property (@(posedge clk) disable iff (reset)
+    head_flags_exact : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       enable[c] && !avail_zero |-> head_flags[c] == {boundary_rows[lane[c]][head[c]], end_rows[lane[c]][head[c]]});
-    next_flags_exact : assert property (@(posedge clk) disable iff (reset)
+    next_flags_exact : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       enable[c] && avail_two |-> next_current == {boundary_rows[lane[c]][head_next[c]], end_rows[lane[c]][head_next[c]]});
   end
 
@@ -322,7 +322,7 @@ module fra_queue (
     end
 
     // INVARIANTS
-    no_read_write_collision : assert property (@(posedge clk) disable iff (reset)
+    no_read_write_collision : assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(read_enable[l] && write_enable[l] && read_address[l] == write_address[l]));
   end
 

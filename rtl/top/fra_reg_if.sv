@@ -111,9 +111,9 @@ module fra_reg_if (
   end
 
   // INVARIANTS
-  ack_is_pulse : assert property (@(posedge reg_clock) disable iff (reg_reset)
+  ack_is_pulse : assert property (@(posedge reg_clock) disable iff (reg_reset !== 1'b0)
     reg_ack |=> !reg_ack);
-  done_only_when_busy : assert property (@(posedge core_clock) disable iff (core_reset)
+  done_only_when_busy : assert property (@(posedge core_clock) disable iff (core_reset !== 1'b0)
     access_done |-> busy);
 
 endmodule
