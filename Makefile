@@ -73,7 +73,7 @@ hold-top:
 
 # The partition's views for the top, from its placed database
 abstract-phy:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		CORNER=$$corner STAGE=3_place RESULTS=$(PHY_RESULTS) ABSTRACT_DIR=$(PHY_ABSTRACT) \
 		$(LAYOUT_SHELL) flow/scripts/write_abstract.tcl > $(PHY_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
 	done

@@ -11,6 +11,8 @@ read_db $::env(RESULTS)/$::env(STAGE).odb
 read_libraries $corner
 set sdc_timing_view 1
 read_sdc $::env(FRA_ROOT)/constraints/fra_phy_func.sdc
+# The top derates the views, so they carry none of their own.
+unset_timing_derate
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
