@@ -168,7 +168,8 @@ covers it. Runs are named by their testbench plusargs.
      - An idle that finds ``avail`` at ``hwm`` is queued, so a burst of
        ``B`` reached ``hwm + B + 2`` words in use plus a read in flight.
      - moderate
-     - ``hwm + B + 3 <= size``.
+     - ``hwm + B + 5 <= size``, which also covers the two cycles for
+       which the deletion flag is registered.
      - ``test=burst``
    * - V5
      - With an increment of half of ``ONE``, a started packet is sent at

@@ -197,8 +197,8 @@ Lane L transfers a block at a rising edge of ``core_clk`` where both
 ``ing_valid[L]`` and ``ing_ready[L]`` are high. ``ing_ready`` is
 registered and does not depend on ``ing_valid`` in the same cycle. It is
 low while the core domain is in reset. The lane has a two-entry skid
-buffer, so ``ing_ready`` falls one cycle after the lane's write stage
-stops.
+buffer, so ``ing_ready`` falls at most two cycles after the lane's write
+stage stops.
 
 Lane L carries only clients whose ``lane`` field is L. A block is queued
 only if its client is enabled and its ``lane`` is L in the cycle of its
@@ -226,10 +226,9 @@ unit drops the block if it is
   lane L queued, for any client, where that block was for the same
   client.
 
-The count compared with ``hwm`` is the client's ``avail`` in the cycle of
-the check, plus one if the lane's write stage holds a block of the same
-client in that cycle. An idle that finds the count equal to ``hwm`` is
-queued.
+The check uses a registered flag, ``avail > hwm``, that is up to two
+cycles old, so up to two more deletable blocks than the rule alone allows
+can be queued above ``hwm``. The sizing rule below counts them.
 
 Data, start, terminate and every other block are never dropped. A lone
 ordered set is never dropped, because the first copy of a run is always
@@ -267,14 +266,15 @@ deletable (idles and repeated sequence ordered sets are deletable), where
 ``B`` is the burst allowance. The registers must satisfy
 
 * ``start_level <= hwm``, and
-* ``hwm + B + 3 <= size``, and
+* ``hwm + B + 5 <= size``, and
 * ``inc`` within 1000 ppm of ``ONE``, since a packet is sent at the slot
   rate once it has started.
 
 Within this rule a client never stalls its lane, since deletion holds
 ``avail`` near ``hwm`` when the client sends deletable blocks faster
-than its slots drain. The three extra words cover the idle that finds
-``avail`` at ``hwm``, the write stage and a read in flight. A client that breaks the rule stalls its lane and is seen in its
+than its slots drain. The five extra words cover the idle that finds
+``avail`` at ``hwm``, two more that pass while the deletion flag is
+registered, the write stage and a read in flight. A client that breaks the rule stalls its lane and is seen in its
 ``STALL`` counter.
 
 Calendar and demands
@@ -712,7 +712,8 @@ within that window may be lost. A reset of one domain alone does this:
   output sends LOCAL_FAULT until the core side writes OVERHEAD index 0
   again. The FIFO is flushed, and no entry written before the reset is
   sent after the PHY side has seen it. A register request in progress
-  completes after the reset, against the reset state.
+  completes after the reset, against the reset state. A read whose
+  acknowledge meets the start of the reset may return 0.
 * ``reg_rst_n``: ``reg_ack`` stays low. A request in progress may or may
   not have taken effect. The core logic is not disturbed, and the first
   request after the reset completes normally.
