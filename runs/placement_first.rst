@@ -87,3 +87,15 @@ Not checked: timing after the clock tree, hold, routing and congestion
 beyond the placer's overflow of 0.10. The top's figures rest on the
 partition's abstract and the banks' typical-only view, so they are
 estimates.
+
+Rerun on later RTL
+------------------
+
+On the RTL at commit c768e94 the partition was unchanged (5,665 cells,
++75.1 ps). The top synthesized to 60,612 cells and placed at 75,236, in an
+outline of 315.8 x 126.4 um, with its worst core_clk path at +32.6 ps:
+
+.. code-block:: text
+
+   32.6  20  u_config.g_client[18].u_region.value[9]/QN  u_queue.lookup_address[46]/D
+   34.8  23  u_demand.demand_client[1]/QN  u_demand.step_table[30]/D

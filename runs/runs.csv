@@ -6,3 +6,7 @@ placement_first_unrepaired,fra_top,27346b0,detailed placement,-240.7,-31031,+32.
 placement_first,fra_top,27346b0,detailed placement,+35.1,0,+37.4 (ideal clock),0.100,,10840.4,76007,placement_first.rst
 cts_trial,fra_phy,27346b0,clock tree,-2.2,,-19.4,,,1158.4,,cts_trial.rst
 cts_trial,fra_top,27346b0,clock tree,+3.2,,+10.8,,,12123.3,,cts_trial.rst
+placement_rerun,fra_phy,c768e94,detailed placement,+75.1,0,+19.5 (ideal clock),0.099,,1038.5,5665,placement_first.rst
+placement_rerun,fra_top,c768e94,detailed placement,+32.6,0,+37.6 (ideal clock),0.099,,10705.0,75236,placement_first.rst
+early_signoff,fra_phy,c768e94,placement (constraints only),,,,,,,,early_signoff.rst
+early_signoff,fra_top,c768e94,placement (constraints only),,,,,,,,early_signoff.rst
