@@ -60,6 +60,13 @@ buffers, 9.9% of the area:
    4109 of the buffers feed a scan input
 
 Setup (+3.2 ps) and hold (+10.8 ps) were met after repair, at that cost.
+
+A second trial left the gated nets unnamed, so that the tree builder took
+the whole clock from the root. It did no better: the registers spread from
+383 to 760 ps, the taps put the partitions' pins at 354 to 362 ps, early
+against the top's registers, and repair took 12,990 hold buffers (9.9%),
+5,031 of them on paths to and from the partitions. The plan's script keeps
+the first form.
 The clock-tree stage must build the gated branches in one balanced tree,
 keep the taps for the port-facing registers, and bound the skew; the
 trial's branch and bank scripts stand, the naming of gated nets does not.
