@@ -37,10 +37,12 @@ module fra_config (
   output logic [7:0][5:0]   cfg_addr,
   output logic [7:0][31:0]  cfg_wdata,
   input  logic [7:0]        cfg_ack,
-  input  logic [7:0][31:0]  cfg_rdata
+  input  logic [7:0][31:0]  cfg_rdata,
+  input  logic [7:0]        part_ready
 );
 
   localparam logic [31:0] ID = 32'h46524131;
+  localparam logic [16:0] INCREMENT_LIMIT = 17'h10000;
 
   // Words of a client's block of 16 addresses
   localparam int WORD_CONFIG = 0;
@@ -54,7 +56,6 @@ module fra_config (
   logic              decoded;
   logic              enable_write;
   logic              waiting;
-  logic [2:0]        wait_count;
   logic              operation_write;
   logic              select_id;
   logic              select_scratch;
@@ -62,10 +63,12 @@ module fra_config (
   logic [31:0]       select_client;
   logic [7:0]        select_word;
   logic [7:0]        select_partition;
+  logic [7:0]        select_status;
 
   logic              address_counter;
   logic              address_client;
   logic              address_partition;
+  logic              address_status;
   logic [4:0]        address_client_index;
 
   logic [31:0]       scratch;
@@ -76,6 +79,9 @@ module fra_config (
   logic [31:0]       stall_increment;
   logic [31:0]       delete_increment;
   logic [31:0]       read_value;
+  logic [16:0]       increment_data;
+  logic [7:0]        part_ready_capture;
+  logic              forward;
   logic [7:0]        cfg_ack_capture;
   logic [7:0][31:0]  cfg_rdata_capture;
   logic              partition_answered;
@@ -85,41 +91,40 @@ module fra_config (
   assign address_counter = access_address[15:5] == '0 && access_address[4:3] != 2'd0;
   assign address_client = access_address[15:10] == '0 && (access_address[9] ^ access_address[8]) && !access_address[3];
   assign address_partition = access_address[15:11] == 5'b00010 && access_address[7:6] == 2'd0;
+  assign address_status = access_address[15:3] == 13'h0004;
   assign address_client_index = {access_address[9], access_address[7:4]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       decoded <= 1'b0;
       enable_write <= 1'b0;
-      operation_write <= 1'b0;
-      select_id <= 1'b0;
-      select_scratch <= 1'b0;
-      select_counter <= '0;
-      select_client <= '0;
-      select_word <= '0;
-      select_partition <= '0;
     end else begin
       decoded <= access_valid;
       enable_write <= decoded && operation_write && select_word[WORD_CONFIG];
-      if (access_valid) begin
-        operation_write <= access_write;
-        select_id <= access_address == 16'h0000;
-        select_scratch <= access_address == 16'h0001;
-        for (int g = 0; g < 3; g++) begin
-          for (int i = 0; i < 8; i++) begin
-            select_counter[g][i] <= address_counter && access_address[4:3] == 2'(g + 1) && access_address[2:0] == 3'(i);
-          end
-        end
-        for (int c = 0; c < 32; c++) begin
-          select_client[c] <= address_client && address_client_index == 5'(c);
-        end
-        for (int w = 0; w < 8; w++) begin
-          select_word[w] <= access_address[2:0] == 3'(w);
-        end
-        for (int k = 0; k < 8; k++) begin
-          select_partition[k] <= address_partition && access_address[10:8] == 3'(k);
-        end
+    end
+  end
+
+  // Access decode. The access fields hold from access_valid to the next
+  // access, so the decode loads every cycle and is used only while decoded
+  // or waiting is set.
+  always_ff @(posedge clk) begin
+    operation_write <= access_write;
+    select_id <= access_address == 16'h0000;
+    select_scratch <= access_address == 16'h0001;
+    for (int g = 0; g < 3; g++) begin
+      for (int i = 0; i < 8; i++) begin
+        select_counter[g][i] <= address_counter && access_address[4:3] == 2'(g + 1) && access_address[2:0] == 3'(i);
       end
+    end
+    for (int c = 0; c < 32; c++) begin
+      select_client[c] <= address_client && address_client_index == 5'(c);
+    end
+    for (int w = 0; w < 8; w++) begin
+      select_word[w] <= access_address[2:0] == 3'(w);
+    end
+    for (int k = 0; k < 8; k++) begin
+      select_partition[k] <= address_partition && access_address[10:8] == 3'(k);
+      select_status[k] <= address_status && access_address[2:0] == 3'(k);
     end
   end
 
@@ -169,6 +174,8 @@ module fra_config (
     end
   end
 
+  assign increment_data = access_wdata[16:0] > INCREMENT_LIMIT ? INCREMENT_LIMIT : access_wdata[16:0];
+
   for (genvar c = 0; c < 32; c++) begin : g_client
     logic [7:0] write_word;
 
@@ -207,7 +214,7 @@ module fra_config (
       .reset   (reset),
       .scan_en (scan_en),
       .load    (write_word[WORD_INCREMENT_A]),
-      .data    (access_wdata[16:0]),
+      .data    (increment_data),
       .value   (increment_a[c])
     );
 
@@ -216,7 +223,7 @@ module fra_config (
       .reset   (reset),
       .scan_en (scan_en),
       .load    (write_word[WORD_INCREMENT_B]),
-      .data    (access_wdata[16:0]),
+      .data    (increment_data),
       .value   (increment_b[c])
     );
 
@@ -249,53 +256,62 @@ module fra_config (
   end
 
   // READ SELECT
+  // Each group is an AND-OR of its one-hot selects: clients by word first,
+  // then the words, the counters and the global registers.
   always_comb begin
-    read_value = '0;
-    if (select_id) begin
-      read_value = ID;
+    logic [7:0][31:0] client_word;
+
+    client_word = '0;
+    for (int c = 0; c < 32; c++) begin
+      client_word[0] = client_word[0] | ({32{select_client[c]}} & {15'h0, size[c], base[c], lane[c], enable[c]});
+      client_word[1] = client_word[1] | ({32{select_client[c]}} & {17'h0, start_level[c], 1'b0, high_watermark[c]});
+      client_word[2] = client_word[2] | ({32{select_client[c]}} & {15'h0, increment_a[c]});
+      client_word[3] = client_word[3] | ({32{select_client[c]}} & {15'h0, increment_b[c]});
+      client_word[4] = client_word[4] | ({32{select_client[c]}} & {17'h0, in_use[c], 1'b0, avail[c]});
+      client_word[5] = client_word[5] | ({32{select_client[c]}} & {16'h0, underrun_count[c]});
+      client_word[6] = client_word[6] | ({32{select_client[c]}} & {16'h0, stall_count[c]});
+      client_word[7] = client_word[7] | ({32{select_client[c]}} & {16'h0, delete_count[c]});
     end
-    if (select_scratch) begin
-      read_value = read_value | scratch;
+
+    read_value = ({32{select_id}} & ID) | ({32{select_scratch}} & scratch);
+    for (int w = 0; w < 8; w++) begin
+      read_value = read_value | ({32{select_word[w]}} & client_word[w]);
     end
     for (int g = 0; g < 3; g++) begin
       for (int i = 0; i < 8; i++) begin
-        read_value = read_value | (select_counter[g][i] ? {16'h0, lane_count[g][i]} : 32'h0);
+        read_value = read_value | ({32{select_counter[g][i]}} & {16'h0, lane_count[g][i]});
       end
     end
-    for (int c = 0; c < 32; c++) begin
-      if (select_client[c]) begin
-        read_value = read_value | (select_word[0] ? {15'h0, size[c], base[c], lane[c], enable[c]} : 32'h0);
-        read_value = read_value | (select_word[1] ? {17'h0, start_level[c], 1'b0, high_watermark[c]} : 32'h0);
-        read_value = read_value | (select_word[2] ? {15'h0, increment_a[c]} : 32'h0);
-        read_value = read_value | (select_word[3] ? {15'h0, increment_b[c]} : 32'h0);
-        read_value = read_value | (select_word[4] ? {17'h0, in_use[c], 1'b0, avail[c]} : 32'h0);
-        read_value = read_value | (select_word[5] ? {16'h0, underrun_count[c]} : 32'h0);
-        read_value = read_value | (select_word[6] ? {16'h0, stall_count[c]} : 32'h0);
-        read_value = read_value | (select_word[7] ? {16'h0, delete_count[c]} : 32'h0);
-      end
+    for (int k = 0; k < 8; k++) begin
+      read_value = read_value | {31'h0, select_status[k] & part_ready_capture[k]};
     end
   end
 
   // PARTITION PORT REGISTERS, column K
+  // An access goes to a partition only while its captured part_ready is
+  // high. The partition answers every request that it receives, because
+  // its core side leaves reset after the top does.
+  assign forward = (select_partition & part_ready_capture) != '0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_valid <= '0;
-      cfg_write <= '0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
       cfg_ack_capture <= '0;
-      cfg_rdata_capture <= '0;
+      part_ready_capture <= '0;
     end else begin
       cfg_ack_capture <= cfg_ack;
-      cfg_rdata_capture <= cfg_rdata;
-      for (int k = 0; k < 8; k++) begin
-        cfg_valid[k] <= decoded && select_partition[k];
-        if (decoded && select_partition[k]) begin
-          cfg_write[k] <= operation_write;
-          cfg_addr[k] <= access_address[5:0];
-          cfg_wdata[k] <= access_wdata;
-        end
-      end
+      part_ready_capture <= part_ready;
+      cfg_valid <= {8{decoded}} & select_partition & part_ready_capture;
+    end
+  end
+
+  // The request fields follow the held access, qualified by cfg_valid.
+  always_ff @(posedge clk) begin
+    cfg_rdata_capture <= cfg_rdata;
+    for (int k = 0; k < 8; k++) begin
+      cfg_write[k] <= operation_write;
+      cfg_addr[k] <= access_address[5:0];
+      cfg_wdata[k] <= access_wdata;
     end
   end
 
@@ -304,34 +320,30 @@ module fra_config (
     partition_rdata = '0;
     for (int k = 0; k < 8; k++) begin
       partition_answered = partition_answered | (select_partition[k] & cfg_ack_capture[k]);
-      partition_rdata = partition_rdata | (select_partition[k] ? cfg_rdata_capture[k] : 32'h0);
+      partition_rdata = partition_rdata | ({32{select_partition[k]}} & cfg_rdata_capture[k]);
     end
   end
 
   // ACCESS SEQUENCE
-  // A partition answers two cycles after its request. The wait ends after
-  // eight cycles in any case, so a partition held in reset cannot hang the port.
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= 1'b0;
-      wait_count <= '0;
       access_done <= 1'b0;
-      access_rdata <= '0;
     end else begin
-      access_done <= 1'b0;
-      if (decoded && select_partition != '0) begin
+      access_done <= (decoded && !forward) || (waiting && partition_answered);
+      if (decoded && forward) begin
         waiting <= 1'b1;
-        wait_count <= '0;
-      end else if (decoded) begin
-        access_done <= 1'b1;
-        access_rdata <= read_value;
-      end else if (waiting && (partition_answered || wait_count == 3'd7)) begin
+      end else if (partition_answered) begin
         waiting <= 1'b0;
-        access_done <= 1'b1;
-        access_rdata <= partition_answered ? partition_rdata : 32'h0;
-      end else if (waiting) begin
-        wait_count <= wait_count + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decoded) begin
+      access_rdata <= read_value;
+    end else if (waiting) begin
+      access_rdata <= partition_rdata;
     end
   end
 
@@ -339,6 +351,8 @@ module fra_config (
   one_access : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     access_valid |-> !decoded && !waiting);
   one_client_selected : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    $onehot0(select_client));
+    decoded |-> $onehot0(select_client));
+  partition_answers : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    $past(cfg_valid != '0, 3) |-> partition_answered);
 
 endmodule

@@ -9,10 +9,14 @@ module fra_counter (
 );
 
   logic gated_clock;
+  logic saturated;
+
+  // A full count stops its clock, so the register needs no hold path.
+  assign saturated = count == 16'hFFFF;
 
   fra_clock_gate u_gate (
     .clk         (clk),
-    .enable      (increment | clear | reset),
+    .enable      ((increment & !saturated) | clear | reset),
     .test_enable (scan_en),
     .gated_clk   (gated_clock)
   );
@@ -21,7 +25,7 @@ module fra_counter (
   always_ff @(posedge gated_clock) begin
     if (reset || clear) begin
       count <= '0;
-    end else if (count != 16'hFFFF) begin
+    end else begin
       count <= count + 16'd1;
     end
   end

@@ -2,6 +2,7 @@
 module fra_credit (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   // CLIENT TABLE
   input  logic [31:0]      enable,
   input  logic [31:0][16:0] increment_a,
@@ -35,6 +36,7 @@ module fra_credit (
     logic               reach;
     logic               below_floor;
     logic               error;
+    logic               credit_clock;
 
     assign increment = step_table[c] ? 19'(increment_b[c]) : 19'(increment_a[c]);
     assign sum = credit + increment;
@@ -54,27 +56,38 @@ module fra_credit (
     assign error = active && queue_empty[c] && !between_packets[c];
 
     always_comb begin
-      credit_next = credit;
-      if (active) begin
-        if (queue_empty[c]) begin
-          credit_next = capped;
-        end else if (!head_boundary[c]) begin
-          credit_next = floored;
-        end else if (reach && may_start[c]) begin
-          credit_next = reduced;
-        end else begin
-          credit_next = capped;
-        end
+      if (queue_empty[c]) begin
+        credit_next = capped;
+      end else if (!head_boundary[c]) begin
+        credit_next = floored;
+      end else if (reach && may_start[c]) begin
+        credit_next = reduced;
+      end else begin
+        credit_next = capped;
+      end
+    end
+
+    // The credit clock runs only for a step or a clear.
+    fra_clock_gate u_credit_gate (
+      .clk         (clk),
+      .enable      (active | reset | !enable[c]),
+      .test_enable (scan_en),
+      .gated_clk   (credit_clock)
+    );
+
+    always_ff @(posedge credit_clock) begin
+      if (reset || !enable[c]) begin
+        credit <= '0;
+      end else begin
+        credit <= credit_next;
       end
     end
 
     always_ff @(posedge clk) begin
       if (reset || !enable[c]) begin
-        credit <= '0;
         sent[c] <= 1'b0;
         underrun[c] <= 1'b0;
       end else begin
-        credit <= credit_next;
         sent[c] <= send[c];
         underrun[c] <= error;
       end

@@ -4,6 +4,7 @@ module fra_ingress #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   // INGRESS PORT
   input  logic             ing_valid,
   input  logic [4:0]       ing_client,
@@ -15,12 +16,14 @@ module fra_ingress #(
   input  logic [31:0]      above_watermark,
   // WRITE STAGE
   input  logic             write_hold,
+  input  logic             write_discard,
   output logic             write_valid,
   output logic [4:0]       write_client,
   output logic [63:0]      write_payload,
   output logic             write_control,
   output logic             write_boundary,
   output logic             write_end,
+  output logic             write_error,
   // COUNTER EVENTS
   output logic             discard_event,
   output logic             header_error_event,
@@ -33,8 +36,10 @@ module fra_ingress #(
   localparam logic [65:0] ERROR = {56'h3C78F1E3C78F1E, 8'h1E, 2'b10};
 
   logic [1:0]        entry_valid;
-  logic [1:0][4:0]   entry_client;
-  logic [1:0][65:0]  entry_data;
+  logic [4:0]        first_client;
+  logic [65:0]       first_data;
+  logic [4:0]        second_client;
+  logic [65:0]       second_data;
   logic              push;
   logic              pop;
   logic              entry_valid_first;
@@ -55,10 +60,17 @@ module fra_ingress #(
   logic              drop;
   logic              keep;
   logic              last_valid;
+  logic              write_free;
+  logic              first_clock;
+  logic              second_clock;
+  logic              write_clock;
 
   // SKID BUFFER
+  // A block discarded from the write stage takes its cycle, so that the
+  // lane counts at most one discard per cycle.
+  assign write_free = !write_valid || (!write_hold && !write_discard);
   assign push = ing_valid && ing_ready;
-  assign pop = entry_valid[0] && (!write_valid || !write_hold);
+  assign pop = entry_valid[0] && write_free;
 
   assign entry_valid_first = (entry_valid[0] && !pop) || entry_valid[1] || push;
   assign entry_valid_second = (entry_valid[0] && !pop && (entry_valid[1] || push)) || (pop && entry_valid[1] && push);
@@ -66,21 +78,36 @@ module fra_ingress #(
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
-      entry_client <= '0;
-      entry_data <= '0;
       ing_ready <= 1'b0;
     end else begin
       entry_valid <= {entry_valid_second, entry_valid_first};
       ing_ready <= !entry_valid_second;
-      if (pop || !entry_valid[0]) begin
-        entry_client[0] <= entry_valid[1] ? entry_client[1] : ing_client;
-        entry_data[0] <= entry_valid[1] ? entry_data[1] : ing_data;
-      end
-      if (push) begin
-        entry_client[1] <= ing_client;
-        entry_data[1] <= ing_data;
-      end
     end
+  end
+
+  // Entry data on gated clocks
+  fra_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (pop || !entry_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  fra_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge first_clock) begin
+    first_client <= entry_valid[1] ? second_client : ing_client;
+    first_data <= entry_valid[1] ? second_data : ing_data;
+  end
+
+  always_ff @(posedge second_clock) begin
+    second_client <= ing_client;
+    second_data <= ing_data;
   end
 
   // CLIENT LOOKUP
@@ -88,15 +115,16 @@ module fra_ingress #(
     in_lane = 1'b0;
     above = 1'b0;
     for (int c = 0; c < 32; c++) begin
-      in_lane = in_lane | (entry_client[0] == 5'(c) && enable[c] && lane[c] == 3'(LANE));
-      above = above | (entry_client[0] == 5'(c) && above_watermark[c]);
+      in_lane = in_lane | (first_client == 5'(c) && enable[c] && lane[c] == 3'(LANE));
+      above = above | (first_client == 5'(c) && above_watermark[c]);
     end
   end
 
   // HEADER CHECK AND FLAGS
-  // An invalid sync header is replaced by ERROR, queued with both flags 0.
-  assign header_valid = entry_data[0][1] ^ entry_data[0][0];
-  assign block = header_valid ? entry_data[0] : ERROR;
+  // An invalid sync header is replaced by ERROR. The queue gives it the
+  // client's end state at the write.
+  assign header_valid = first_data[1] ^ first_data[0];
+  assign block = header_valid ? first_data : ERROR;
   assign block_type = block[9:2];
   assign is_control = block[1:0] == 2'b10;
   assign is_start = block_type == 8'h78;
@@ -117,7 +145,7 @@ module fra_ingress #(
   fra_delete u_delete (
     .above_watermark (above),
     .block           (block),
-    .client          (entry_client[0]),
+    .client          (first_client),
     .last_valid      (last_valid),
     .last_block      ({write_payload, write_control, !write_control}),
     .last_client     (write_client),
@@ -131,11 +159,6 @@ module fra_ingress #(
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
-      write_client <= '0;
-      write_payload <= '0;
-      write_control <= 1'b0;
-      write_boundary <= 1'b0;
-      write_end <= 1'b0;
       last_valid <= 1'b0;
     end else begin
       if (pop) begin
@@ -144,33 +167,47 @@ module fra_ingress #(
         write_valid <= 1'b0;
       end
       if (pop && keep) begin
-        write_client <= entry_client[0];
-        write_payload <= block[65:2];
-        write_control <= block[1];
-        write_boundary <= boundary;
-        write_end <= end_flag;
         last_valid <= 1'b1;
       end
     end
   end
 
+  fra_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (pop && keep),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_client <= first_client;
+    write_payload <= block[65:2];
+    write_control <= block[1];
+    write_boundary <= boundary;
+    write_end <= end_flag;
+    write_error <= !header_valid;
+  end
+
   // COUNTER EVENTS
+  // A discard in the write stage and one at the pop never meet in a cycle.
+  // A header error counts when its ERROR is written, so a discard wins.
   always_ff @(posedge clk) begin
     if (reset) begin
       discard_event <= 1'b0;
       header_error_event <= 1'b0;
       delete_event <= 1'b0;
-      delete_client <= '0;
       stall_event <= 1'b0;
-      stall_client <= '0;
     end else begin
-      discard_event <= pop && !in_lane;
-      header_error_event <= pop && in_lane && !header_valid;
+      discard_event <= (pop && !in_lane) || write_discard;
+      header_error_event <= write_valid && write_error && !write_hold && !write_discard;
       delete_event <= pop && in_lane && drop;
-      delete_client <= entry_client[0];
       stall_event <= write_hold;
-      stall_client <= write_client;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    delete_client <= first_client;
+    stall_client <= write_client;
   end
 
   // INVARIANTS
@@ -178,5 +215,7 @@ module fra_ingress #(
     write_hold |-> write_valid);
   no_push_when_full : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     push |-> !entry_valid[1]);
+  discard_only_when_valid : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    write_discard |-> write_valid && !write_hold);
 
 endmodule

@@ -27,7 +27,9 @@ module fra_queue (
   input  logic [7:0]        write_control,
   input  logic [7:0]        write_boundary,
   input  logic [7:0]        write_end,
+  input  logic [7:0]        write_error,
   output logic [7:0]        write_hold,
+  output logic [7:0]        write_discard,
   output logic [31:0]       above_watermark,
   // STATUS
   output logic [31:0][6:0]  avail,
@@ -52,6 +54,8 @@ module fra_queue (
   logic [31:0]       write_accept;
 
   logic [7:0]        write_enable;
+  logic [7:0]        write_match;
+  logic [7:0]        write_end_flag;
   logic [7:0][5:0]   write_address;
   logic [7:0][5:0]   read_address;
   logic [7:0]        read_enable;
@@ -79,19 +83,26 @@ module fra_queue (
 
   // LANE WRITE PORTS
   // A lane writes only a client of its own lane that is enabled and has a
-  // free word. A block for a client disabled while it waited is dropped.
+  // free word. A block for a client disabled while it waited is discarded.
+  // An ERROR that replaced a bad header takes the client's end state.
   always_comb begin
     for (int l = 0; l < 8; l++) begin
+      logic writer_end;
+
+      write_match[l] = 1'b0;
       write_enable[l] = 1'b0;
-      write_hold[l] = 1'b0;
       write_address[l] = '0;
+      writer_end = 1'b0;
       for (int c = 0; c < 32; c++) begin
+        write_match[l] = write_match[l] | (writer_select[l][c] & lane_select[c][l] & enable[c]);
         write_enable[l] = write_enable[l] | (writer_select[l][c] & lane_select[c][l] & enable[c] & space[c]);
-        write_hold[l] = write_hold[l] | (writer_select[l][c] & lane_select[c][l] & enable[c] & !space[c]);
-        write_address[l] = write_address[l] | (writer_select[l][c] ? tail[c] : 6'd0);
+        write_address[l] = write_address[l] | ({6{writer_select[l][c]}} & tail[c]);
+        writer_end = writer_end | (writer_select[l][c] & last_end[c]);
       end
       write_enable[l] = write_enable[l] & write_valid[l];
-      write_hold[l] = write_hold[l] & write_valid[l];
+      write_hold[l] = write_valid[l] & write_match[l] & !write_enable[l];
+      write_discard[l] = write_valid[l] & !write_match[l];
+      write_end_flag[l] = write_end[l] | (write_error[l] & writer_end);
     end
   end
 
@@ -102,6 +113,7 @@ module fra_queue (
     logic [5:0] base_after;
     logic [5:0] tail_after;
     logic [1:0] written_flags;
+    logic       written_error;
     logic [1:0] looked_up;
     logic [1:0] next_current;
     logic       write_request;
@@ -128,12 +140,15 @@ module fra_queue (
     always_comb begin
       write_request = 1'b0;
       written_flags = '0;
+      written_error = 1'b0;
       looked_up = '0;
       for (int l = 0; l < 8; l++) begin
         write_request = write_request | (lane_select[c][l] & write_valid[l] & writer_select[l][c]);
         written_flags = written_flags | (lane_select[c][l] ? {write_boundary[l], write_end[l]} : 2'b00);
+        written_error = written_error | (lane_select[c][l] & write_error[l]);
         looked_up = looked_up | (lane_select[c][l] ? lookup_flags[l] : 2'b00);
       end
+      written_flags[0] = written_flags[0] | (written_error & last_end[c]);
     end
 
     assign write_accept[c] = write_request & enable[c] & space[c];
@@ -268,17 +283,16 @@ module fra_queue (
     always_ff @(posedge clk) begin
       if (reset) begin
         read_enable[l] <= 1'b0;
-        read_address[l] <= '0;
-        lookup_address[l] <= '0;
-        control_read[l] <= 1'b0;
-        bank_data[l] <= '0;
       end else begin
         read_enable[l] <= read_enable_next;
-        read_address[l] <= read_address_next;
-        lookup_address[l] <= lookup_address_next;
-        control_read[l] <= control_rows[l][read_address[l]];
-        bank_data[l] <= {read_data[l], control_read[l]};
       end
+    end
+
+    always_ff @(posedge clk) begin
+      read_address[l] <= read_address_next;
+      lookup_address[l] <= lookup_address_next;
+      control_read[l] <= control_rows[l][read_address[l]];
+      bank_data[l] <= {read_data[l], control_read[l]};
     end
 
     assign lookup_flags[l] = {boundary_rows[l][lookup_address[l]], end_rows[l][lookup_address[l]]};
@@ -294,6 +308,7 @@ module fra_queue (
     );
 
     // FLAG ROWS
+    // A row is read only for a word that was written, so it has no reset.
     for (genvar r = 0; r < 64; r++) begin : g_row
       logic       row_clock;
       logic       row_write;
@@ -303,17 +318,13 @@ module fra_queue (
 
       fra_clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (row_write | reset),
+        .enable      (row_write),
         .test_enable (scan_en),
         .gated_clk   (row_clock)
       );
 
       always_ff @(posedge row_clock) begin
-        if (reset) begin
-          row_flags <= '0;
-        end else begin
-          row_flags <= {write_control[l], write_boundary[l], write_end[l]};
-        end
+        row_flags <= {write_control[l], write_boundary[l], write_end_flag[l]};
       end
 
       assign control_rows[l][r] = row_flags[2];

@@ -12,6 +12,7 @@ module fra_reg_if (
   // CORE ACCESS
   input  logic        core_clock,
   input  logic        core_reset,
+  input  logic        scan_en,
   output logic        access_valid,
   output logic        access_write,
   output logic [15:0] access_address,
@@ -27,12 +28,17 @@ module fra_reg_if (
   logic [15:0] hold_address;
   logic [31:0] hold_wdata;
   logic        acknowledge_seen;
+  logic        request_start;
+  logic        hold_clock;
 
   // CORE_CLK SIDE
   logic        request_seen;
   logic        busy;
   logic        acknowledge;
   logic [31:0] answer;
+  logic        access_start;
+  logic        access_clock;
+  logic        answer_clock;
 
   fra_sync u_acknowledge_sync (
     .clk      (reg_clock),
@@ -41,6 +47,8 @@ module fra_reg_if (
     .q        (acknowledge_seen)
   );
 
+  assign request_start = !request && reg_req && !release_wait && !acknowledge_seen;
+
   // A new request starts only after the core side has dropped its
   // acknowledge and the requester has lowered reg_req once, so a reset of
   // either side alone cannot pair a request with a stale answer.
@@ -48,9 +56,6 @@ module fra_reg_if (
     if (reg_reset) begin
       request <= 1'b0;
       release_wait <= 1'b0;
-      hold_write <= 1'b0;
-      hold_address <= '0;
-      hold_wdata <= '0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
@@ -59,11 +64,8 @@ module fra_reg_if (
       if (!reg_req) begin
         release_wait <= 1'b0;
       end
-      if (!request && reg_req && !release_wait && !acknowledge_seen) begin
+      if (request_start) begin
         request <= 1'b1;
-        hold_write <= reg_we;
-        hold_address <= reg_addr;
-        hold_wdata <= reg_wdata;
       end
       if (request && acknowledge_seen) begin
         request <= 1'b0;
@@ -74,6 +76,20 @@ module fra_reg_if (
     end
   end
 
+  // Request fields, held while request is high
+  fra_clock_gate u_hold_gate (
+    .clk         (reg_clock),
+    .enable      (request_start),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_write <= reg_we;
+    hold_address <= reg_addr;
+    hold_wdata <= reg_wdata;
+  end
+
   fra_sync u_request_sync (
     .clk      (core_clock),
     .rst_sync (core_reset),
@@ -82,32 +98,50 @@ module fra_reg_if (
   );
 
   // The held request fields are stable while request_seen is high.
+  assign access_start = request_seen && !acknowledge && !busy;
+
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       busy <= 1'b0;
       acknowledge <= 1'b0;
       access_valid <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_wdata <= '0;
-      answer <= '0;
     end else begin
       access_valid <= 1'b0;
-      if (request_seen && !acknowledge && !busy) begin
+      if (access_start) begin
         busy <= 1'b1;
         access_valid <= 1'b1;
-        access_write <= hold_write;
-        access_address <= hold_address;
-        access_wdata <= hold_wdata;
       end
       if (access_done) begin
         busy <= 1'b0;
         acknowledge <= 1'b1;
-        answer <= access_rdata;
       end else if (!request_seen && !busy) begin
         acknowledge <= 1'b0;
       end
     end
+  end
+
+  fra_clock_gate u_access_gate (
+    .clk         (core_clock),
+    .enable      (access_start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clock)
+  );
+
+  fra_clock_gate u_answer_gate (
+    .clk         (core_clock),
+    .enable      (access_done),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    access_write <= hold_write;
+    access_address <= hold_address;
+    access_wdata <= hold_wdata;
+  end
+
+  always_ff @(posedge answer_clock) begin
+    answer <= access_rdata;
   end
 
   // INVARIANTS

@@ -97,6 +97,8 @@ module fra_top (
   logic [7:0]          write_boundary;
   logic [7:0]          write_end;
   logic [7:0]          write_hold;
+  logic [7:0]          write_discard;
+  logic [7:0]          write_error;
   logic [31:0]         above_watermark;
   logic [7:0]          discard_event;
   logic [7:0]          header_error_event;
@@ -135,6 +137,7 @@ module fra_top (
   logic [7:0][31:0]    cfg_wdata;
   logic [7:0]          cfg_ack;
   logic [7:0][31:0]    cfg_rdata;
+  logic [7:0]          part_ready;
   logic [7:0][1:0]     partition_scan_out;
 
   // CLOCK ROOTS
@@ -182,6 +185,7 @@ module fra_top (
     .reg_rdata      (reg_rdata),
     .core_clock     (core_clock),
     .core_reset     (core_reset),
+    .scan_en        (scan_en),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_address (access_address),
@@ -223,7 +227,8 @@ module fra_top (
     .cfg_addr           (cfg_addr),
     .cfg_wdata          (cfg_wdata),
     .cfg_ack            (cfg_ack),
-    .cfg_rdata          (cfg_rdata)
+    .cfg_rdata          (cfg_rdata),
+    .part_ready         (part_ready)
   );
 
   // INGRESS LANES
@@ -231,6 +236,7 @@ module fra_top (
     fra_ingress #(.LANE(l)) u_ingress (
       .clk                (core_clock),
       .reset              (core_reset),
+      .scan_en            (scan_en),
       .ing_valid          (ing_valid[l]),
       .ing_client         (ing_client[5*l +: 5]),
       .ing_data           (ing_data[66*l +: 66]),
@@ -239,12 +245,14 @@ module fra_top (
       .lane               (lane),
       .above_watermark    (above_watermark),
       .write_hold         (write_hold[l]),
+      .write_discard      (write_discard[l]),
       .write_valid        (write_valid[l]),
       .write_client       (write_client[l]),
       .write_payload      (write_payload[l]),
       .write_control      (write_control[l]),
       .write_boundary     (write_boundary[l]),
       .write_end          (write_end[l]),
+      .write_error        (write_error[l]),
       .discard_event      (discard_event[l]),
       .header_error_event (header_error_event[l]),
       .delete_event       (delete_event[l]),
@@ -261,6 +269,7 @@ module fra_top (
     .dmd_valid    (dmd_valid),
     .dmd_client   (dmd_client),
     .dmd_table    (dmd_table),
+    .enable       (enable),
     .lane         (lane),
     .step_valid   (step_valid),
     .step_table   (step_table),
@@ -274,6 +283,7 @@ module fra_top (
   fra_credit u_credit (
     .clk             (core_clock),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .enable          (enable),
     .increment_a     (increment_a),
     .increment_b     (increment_b),
@@ -312,7 +322,9 @@ module fra_top (
     .write_control   (write_control),
     .write_boundary  (write_boundary),
     .write_end       (write_end),
+    .write_error     (write_error),
     .write_hold      (write_hold),
+    .write_discard   (write_discard),
     .above_watermark (above_watermark),
     .avail           (avail),
     .in_use          (in_use)
@@ -339,7 +351,6 @@ module fra_top (
   assign pcs_ready = {pcs_ready7, pcs_ready6, pcs_ready5, pcs_ready4, pcs_ready3, pcs_ready2, pcs_ready1, pcs_ready0};
 
   for (genvar k = 0; k < 8; k++) begin : g_phy
-    // Software reads part_ready through PART_STATUS, so the top leaves it open.
     fra_phy u_phy (
       .core_clk   (core_clock),
       .phy_clk    (phy_clock[k]),
@@ -362,7 +373,7 @@ module fra_top (
       .cfg_wdata  (cfg_wdata[k]),
       .cfg_ack    (cfg_ack[k]),
       .cfg_rdata  (cfg_rdata[k]),
-      .part_ready (),
+      .part_ready (part_ready[k]),
       .phy_data   (phy_data[k]),
       .pcs_ready  (pcs_ready[k])
     );

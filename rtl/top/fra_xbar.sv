@@ -64,33 +64,29 @@ module fra_xbar (
     if (reset) begin
       slot3_valid <= '0;
       slot3_served <= '0;
-      slot3_client <= '0;
-      slot3_bank <= '0;
       slot4_valid <= '0;
-      slot4_kind <= '0;
-      slot4_bank <= '0;
       slot5_valid <= '0;
-      slot5_kind <= '0;
-      slot5_bank <= '0;
       blk_valid <= '0;
-      blk_kind <= '0;
-      blk_data <= '0;
     end else begin
       slot3_valid <= token_valid;
       slot3_served <= token_served;
-      slot3_client <= token_client;
-      slot3_bank <= token_bank;
       slot4_valid <= slot3_valid;
-      slot4_kind <= kind_now;
-      slot4_bank <= slot3_bank;
       slot5_valid <= slot4_valid;
-      slot5_kind <= slot4_kind;
-      slot5_bank <= slot4_bank;
-      // LANE REGISTERS, column K
       blk_valid <= slot5_valid;
-      blk_kind <= slot5_kind;
-      blk_data <= block_now;
     end
+  end
+
+  // Kind, bank and data travel with the valid bits above.
+  always_ff @(posedge clk) begin
+    slot3_client <= token_client;
+    slot3_bank <= token_bank;
+    slot4_kind <= kind_now;
+    slot4_bank <= slot3_bank;
+    slot5_kind <= slot4_kind;
+    slot5_bank <= slot4_bank;
+    // LANE REGISTERS, column K
+    blk_kind <= slot5_kind;
+    blk_data <= block_now;
   end
 
 endmodule
