@@ -7,6 +7,7 @@ TOP_SOURCES = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/phy/fra_phy.s
 TOP_BOX_LIBS = $(wildcard $(PHY_ABSTRACT)/fra_phy_slow.lib)
 
 include tools/tools.mk
+include ci.mk
 
 .PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
