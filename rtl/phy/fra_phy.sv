@@ -35,7 +35,6 @@ module fra_phy #(
 
   localparam logic [5:0] ADDR_CAL_CTRL = 6'h20;
   localparam logic [5:0] ADDR_OH_ID = 6'h21;
-  localparam logic [5:0] ADDR_PART_STATUS = 6'h22;
 
   logic                  phy_clock;
   logic                  core_rst_n_synced;
@@ -153,8 +152,6 @@ module fra_phy #(
     end else if (cfg_addr_in == ADDR_OH_ID) begin
       read_value[15:8] = group_number;
       read_value[2:0] = phy_number;
-    end else if (cfg_addr_in == ADDR_PART_STATUS) begin
-      read_value[0] = running;
     end
   end
 
