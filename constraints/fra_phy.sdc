@@ -95,8 +95,12 @@ proc bound_idle_ports {clock inputs outputs} {
 # CORE-SIDE PORTS
 # Each of these ports sits between a register here and one in the top, so the
 # partition keeps a quarter of the period and the top the rest.
+# The minimum delays hold 20 ps of margin for the residual skew to the top's
+# port registers and for flat timing, which reads a few ps worse than the
+# partition alone. No other endpoint carries it.
 set core_share [expr {0.25 * $core_period}]
 set core_outside [expr {$core_period - $core_share}]
+set core_hold_margin 20.0
 set core_inputs [get_ports {blk_valid blk_kind* blk_data* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
 set core_outputs [get_ports {dmd_valid dmd_client* dmd_table cfg_ack cfg_rdata* part_ready}]
 
@@ -104,9 +108,9 @@ set add {}
 foreach clock $core_clocks {
     set outside [at_mean_arrival $clock]
     set_input_delay {*}$outside {*}$add -max $core_outside $core_inputs
-    set_input_delay {*}$outside -add_delay -min 0.0 $core_inputs
+    set_input_delay {*}$outside -add_delay -min [expr {-$core_hold_margin}] $core_inputs
     set_output_delay {*}$outside {*}$add -max $core_outside $core_outputs
-    set_output_delay {*}$outside -add_delay -min 0.0 $core_outputs
+    set_output_delay {*}$outside -add_delay -min [expr {-$core_hold_margin}] $core_outputs
     set add -add_delay
 }
 
