@@ -27,6 +27,14 @@ if {[info exists bank_clock_pins]} {
     }
 }
 
+# Port delays from before the tree are cleared first. Read again, the
+# constraints replace only the edge that each command names, and a minimum
+# delay without the tree's reference pin would stay beside the new one.
+foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(FRA_SDC_FILE)
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
