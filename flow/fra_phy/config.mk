@@ -31,11 +31,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FRA_ROOT)/flow/scripts/place_repair.tcl
 
 # CLOCK TREE
-# The constraints are read again after the tree, so that port budgets count
-# from it, and timing is repaired then. The hold margin covers the residual
-# skew to the top's port registers and the few ps by which flat timing is
-# worse than the partition alone.
+# The chains are ordered again by clock leaf once the tree stands, then the
+# constraints are read again, so that port budgets count from the tree, and
+# timing is repaired. The hold margin for the top's side of the core ports
+# is in the constraints, so repair adds none of its own.
 export PRE_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_plan_phy.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_tree_post.tcl
-export HOLD_SLACK_MARGIN = 20
+export POST_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_tree_post_phy.tcl
+export HOLD_SLACK_MARGIN = 0
