@@ -38,7 +38,9 @@ pin_group bottom 0.02 0.46 $low_bits
 pin_group bottom 0.47 0.53 {phy_clk phy_rst_n pcs_ready}
 pin_group bottom 0.54 0.98 $high_bits
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Pins stand three tracks apart. At two, the router's short M4 jogs between
+# neighbouring pins at the edge broke the end-of-line and minimum-area rules.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 
 # The placement stage runs the pin placer again; fixed pins stay where they are.
 foreach bterm [[ord::get_db_block] getBTerms] {
