@@ -39,3 +39,8 @@ export PRE_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_plan_phy.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_tree_post_phy.tcl
 export HOLD_SLACK_MARGIN = 0
+
+# ROUTING
+# The ECO runs on the routed database in the filler step, before the filler
+# cells take the free sites.
+export PRE_FILLCELL_TCL = $(FRA_ROOT)/flow/scripts/eco_phy.tcl
