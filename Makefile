@@ -9,7 +9,7 @@ TOP_BOX_LIBS = $(wildcard $(PHY_ABSTRACT)/fra_phy_slow.lib)
 include tools/tools.mk
 include ci.mk
 
-.PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
+.PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -25,8 +25,10 @@ PHY_RESULTS = $(PHY_WORK)/results/asap7/fra_phy/base
 PHY_FLOW = $(FLOW) DESIGN_CONFIG=$(FRA_ROOT)/flow/fra_phy/config.mk WORK_HOME=$(PHY_WORK) \
 	-o $(PHY_RESULTS)/1_2_yosys.v -o $(PHY_RESULTS)/1_2_yosys.sdc
 
+# A new netlist or constraint starts the flow again.
 $(PHY_RESULTS)/1_2_yosys.v: $(PHY_SYNTH_DIR)/fra_phy.v constraints/fra_phy.sdc
 	mkdir -p $(@D)
+	rm -f $(@D)/[1-6]_*
 	cp $(PHY_SYNTH_DIR)/fra_phy.v $@
 	cp constraints/fra_phy.sdc $(@D)/1_2_yosys.sdc
 
@@ -58,6 +60,22 @@ cts-phy: $(PHY_RESULTS)/1_2_yosys.v
 cts-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) cts
 
+# The partition's routing, ECO and fill, and its final database, DEF and GDS.
+# The ECO runs on the routed database, ahead of the filler cells.
+grt-phy: $(PHY_RESULTS)/1_2_yosys.v
+	$(PHY_FLOW) grt
+
+route-phy: $(PHY_RESULTS)/1_2_yosys.v
+	$(PHY_FLOW) route
+
+finish-phy: $(PHY_RESULTS)/1_2_yosys.v
+	$(PHY_FLOW) finish
+
+# From a clean checkout to the partition's GDS, DEF and views
+phy-gds: synth-phy
+	$(MAKE) finish-phy
+	$(MAKE) abstract-phy
+
 # Floorplan and scan check, and hold buffers by cause, of a level's stage
 STAGE ?= 3_place
 check-phy:
@@ -72,10 +90,11 @@ hold-phy:
 hold-top:
 	LEVEL=fra_top DB=$(TOP_RESULTS)/$(STAGE).odb $(LAYOUT_SHELL) flow/scripts/hold_report.tcl
 
-# The partition's views for the top, from its placed database
+# The partition's views for the top, from its final database
+PHY_ABSTRACT_STAGE ?= 6_final
 abstract-phy:
 	for corner in slow typical fast; do \
-		CORNER=$$corner STAGE=3_place RESULTS=$(PHY_RESULTS) ABSTRACT_DIR=$(PHY_ABSTRACT) \
+		CORNER=$$corner STAGE=$(PHY_ABSTRACT_STAGE) RESULTS=$(PHY_RESULTS) ABSTRACT_DIR=$(PHY_ABSTRACT) \
 		$(LAYOUT_SHELL) flow/scripts/write_abstract.tcl > $(PHY_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 	ls $(PHY_ABSTRACT)
