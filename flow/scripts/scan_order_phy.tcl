@@ -170,12 +170,13 @@ while {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
         }
     }
 
-    # A chain must not end on a synchronizer's first stage.
+    # A chain must not end on a synchronizer's first stage. The database
+    # keeps the brackets of a name escaped.
     set last [lindex $order end]
-    if {[string match {*stage\[0\]*} [$last getName]]} {
+    if {[string match {*stage\[0\]*} [string map {\\ ""} [$last getName]]]} {
         for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
             set other [lindex $order $index]
-            if {![string match {*stage\[0\]*} [$other getName]]} {
+            if {![string match {*stage\[0\]*} [string map {\\ ""} [$other getName]]]} {
                 set order [lreplace $order $index $index]
                 lappend order $other
                 break
