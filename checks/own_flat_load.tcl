@@ -1,0 +1,86 @@
+# FLAT DESIGN
+# The top's netlist linked with the partition's, each level's parasitics on
+# its own nets, one corner per session. The partitions are found by their
+# module, so the instance names may change.
+source $::env(FRA_ROOT)/flow/scripts/libraries.tcl
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc need {path} {
+    if {![file readable $path]} {
+        puts "FAIL: missing input $path"
+        exit 1
+    }
+    return $path
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_64x64.lef
+set ::env(MACRO_VIEWS) [list $corner $platform/lib/NLDM/fakeregfile_64x64.lib]
+read_libraries $corner
+
+read_verilog [need $::env(PHY_NETLIST)]
+read_verilog [need $::env(TOP_NETLIST)]
+link_design -hier fra_top
+
+# The linker gives each copy a module of its own (fra_phy_NAME).
+read_spef [need $::env(TOP_SPEF)]
+set partitions [get_cells -hierarchical -filter "ref_name =~ fra_phy*" *]
+if {[llength $partitions] != 8} {
+    puts "FAIL: [llength $partitions] partitions found, not 8"
+    exit 1
+}
+foreach partition $partitions {
+    read_spef -path [get_full_name $partition] [need $::env(PHY_SPEF)]
+}
+
+# PARASITICS
+# Every driver with a load must carry parasitics. Unconnected outputs, such
+# as an adder's unused carry, and tie cells, which are constant, are listed
+# too and pass.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    puts "FAIL: no count of unannotated drivers in the annotation report"
+    exit 1
+}
+set unannotated 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if {[regexp {^Found} $name]} {
+        break
+    }
+    if {$name eq ""} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        puts "FAIL: cannot find the unannotated driver $name"
+        exit 1
+    }
+    if {[regexp {^TIE} [get_property [$pin instance] ref_name]]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr unannotated
+        if {$unannotated <= 5} {
+            puts "no parasitics: $name"
+        }
+    }
+}
+puts [format "%s %s: %d partitions linked, %d drivers listed without parasitics, %d of them with loads" \
+    $corner $mode [llength $partitions] $listed $unannotated]
+if {$unannotated > 0} {
+    puts "FAIL: $unannotated loaded drivers have no parasitics"
+    exit 1
+}
+
+set ::clock_tree_built 1
+read_sdc [need $::env(FRA_ROOT)/constraints/fra_top_$mode.sdc]
+if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+    source $::env(EDIT)
+}

@@ -1,0 +1,2 @@
+# Every cell taken for a hold buffer
+set ::env(HOLD_PREFIX) ""
