@@ -140,5 +140,21 @@ ci-check-cases:
 		echo "$$case: $$(grep -c FAIL $(CI_WORK)/case.log) failures found"; \
 	done
 
+# OWN CHECKS
+# The checks that the sign-off command does not make, each on the final
+# views of both levels (tools/checks.mk). Every check runs, and the list of
+# those that failed closes the run.
+include tools/checks.mk
+OWN_CHECKS = own-flat-timing own-clock-tree own-hold-budget own-floorplan own-ir own-reset own-scan
+
+.PHONY: own-checks
+own-checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
 clean-flow:
 	rm -rf build/flow
