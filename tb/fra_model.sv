@@ -264,7 +264,7 @@ package fra_model_pkg;
     function new();
       errors = 0;
       notes = 0;
-      error_limit = 200;
+      error_limit = 60;
       for (int c = 0; c < CLIENTS; c++)
         clients[c] = new(c);
       for (int l = 0; l < LANES; l++) begin
@@ -302,7 +302,7 @@ package fra_model_pkg;
       if (!kind_count.exists(kind))
         kind_count[kind] = 0;
       kind_count[kind]++;
-      if (kind_count[kind] <= 5 && errors <= error_limit)
+      if (kind_count[kind] <= 5 && kind_count.num() <= error_limit)
         $display("BENCH ERROR %0.3f ns: %s", $realtime, text);
     endfunction
 
