@@ -48,7 +48,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Clocks per interface in this mode. In shift only the scan ports carry a
-# budget, as in the specification's limits.
+# budget, as in the specification's limits, so the flow times the other
+# ports on their functional clocks alone. On scan_clk they would ask for
+# hold buffers that no mode needs.
 switch $sdc_mode {
     func {
         set core_clocks core_clk
@@ -61,9 +63,9 @@ switch $sdc_mode {
         set phy_clocks {}
     }
     default {
-        set core_clocks {core_clk scan_clk}
-        set reg_clocks {reg_clk scan_clk}
-        set phy_clocks scan_clk
+        set core_clocks core_clk
+        set reg_clocks reg_clk
+        set phy_clocks {}
     }
 }
 
@@ -129,7 +131,7 @@ foreach clock $reg_clocks {
 }
 
 # PHY PORTS
-# Lane K's ports are timed on phy_clkK, and in the flow on scan_clk too.
+# Lane K's ports are timed on phy_clkK.
 foreach lane $lanes {
     set add {}
     set clocks $phy_clocks
