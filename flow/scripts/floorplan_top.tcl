@@ -21,10 +21,10 @@ proc snap {value pitch} {
     expr {$pitch * round($value / $pitch)}
 }
 
+# The macro placer moves each macro by the least step that puts its pins on
+# the routing tracks of their layers, which the router needs.
 proc place_fixed {inst x y orient} {
-    global dbu
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 

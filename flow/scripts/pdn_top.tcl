@@ -8,14 +8,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, upright M5 straps in the strip, flat M6 straps over
 # everything, and the chip's M8 and M9 mesh, whose M9 straps are the pins.
 # M7 carries no supply: a third of its tracks are the chip's, the rest are
-# signal tracks. Via pitches keep the cuts at the deck's spacing.
+# signal tracks. M6 and M8 both run east to west, so they meet only where
+# one lies over the other. Each M8 strap is therefore centred on an M6 strap
+# of its own net, every fifth M6 pitch, and the stacked vias run along the
+# whole strap. Via pitches keep the cuts at the deck's spacing.
+set m6_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_offset 0.513
+set m8_width 1.6
+set m8_offset [expr {$m6_pitch + $m6_offset + $m6_width / 2 - $m8_width / 2}]
+set m8_spacing [expr {$m6_pitch + $m6_width + $m6_spacing - $m8_width}]
+
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch [expr {5 * $m6_pitch}] -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
