@@ -6,7 +6,7 @@
 # register tree of the root net, and the banks are joined to its leaves
 # after the tree is built, because the tree builder would put them on a
 # macro tree of their own.
-global bank_clock_pins
+global bank_clock_pins scan_clock_pins
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -82,6 +82,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SCAN CLOCK PINS
+# The partitions' scan_clk pins are taken off the scan_clk net here and fed
+# after the tree by delay chains of their own, timed to the core_clk pins.
+global scan_clock_pins
+set scan_clock_pins {}
+dict for {lane partition} $partitions {
+    set iterm [$partition findITerm scan_clk]
+    lappend scan_clock_pins $iterm
+    $iterm disconnect
+}
+
 # BRANCHES
 # Registers that face more than one partition, such as those of the common
 # configuration bus, stay on the root.
@@ -98,7 +109,6 @@ dict for {lane partition} $partitions {
     }
 }
 
-set clock_nets [list [$root getName]]
 dict for {lane partition} $partitions {
     set sinks [list [$partition findITerm core_clk]]
     dict for {name lanes} $facing {
@@ -133,16 +143,13 @@ dict for {lane partition} $partitions {
     set port [[$partition findITerm core_clk] getBBox]
     $tap setLocation [$port xMin] [expr {[$port yMax] + round(1.5 * $dbu)}]
     $tap setPlacementStatus PLACED
-    lappend clock_nets [$branch getName]
     puts "clock plan: branch $lane drives [llength $sinks] sinks"
 }
 
-# Gated nets get a tree only if they are named.
-foreach inst [$block getInsts] {
-    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
+# The tree is built from the clock's source in one piece, so that the
+# gated branches, the taps and the partitions' own insertion are balanced
+# together. Named nets would each get a tree of their own, and the nets
+# behind their gates none.
 global_connect
 set_wire_rc -clock -layer M5
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $clock_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -max_skew 40]
