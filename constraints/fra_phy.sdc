@@ -129,7 +129,10 @@ foreach clock $phy_clocks {
 # The scan ports are idle in functional mode, and the functional ports in
 # shift.
 if {$sdc_mode eq "func"} {
-    bound_idle_ports core_clk [get_ports scan_in*] [get_ports scan_out*]
+    # Chain 0 holds the core_clk flops and chain 1 the phy_clk flops, so
+    # each chain's ports are bounded on the clock of its flops.
+    bound_idle_ports core_clk [get_ports {scan_in[0]}] [get_ports {scan_out[0]}]
+    bound_idle_ports phy_clk [get_ports {scan_in[1]}] [get_ports {scan_out[1]}]
 } else {
     set outside [at_mean_arrival scan_clk]
     set_input_delay {*}$outside -max 2000.0 [get_ports scan_in*]
