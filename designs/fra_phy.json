@@ -1,37 +1,96 @@
 {
   "top": "fra_phy",
-  "files": ["rtl/common/fra_sync.sv", "rtl/common/fra_clock_gate.sv", "rtl/common/fra_clock_mux.sv",
-            "rtl/phy/fra_calendar.sv", "rtl/phy/fra_overhead.sv", "rtl/phy/fra_subst.sv",
-            "rtl/phy/fra_efifo.sv", "rtl/phy/fra_phy_out.sv", "rtl/phy/fra_phy.sv"],
+  "files": [
+    "rtl/common/fra_sync.sv",
+    "rtl/common/fra_clock_gate.sv",
+    "rtl/common/fra_clock_mux.sv",
+    "rtl/phy/fra_calendar.sv",
+    "rtl/phy/fra_overhead.sv",
+    "rtl/phy/fra_subst.sv",
+    "rtl/phy/fra_efifo.sv",
+    "rtl/phy/fra_phy_out.sv",
+    "rtl/phy/fra_phy.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "phy_clk", "period_ns": 1.27987, "target_ns": 1.27987},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "phy_clk",
+      "period_ns": 1.27987,
+      "target_ns": 1.27987
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "phy_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "phy_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fra_tb",
-    "files": ["rtl/top/fra_register.sv", "rtl/top/fra_counter.sv", "rtl/top/fra_reg_if.sv",
-              "rtl/top/fra_config.sv", "rtl/top/fra_delete.sv", "rtl/top/fra_ingress.sv",
-              "rtl/top/fra_credit.sv", "rtl/top/fra_queue.sv", "rtl/top/fra_bank.sv",
-              "rtl/top/fra_demand.sv", "rtl/top/fra_xbar.sv", "rtl/top/fra_top.sv",
-              "macros/fakeregfile_64x64.sv",
-              "tb/fra_model.sv", "tb/fra_tb.sv"],
+    "files": [
+      "rtl/top/fra_register.sv",
+      "rtl/top/fra_counter.sv",
+      "rtl/top/fra_reg_if.sv",
+      "rtl/top/fra_config.sv",
+      "rtl/top/fra_delete.sv",
+      "rtl/top/fra_ingress.sv",
+      "rtl/top/fra_credit.sv",
+      "rtl/top/fra_queue.sv",
+      "rtl/top/fra_bank.sv",
+      "rtl/top/fra_demand.sv",
+      "rtl/top/fra_xbar.sv",
+      "rtl/top/fra_top.sv",
+      "macros/fakeregfile_64x64.sv",
+      "tb/fra_model.sv",
+      "tb/fra_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_phy0",
-    "plusargs": ["+test=workload +seed=1", "+test=fill +seed=2", "+test=switch +seed=3",
-                 "+test=conflict +seed=4", "+test=directed +seed=5", "+test=resets +seed=6",
-                 "+test=minimum_resets +seed=7"]
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=conflict",
+      "+test=fill",
+      "+test=switch",
+      "+test=resets",
+      "+test=minimum_resets +verilator+rand+reset+2 +verilator+seed+7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/fra_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/fra_phy/config.mk", "sdc": ["constraints/fra_phy.sdc"]},
-  "goal": {"figure": "bench_group_blocks_per_us", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fra_phy/config.mk",
+    "sdc": [
+      "constraints/fra_phy.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_group_blocks_per_us",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -143,14 +143,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=fill +seed=2",
-      "+test=switch +seed=3",
-      "+test=conflict +seed=4",
-      "+test=directed +seed=5",
-      "+test=resets +seed=6",
-      "+test=minimum_resets +seed=7"
-    ]
+      "+test=workload",
+      "+test=directed",
+      "+test=conflict",
+      "+test=fill",
+      "+test=switch",
+      "+test=resets",
+      "+test=minimum_resets +verilator+rand+reset+2 +verilator+seed+7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/fra_model.sv",
