@@ -21,9 +21,10 @@ TOP_FINAL_NETLIST ?= $(SIGNOFF_OUT)/fra_top/layout/final.v
 PHY_PARASITICS ?= $(SIGNOFF_OUT)/fra_phy/parasitics
 TOP_PARASITICS ?= $(SIGNOFF_OUT)/fra_top/parasitics
 PHY_LAYOUT ?= $(PHY_RESULTS)/6_final.odb
-TOP_LAYOUT ?= $(TOP_RESULTS)/6_final.odb
+TOP_LAYOUT ?= $(TOP_ECO)/6_final.odb
 PHY_REPORT ?= $(SIGNOFF_OUT)/fra_phy/report.json
 TOP_REPORT ?= $(SIGNOFF_OUT)/fra_top/report.json
+OWN_CHECKS = own-flat-timing own-clock-tree own-clock-slew own-hold-budget own-floorplan own-ir own-reset own-scan
 OWN_CORNERS = SS:slow TT:typical FF:fast
 OWN_MODES = func shift
 
@@ -38,7 +39,7 @@ FLAT_DIR = $(OWN_DIR)/flat
 RENAME_NETLIST = sed -E 's/\\g_phy\[([0-7])\]\.u_phy /u_phy\1 /'
 RENAME_SPEF = sed -E 's/g_phy\\\[([0-7])\\\]\\\.u_phy/u_phy\1/g'
 
-.PHONY: own-flat-views own-flat-timing own-clock-tree own-hold-budget own-floorplan own-ir own-reset own-scan \
+.PHONY: own-flat-views own-flat-timing own-clock-tree own-clock-slew own-hold-budget own-floorplan own-ir own-reset own-scan \
 	own-estimated-views own-check-cases
 
 own-flat-views:
@@ -72,6 +73,21 @@ own-clock-tree: own-flat-views
 		TOP_SPEF=$(FLAT_DIR)/fra_top_$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
 		$(LAYOUT_SHELL) checks/own_clock_tree.tcl > $(OWN_DIR)/clock_tree_$$name.log 2>&1 || status=1; \
 		grep -E "^(PASS|FAIL|core_clk|phy_clk)" $(OWN_DIR)/clock_tree_$$name.log; \
+	done; \
+	exit $$status
+
+# Slew on the clock trees in each mode at each corner, where the
+# constraints limit it
+own-clock-slew: own-flat-views
+	status=0; \
+	for entry in $(OWN_CORNERS); do \
+		name=$${entry%%:*}; \
+		for mode in $(OWN_MODES); do \
+			CORNER=$${entry##*:} MODE=$$mode TOP_NETLIST=$(FLAT_DIR)/fra_top.v PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+			TOP_SPEF=$(FLAT_DIR)/fra_top_$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
+			$(LAYOUT_SHELL) checks/own_clock_slew.tcl > $(OWN_DIR)/clock_slew_$${name}_$$mode.log 2>&1 || status=1; \
+			grep -E "^(PASS|FAIL|core_clk|phy_clk|reg_clk|scan_clk)|constraints set no" $(OWN_DIR)/clock_slew_$${name}_$$mode.log; \
+		done; \
 	done; \
 	exit $$status
 
@@ -149,6 +165,9 @@ own-check-cases: own-flat-views $(CELL_MODELS)
 	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(FLAT_DIR)/fra_top.v PHY_NETLIST=$(PHY_FINAL_NETLIST) \
 		TOP_SPEF=$(FLAT_DIR)/fra_top_SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_tree_late.tcl \
 		$(LAYOUT_SHELL) checks/own_clock_tree.tcl,own_clock_tree_late.tcl,FAIL: core_clk insertion)
+	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(FLAT_DIR)/fra_top.v PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+		TOP_SPEF=$(FLAT_DIR)/fra_top_SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_slew_tight.tcl \
+		$(LAYOUT_SHELL) checks/own_clock_slew.tcl,own_clock_slew_tight.tcl,FAIL: core_clk has)
 	$(call expect_failure,LEVEL=fra_phy DB=$(PHY_LAYOUT) EDIT=$(CASES)/own_hold_every_cell.tcl \
 		$(LAYOUT_SHELL) checks/own_hold_budget.tcl,own_hold_every_cell.tcl,FAIL: fra_phy hold buffers take)
 	$(call expect_failure,LEVEL=fra_phy DB=$(PHY_LAYOUT) EDIT=$(CASES)/own_floorplan_slvt.tcl \
