@@ -145,7 +145,6 @@ ci-check-cases:
 # views of both levels (tools/checks.mk). Every check runs, and the list of
 # those that failed closes the run.
 include tools/checks.mk
-OWN_CHECKS = own-flat-timing own-clock-tree own-hold-budget own-floorplan own-ir own-reset own-scan
 
 .PHONY: own-checks
 own-checks:
