@@ -10,3 +10,9 @@ placement_rerun,fra_phy,c768e94,detailed placement,+75.1,0,+19.5 (ideal clock),0
 placement_rerun,fra_top,c768e94,detailed placement,+32.6,0,+37.6 (ideal clock),0.099,,10705.0,75236,placement_first.rst
 early_signoff,fra_phy,c768e94,placement (constraints only),,,,,,,,early_signoff.rst
 early_signoff,fra_top,c768e94,placement (constraints only),,,,,,,,early_signoff.rst
+phy_layout,fra_phy,502677b,synthesis (depth 24),,,,,,1135.4,6453,phy_layout.rst
+phy_layout,fra_phy,502677b,detailed placement,+75.7,0,-0.7 (ideal clock),0.099,,1368.0,7225,phy_layout.rst
+phy_layout,fra_phy,502677b,clock tree,+0.2,0,+4.3,,,1422.0,,phy_layout.rst
+phy_layout,fra_phy,502677b,global route,-1.5,-2.5,+2.5,0,,1429.1,,phy_layout.rst
+phy_layout,fra_phy,502677b,detailed route,+7.4,0,+6.0,0,0,1429.1,,phy_layout.rst
+phy_layout,fra_phy,502677b,ECO and GDS (sign-off),+2.3,0,+2.7,0,0,1429.1,7746,phy_layout.rst
