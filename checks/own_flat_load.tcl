@@ -80,7 +80,28 @@ if {$unannotated > 0} {
 }
 
 set ::clock_tree_built 1
+suppress_message STA 1010
 read_sdc [need $::env(FRA_ROOT)/constraints/fra_top_$mode.sdc]
+
+# PARTITION CROSSINGS
+# The FIFO crossings between core_clk and each PHY clock lie inside the
+# partitions, so the top's constraints never name them. The partition's
+# own bounds are set again here on each PHY clock: one core_clk period,
+# with hold left to the synchronizers and the FIFO's valid flags. In shift
+# both sides run on scan_clk and are timed as one domain.
+if {$mode eq "func"} {
+    set core_period [get_property [get_clocks core_clk] period]
+    foreach clock [get_clocks phy_clk*] {
+        # Core side to PHY side crossings
+        set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to $clock
+        # PHY side to core side crossings
+        set_max_delay -ignore_clock_latency $core_period -from $clock -to [get_clocks core_clk]
+        # Crossing hold is settled by the synchronizers
+        set_false_path -hold -from [get_clocks core_clk] -to $clock
+        # Crossing hold into core_clk, as above
+        set_false_path -hold -from $clock -to [get_clocks core_clk]
+    }
+}
 if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
     source $::env(EDIT)
 }
