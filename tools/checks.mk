@@ -32,32 +32,18 @@ SIMULATE = poppy sim -nospecify --seed 1 --threads $(THREADS)
 CELL_MODELS = $(OWN_DIR)/cells.v
 BANK_MODEL = $(FRA_ROOT)/macros/fakeregfile_64x64.sv
 
-# The router's read_spef -path finds no instance whose name holds escaped
-# brackets (g_phy\[0\].u_phy), so the flat timing reads copies of the top's
-# netlist and parasitics with each partition renamed u_phyK.
-FLAT_DIR = $(OWN_DIR)/flat
-RENAME_NETLIST = sed -E 's/\\g_phy\[([0-7])\]\.u_phy /u_phy\1 /'
-RENAME_SPEF = sed -E 's/g_phy\\\[([0-7])\\\]\\\.u_phy/u_phy\1/g'
-
-.PHONY: own-flat-views own-flat-timing own-clock-tree own-clock-slew own-hold-budget own-floorplan own-ir own-reset own-scan \
+.PHONY: own-flat-timing own-clock-tree own-clock-slew own-hold-budget own-floorplan own-ir own-reset own-scan \
 	own-estimated-views own-check-cases
 
-own-flat-views:
-	mkdir -p $(FLAT_DIR)
-	$(RENAME_NETLIST) $(TOP_FINAL_NETLIST) > $(FLAT_DIR)/fra_top.v
-	for entry in $(OWN_CORNERS); do \
-		name=$${entry%%:*}; \
-		$(RENAME_SPEF) $(TOP_PARASITICS)/$$name.spef > $(FLAT_DIR)/fra_top_$$name.spef || exit 1; \
-	done
-
 # Flat setup and hold in each mode at each corner
-own-flat-timing: own-flat-views
+own-flat-timing:
+	mkdir -p $(OWN_DIR)
 	status=0; \
 	for entry in $(OWN_CORNERS); do \
 		name=$${entry%%:*}; \
 		for mode in $(OWN_MODES); do \
-			CORNER=$${entry##*:} MODE=$$mode TOP_NETLIST=$(FLAT_DIR)/fra_top.v PHY_NETLIST=$(PHY_FINAL_NETLIST) \
-			TOP_SPEF=$(FLAT_DIR)/fra_top_$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
+			CORNER=$${entry##*:} MODE=$$mode TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+			TOP_SPEF=$(TOP_PARASITICS)/$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
 			$(LAYOUT_SHELL) checks/own_flat_timing.tcl > $(OWN_DIR)/flat_timing_$${name}_$$mode.log 2>&1 || status=1; \
 			grep -E "^(PASS|FAIL)|worst" $(OWN_DIR)/flat_timing_$${name}_$$mode.log; \
 		done; \
@@ -65,12 +51,13 @@ own-flat-timing: own-flat-views
 	exit $$status
 
 # Clock insertion and skew at each corner, in functional mode
-own-clock-tree: own-flat-views
+own-clock-tree:
+	mkdir -p $(OWN_DIR)
 	status=0; \
 	for entry in $(OWN_CORNERS); do \
 		name=$${entry%%:*}; \
-		CORNER=$${entry##*:} MODE=func TOP_NETLIST=$(FLAT_DIR)/fra_top.v PHY_NETLIST=$(PHY_FINAL_NETLIST) \
-		TOP_SPEF=$(FLAT_DIR)/fra_top_$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
+		CORNER=$${entry##*:} MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+		TOP_SPEF=$(TOP_PARASITICS)/$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
 		$(LAYOUT_SHELL) checks/own_clock_tree.tcl > $(OWN_DIR)/clock_tree_$$name.log 2>&1 || status=1; \
 		grep -E "^(PASS|FAIL|core_clk|phy_clk)" $(OWN_DIR)/clock_tree_$$name.log; \
 	done; \
@@ -78,13 +65,14 @@ own-clock-tree: own-flat-views
 
 # Slew on the clock trees in each mode at each corner, where the
 # constraints limit it
-own-clock-slew: own-flat-views
+own-clock-slew:
+	mkdir -p $(OWN_DIR)
 	status=0; \
 	for entry in $(OWN_CORNERS); do \
 		name=$${entry%%:*}; \
 		for mode in $(OWN_MODES); do \
-			CORNER=$${entry##*:} MODE=$$mode TOP_NETLIST=$(FLAT_DIR)/fra_top.v PHY_NETLIST=$(PHY_FINAL_NETLIST) \
-			TOP_SPEF=$(FLAT_DIR)/fra_top_$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
+			CORNER=$${entry##*:} MODE=$$mode TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+			TOP_SPEF=$(TOP_PARASITICS)/$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
 			$(LAYOUT_SHELL) checks/own_clock_slew.tcl > $(OWN_DIR)/clock_slew_$${name}_$$mode.log 2>&1 || status=1; \
 			grep -E "^(PASS|FAIL|core_clk|phy_clk|reg_clk|scan_clk)|constraints set no" $(OWN_DIR)/clock_slew_$${name}_$$mode.log; \
 		done; \
@@ -158,15 +146,15 @@ CASES = $(FRA_ROOT)/tests/cases
 expect_failure = if $(1) > $(OWN_DIR)/case.log 2>&1; then echo "$(2) passed the check"; exit 1; fi; \
 	grep -m1 "$(3)" $(OWN_DIR)/case.log | sed "s|^|$(2): |" | grep . || { echo "$(2) failed otherwise"; exit 1; }
 
-own-check-cases: own-flat-views $(CELL_MODELS)
-	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(FLAT_DIR)/fra_top.v PHY_NETLIST=$(PHY_FINAL_NETLIST) \
-		TOP_SPEF=$(FLAT_DIR)/fra_top_SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_flat_timing_late.tcl \
+own-check-cases: $(CELL_MODELS)
+	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_flat_timing_late.tcl \
 		$(LAYOUT_SHELL) checks/own_flat_timing.tcl,own_flat_timing_late.tcl,FAIL: setup at slow in func)
-	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(FLAT_DIR)/fra_top.v PHY_NETLIST=$(PHY_FINAL_NETLIST) \
-		TOP_SPEF=$(FLAT_DIR)/fra_top_SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_tree_late.tcl \
+	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_tree_late.tcl \
 		$(LAYOUT_SHELL) checks/own_clock_tree.tcl,own_clock_tree_late.tcl,FAIL: core_clk insertion)
-	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(FLAT_DIR)/fra_top.v PHY_NETLIST=$(PHY_FINAL_NETLIST) \
-		TOP_SPEF=$(FLAT_DIR)/fra_top_SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_slew_tight.tcl \
+	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_slew_tight.tcl \
 		$(LAYOUT_SHELL) checks/own_clock_slew.tcl,own_clock_slew_tight.tcl,FAIL: core_clk has)
 	$(call expect_failure,LEVEL=fra_phy DB=$(PHY_LAYOUT) EDIT=$(CASES)/own_hold_every_cell.tcl \
 		$(LAYOUT_SHELL) checks/own_hold_budget.tcl,own_hold_every_cell.tcl,FAIL: fra_phy hold buffers take)
