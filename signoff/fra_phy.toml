@@ -56,3 +56,34 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_efifo.core_flush", "u_efifo.phy_flush", "u_efifo.read_gray", "u_efifo.u_core_flush_sync.stage[1]", "u_efifo.write_gray"]
+reason = "FIFO Gray pointers, each changing one bit a step, and the two sides' flush flags and echo"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous core reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy_rst_n"]
+to = ["u_phy_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous PHY reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_efifo.g_entry[*].entry"]
+to = ["u_phy_out.phy_data"]
+reason = "FIFO words are written before the write pointer that covers them crosses, and read only below the synchronized write pointer"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wdata[6]", "cfg_wdata[7]"]
+reason = "the configuration bus carries the top's 32-bit register word, of which the partition's registers use bits 15:8 and 5:0"
