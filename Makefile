@@ -8,6 +8,7 @@ TOP_BOX_LIBS = $(wildcard $(PHY_ABSTRACT)/fra_phy_slow.lib)
 
 include tools/tools.mk
 include ci.mk
+include model/model.mk
 
 .PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
