@@ -740,6 +740,26 @@ each side, each passed through a synchronizer:
    both flags are high. ``part_ready`` is the core side's view of both
    flags, after its open demands are answered.
 
+The protocol models settled these points of the PHY reset:
+
+* The PHY side keeps its read pointer through the reset and clears it on
+  leaving, so the core side never samples a pointer that jumps backwards
+  across several Gray bits. The core side holds its copy of the read
+  pointer until it restarts.
+* The PHY side stays in reset until the handshake has ended, however short
+  the pin's pulse.
+* On the PHY side's reset the core side drops the FIFO and every open
+  slot of its own (overhead and idle). It makes no new slot until every
+  open top slot is answered and the PHY side is ready again. The answers
+  are discarded, so a PHY reset loses exactly the blocks of the top slots
+  open at that time.
+* A restart begins an overhead frame, so a switch request pending at the
+  PHY reset takes effect at the restart's OVERHEAD index 0.
+* A queue word whose read the macro samples at the end of cycle 4 may be
+  written from cycle 5. The macro's read register takes the old word when
+  a read and a write meet on one edge, and the queue never lets them meet
+  on one word.
+
 No port accepts a transfer while the logic behind it is in reset. A
 request or block offered in the first cycle after a reset ends waits until
 the logic is ready and then completes normally.
