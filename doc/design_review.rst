@@ -31,7 +31,7 @@ covers it. Runs are named by their testbench plusargs.
        answer with its oldest open top slot, so its merge does not depend
        on the top's latency.
      - RTL assertion that each top slot is written within 10 cycles;
-       ``test=order``
+       ``test=switch``
    * - R2
      - A full 6-word queue issues a read of word B+2. If the count drops at
        the decision, the writer takes B+2 in the next cycle, before the
@@ -39,7 +39,7 @@ covers it. Runs are named by their testbench plusargs.
      - serious
      - A word is released only at the edge where its read samples the
        macro, and one word is never read and written in one cycle.
-     - ``test=fullqueue``; RTL assertion on the bank ports
+     - ``test=directed``; RTL assertion on the bank ports
    * - R3
      - At depth 12 the pointers wrap from Gray 11100 to 00000, three bits
        at once, and a sample during the change reads a false count. The
@@ -47,7 +47,7 @@ covers it. Runs are named by their testbench plusargs.
      - serious
      - Depth from 14 to 24, 16 planned. A depth that is not a power of
        two uses codes centred in the next larger reflected Gray code.
-     - ``test=ppm``; workload underrun count 0
+     - ``test=workload``; workload underrun count 0
    * - R4
      - A client at 9,999 blocks per 10,000 slots, or with a queue running
        dry, gets an idle in the middle of a frame, and the far end takes
@@ -56,7 +56,7 @@ covers it. Runs are named by their testbench plusargs.
      - Idles go only in front of a block with the boundary flag. A refusal
        inside a packet becomes a deficit, and an empty queue inside a
        packet gives a counted ERROR.
-     - ``test=packets``
+     - ``test=directed``
    * - R5
      - With one free entry the partition demanded every cycle until the
        first answer returned, and overwrote unread entries. From reset
@@ -64,7 +64,7 @@ covers it. Runs are named by their testbench plusargs.
      - serious
      - Every slot reserves its FIFO entry when it starts. A PHY reset
        clears the reserve pointer with the write pointer.
-     - ``test=overfill``; RTL assertion on FIFO occupancy
+     - ``test=fill``; RTL assertion on FIFO occupancy
    * - R6
      - Client 9 moves from 2 slots to 4 at a calendar switch. With one
        increment register the rate is wrong on one side of the switch for
@@ -93,7 +93,7 @@ covers it. Runs are named by their testbench plusargs.
      - moderate
      - The pacing rule ties the burst allowance to ``hwm`` and ``size``,
        and lane stalls are counted per client.
-     - ``test=burst``
+     - ``test=directed``
    * - R10
      - With 100 ps of skew, the top's lane register can clock 100 ps
        before the partition's ``blk_`` registers, and flat hold fails on
@@ -113,7 +113,7 @@ covers it. Runs are named by their testbench plusargs.
      - A client starts a packet only when ``avail`` reaches its
        ``start_level`` or its queue holds a terminate block. The queue
        counts terminate blocks through the end flag.
-     - ``test=packets``
+     - ``test=directed``
    * - S2
      - Ingress budgets counted from the clock pin leave 63 ps for the
        output path and need 450 ps of hold delay on 576 inputs.
@@ -163,21 +163,21 @@ covers it. Runs are named by their testbench plusargs.
      - moderate
      - The rule now uses the guaranteed drain rate, and counts only
        blocks that cannot be deleted.
-     - ``test=burst``
+     - ``test=directed``
    * - V4
      - An idle that finds ``avail`` at ``hwm`` is queued, so a burst of
        ``B`` reached ``hwm + B + 2`` words in use plus a read in flight.
      - moderate
      - ``hwm + B + 5 <= size``, which also covers the two cycles for
        which the deletion flag is registered.
-     - ``test=burst``
+     - ``test=directed``
    * - V5
      - With an increment of half of ``ONE``, a started packet is sent at
        the slot rate and runs dry after 16 blocks.
      - moderate
      - The increment is a trim within 1000 ppm of ``ONE``, and the rate
        rule includes it.
-     - ``test=packets``
+     - ``test=directed``
    * - V6
      - The head flags of the next word sit beside the bank, about 195 um
        from the credit unit, inside the one-cycle loop.
@@ -191,13 +191,13 @@ covers it. Runs are named by their testbench plusargs.
        ``OH_ID`` within a frame.
      - moderate
      - Rows added to the Interface specification.
-     - ``test=registers``
+     - ``test=directed``
    * - V8
      - An invalid header between packets queued ERROR with its end flag
        clear, so the client counted underruns for ever once quiet.
      - minor
      - The ERROR keeps the client's between-packets state.
-     - ``test=deletion``
+     - ``test=directed``
    * - V9
      - A misconfigured partition 0 names a client of lane 3, and a
        correct partition 3 loses the conflict and sends an idle inside a
