@@ -89,8 +89,11 @@ Checks
 
 Notes on each check:
 
-* Flat timing reads the constraints of each mode as the command does. It
-  also fails when a loaded net has no parasitics or a partition has no
+* Flat timing reads the top's constraints of each mode as the command
+  does. The FIFO crossings between ``core_clk`` and each PHY clock lie
+  inside the partitions, where the top's constraints do not reach, so the
+  check bounds them again as the partition's constraints do (one
+  ``core_clk`` period, no hold check). It also fails when a loaded net has no parasitics or a partition has no
   timed register, so that a black box cannot pass. Tie cells and unloaded
   outputs carry no parasitics and are left out.
 * Clock insertion is the propagated arrival at each sink with the timing
@@ -137,19 +140,20 @@ requires it to fail with the message that the case is made for.
      - failure seen
    * - ``own_flat_timing_late.tcl``
      - setup uncertainty of half the ``core_clk`` period
-     - setup at slow in func misses at 16,293 endpoints
+     - setup at slow in func misses at 25,300 endpoints, against 3
+       without the case
    * - ``own_clock_tree_late.tcl``
      - ``core_clk`` 300 ps late at its port
-     - ``core_clk`` insertion 1353 ps
+     - ``core_clk`` insertion 775 ps, against 475 ps
    * - ``own_clock_slew_tight.tcl``
      - a 10 ps limit on ``core_clk`` paths
-     - 34,076 of 34,080 tree pins over the limit
+     - 37,968 tree pins over the limit
    * - ``own_hold_every_cell.tcl``
      - every cell taken for a hold buffer
      - 100% of the partition's area
    * - ``own_floorplan_slvt.tcl``
      - every other cell swapped to SLVT
-     - SLVT cells 50% of the partition's cells
+     - SLVT cells 50.7% of the partition's cells
    * - ``own_floorplan_wide_channel.tcl``
      - the eastern partition moved 12 um east
      - a channel of 17 um
@@ -164,5 +168,6 @@ requires it to fail with the message that the case is made for.
      - the partitions' core-side chains (5, 7 and so on to 19) do not
        shift
 
-These failures were seen on the placed partition and the top after its
-clock tree, with estimated parasitics.
+These failures were seen on the routed partition with its extracted
+parasitics and on the top after its clock tree, with parasitics estimated
+from placement.
