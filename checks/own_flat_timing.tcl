@@ -5,10 +5,15 @@ source $::env(FRA_ROOT)/checks/own_flat_load.tcl
 set failures 0
 
 # Registers inside every partition, so that none is a black box
-set registers [all_registers -clock_pins]
+set registers [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
 foreach partition $partitions {
-    set name [get_full_name $partition]
-    set inside [llength [lsearch -all -glob [lmap pin $registers {get_full_name $pin}] "$name/*"]]
+    set name [get_full_name $partition]/
+    set inside 0
+    foreach register $registers {
+        if {[string equal -length [string length $name] $name $register]} {
+            incr inside
+        }
+    }
     if {$inside == 0} {
         puts "FAIL: no timed register inside $name"
         incr failures
