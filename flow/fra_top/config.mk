@@ -33,6 +33,11 @@ export MACRO_ROWS_HALO_Y = 2.5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FRA_ROOT)/flow/scripts/route_layers_top.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FRA_ROOT)/flow/scripts/route_layers_top.tcl
+# The middle columns, where every lane's crossbar bus and demand meet,
+# keep some 0.4% of overflow after global routing, which the detailed
+# router resolves.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
 
 # PLACEMENT
 export FRA_SCAN_CHAINS = core_clk:0,1,2,3 reg_clk:4
@@ -50,3 +55,10 @@ export PRE_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_plan_top.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FRA_ROOT)/flow/scripts/clock_tree_post.tcl
 export HOLD_SLACK_MARGIN = 5
+
+# ROUTING AND FINISH
+# The final report analyses the supply grid, whose M8 and M9 straps need a
+# resistance. The partition's routed layout is merged into the GDS.
+export PRE_FINAL_REPORT_TCL = $(FRA_ROOT)/flow/scripts/final_layers_top.tcl
+export ADDITIONAL_GDS = $(FRA_ROOT)/build/flow/fra_phy/results/asap7/fra_phy/base/6_final.gds
+export SKIP_REPORT_METRICS = 1

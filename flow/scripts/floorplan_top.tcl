@@ -84,7 +84,7 @@ proc bits {name from count} {
 }
 
 set centre [expr {$die_width / 2}]
-set centre_half 9.0
+set centre_half 20.0
 set scan_end [expr {[column_x 0] + 0.35 * $partition_width}]
 
 pin_region top [column_x 0] $scan_end \
