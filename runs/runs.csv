@@ -16,3 +16,4 @@ phy_layout,fra_phy,502677b,clock tree,+0.2,0,+4.3,,,1422.0,,phy_layout.rst
 phy_layout,fra_phy,502677b,global route,-1.5,-2.5,+2.5,0,,1429.1,,phy_layout.rst
 phy_layout,fra_phy,502677b,detailed route,+7.4,0,+6.0,0,0,1429.1,,phy_layout.rst
 phy_layout,fra_phy,502677b,ECO and GDS (sign-off),+2.3,0,+2.7,0,0,1429.1,7746,phy_layout.rst
+cts_one_tree,fra_top,502677b,clock tree,+2.9,0,-28.6 (24 ingress inputs at FF),,,11149.5,79243,cts_one_tree.rst
