@@ -245,7 +245,8 @@ module fra_queue (
     assign queue_empty[c] = avail_zero;
     assign between_packets[c] = last_end[c];
     assign head_boundary[c] = head_flags[c][1];
-    assign may_start[c] = (avail[c] >= start_level[c]) || (terminate_count[c] != 7'd0);
+    // Only a start block (boundary without end) waits for the start level.
+    assign may_start[c] = head_flags[c][0] || (avail[c] >= start_level[c]) || (terminate_count[c] != 7'd0);
 
     // INVARIANTS
     count_order : assert property (@(posedge clk) disable iff (reset !== 1'b0)
