@@ -309,28 +309,36 @@ module fra_queue (
     );
 
     // FLAG ROWS
+    // Sixteen words share a clock gate and each loads only on its own write.
+    // The rows hold the flags inverted, because the kit's flops have only an
+    // inverted output, and this saves an inverter on every row bit.
     // A row is read only for a word that was written, so it has no reset.
-    for (genvar r = 0; r < 64; r++) begin : g_row
-      logic       row_clock;
-      logic       row_write;
-      logic [2:0] row_flags;  // control, boundary, end
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      logic group_clock;
+      logic group_write;
 
-      assign row_write = write_enable[l] && write_address[l] == 6'(r);
+      assign group_write = write_enable[l] && write_address[l][5:4] == 2'(g);
 
-      fra_clock_gate u_row_gate (
+      fra_clock_gate u_group_gate (
         .clk         (clk),
-        .enable      (row_write),
+        .enable      (group_write),
         .test_enable (scan_en),
-        .gated_clk   (row_clock)
+        .gated_clk   (group_clock)
       );
 
-      always_ff @(posedge row_clock) begin
-        row_flags <= {write_control[l], write_boundary[l], write_end_flag[l]};
-      end
+      for (genvar w = 0; w < 16; w++) begin : g_row
+        logic [2:0] row_flags_n;  // control, boundary, end, inverted
 
-      assign control_rows[l][r] = row_flags[2];
-      assign boundary_rows[l][r] = row_flags[1];
-      assign end_rows[l][r] = row_flags[0];
+        always_ff @(posedge group_clock) begin
+          if (write_address[l][3:0] == 4'(w)) begin
+            row_flags_n <= ~{write_control[l], write_boundary[l], write_end_flag[l]};
+          end
+        end
+
+        assign control_rows[l][16*g + w] = !row_flags_n[2];
+        assign boundary_rows[l][16*g + w] = !row_flags_n[1];
+        assign end_rows[l][16*g + w] = !row_flags_n[0];
+      end
     end
 
     // INVARIANTS
