@@ -59,11 +59,19 @@ module fra_ingress #(
   logic              end_flag;
   logic              drop;
   logic              keep;
+  logic              written;
+  logic              written_sequence;
+  logic              queued_sequence;
+  logic [4:0]        queued_client;
+  logic [51:0]       queued_data;     // bits of a sequence ordered set that vary
   logic              last_valid;
+  logic [4:0]        last_client;
+  logic [65:0]       last_block;
   logic              write_free;
   logic              first_clock;
   logic              second_clock;
   logic              write_clock;
+  logic              queued_clock;
 
   // SKID BUFFER
   // A block discarded from the write stage takes its cycle, so that the
@@ -141,34 +149,70 @@ module fra_ingress #(
   assign boundary = header_valid && is_control && (is_start || is_idle_type || is_ordered_set);
   assign end_flag = header_valid && is_control && (is_terminate || is_idle_type || is_ordered_set);
 
-  // DELETION against the block this lane queued last
+  // LAST QUEUED BLOCK
+  // A block discarded from the write stage was never queued, so the last
+  // block written is kept beside the write stage. Only a sequence ordered
+  // set can be repeated, so the copy holds the bits of one that vary.
+  assign written = write_valid && !write_hold && !write_discard;
+  assign written_sequence = write_control && write_payload[7:0] == 8'h4B && write_payload[35:32] == 4'h0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queued_sequence <= 1'b0;
+    end else if (written) begin
+      queued_sequence <= written_sequence;
+    end
+  end
+
+  fra_clock_gate u_queued_gate (
+    .clk         (clk),
+    .enable      (written && written_sequence),
+    .test_enable (scan_en),
+    .gated_clk   (queued_clock)
+  );
+
+  always_ff @(posedge queued_clock) begin
+    queued_client <= write_client;
+    queued_data <= {write_payload[63:36], write_payload[31:8]};
+  end
+
+  // DELETION
+  // A pop never meets a held or discarded block, so a valid write stage at
+  // the pop is being written and is the last queued block.
+  always_comb begin
+    if (write_valid) begin
+      last_valid = 1'b1;
+      last_client = write_client;
+      last_block = {write_payload, write_control, !write_control};
+    end else begin
+      last_valid = queued_sequence;
+      last_client = queued_client;
+      last_block = {queued_data[51:24], 4'h0, queued_data[23:0], 8'h4B, 2'b10};
+    end
+  end
+
+  // The check takes the block before the ERROR substitution, which cannot
+  // turn a block into an idle or a sequence ordered set.
   fra_delete u_delete (
     .above_watermark (above),
-    .block           (block),
+    .block           (first_data),
     .client          (first_client),
     .last_valid      (last_valid),
-    .last_block      ({write_payload, write_control, !write_control}),
-    .last_client     (write_client),
+    .last_block      (last_block),
+    .last_client     (last_client),
     .drop            (drop)
   );
 
   assign keep = in_lane && !drop;
 
   // WRITE STAGE
-  // Its registers keep the block after the write, as the last queued block.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
-      last_valid <= 1'b0;
-    end else begin
-      if (pop) begin
-        write_valid <= keep;
-      end else if (!write_hold) begin
-        write_valid <= 1'b0;
-      end
-      if (pop && keep) begin
-        last_valid <= 1'b1;
-      end
+    end else if (pop) begin
+      write_valid <= keep;
+    end else if (!write_hold) begin
+      write_valid <= 1'b0;
     end
   end
 
@@ -199,7 +243,7 @@ module fra_ingress #(
       stall_event <= 1'b0;
     end else begin
       discard_event <= (pop && !in_lane) || write_discard;
-      header_error_event <= write_valid && write_error && !write_hold && !write_discard;
+      header_error_event <= written && write_error;
       delete_event <= pop && in_lane && drop;
       stall_event <= write_hold;
     end
