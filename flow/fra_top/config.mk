@@ -35,8 +35,8 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FRA_ROOT)/flow/scripts/route_layers_top.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FRA_ROOT)/flow/scripts/route_layers_top.tcl
 # The middle columns, where every lane's crossbar bus and demand meet,
-# keep some 0.4% of overflow after global routing, which the detailed
-# router resolves.
+# keep about 0.1% of overflow after global routing, which is left to the
+# detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
 
 # PLACEMENT

@@ -2,18 +2,19 @@
 # The width is set by the row of eight partitions with their channels, and
 # the height by the specification's 3:1 outline. The strip above the row
 # holds the top's cells and banks, and routes over the partitions on M6 and
-# M7 only; where they would fill more than 60% of it, counted with scan
-# twins and 40% for the tree, repair and hold buffers, the strip grows and
-# the outline leaves 3:1. The 40% was measured: 9,090 um2 of scanned cells
-# became 12,700 um2 at the clock tree, and a strip filled to 78% then
-# failed global routing.
+# M7 only. It is sized so that its cells, counted with scan twins and 70%
+# for the tree, repair and hold buffers, fill 60% of it; the outline then
+# leaves 3:1. At 40% of growth (2.79:1) the cells reached 72% of the rows
+# after the tree, global routing overflowed by 0.4% in the middle columns,
+# where every lane's crossbar bus and demand meet, and detailed routing
+# stopped at 69,000 violations.
 set channel 5.0
 set side_margin 5.4
 set south_margin 2.16
 set core_margin 1.08
 set aspect 3.0
 set utilization 0.60
-set growth 1.40
+set growth 1.70
 
 set db [ord::get_db]
 set block [ord::get_db_block]
