@@ -41,25 +41,30 @@ module fra_calendar (
   logic       frame_start;
 
   // TABLES
+  // One clock gate per table, and each row holds its value unless written.
   for (genvar t = 0; t < 2; t++) begin : g_table
+    logic table_selected;
+    logic table_clock;
+
+    assign table_selected = table_write && table_write_select == 1'(t);
+
+    fra_clock_gate u_table_gate (
+      .clk         (core_clk),
+      .enable      (table_selected | core_reset),
+      .test_enable (scan_en),
+      .gated_clk   (table_clock)
+    );
+
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       logic       row_write;
-      logic       row_clock;
       logic [5:0] row;
 
-      assign row_write = table_write && table_write_select == 1'(t) && table_write_slot == 4'(s);
+      assign row_write = table_selected && table_write_slot == 4'(s);
 
-      fra_clock_gate u_row_gate (
-        .clk         (core_clk),
-        .enable      (row_write | core_reset),
-        .test_enable (scan_en),
-        .gated_clk   (row_clock)
-      );
-
-      always_ff @(posedge row_clock) begin
+      always_ff @(posedge table_clock) begin
         if (core_reset) begin
           row <= '0;
-        end else begin
+        end else if (row_write) begin
           row <= table_write_data;
         end
       end

@@ -37,6 +37,8 @@ module fra_efifo #(
   localparam logic [INDEX_WIDTH-1:0] GRAY_BEHIND_FIRST = INDEX_BEHIND_FIRST ^ (INDEX_BEHIND_FIRST >> 1);
   localparam logic [ADDR_WIDTH-1:0] ADDR_LAST = ADDR_WIDTH'(DEPTH - 1);
   localparam int PRIME_ENTRIES = DEPTH / 2;
+  localparam int GROUP_ENTRIES = 6;
+  localparam int GROUPS = (DEPTH + GROUP_ENTRIES - 1) / GROUP_ENTRIES;
 
   function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
     if (index == INDEX_LAST) begin
@@ -67,6 +69,7 @@ module fra_efifo #(
   logic [INDEX_WIDTH-1:0] read_gray_seen;
   logic [DEPTH-1:0]       own_hits;
   logic [DEPTH-1:0]       top_hits;
+  logic [GROUPS-1:0]      group_clocks;
   logic [DEPTH-1:0]       filled;
   logic [DEPTH-1:0]       commit_clear;
   logic                   primed;
@@ -177,22 +180,31 @@ module fra_efifo #(
   // STORAGE
   // The entries have no reset. The PHY side may read committed entries
   // until it sees the flush of the core side, so they must stay intact.
+  // Six entries share a clock gate, and an entry loads only on its own write.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST = g * GROUP_ENTRIES;
+    localparam int LAST = FIRST + GROUP_ENTRIES > DEPTH ? DEPTH - 1 : FIRST + GROUP_ENTRIES - 1;
+
+    fra_clock_gate u_group_gate (
+      .clk         (core_clk),
+      .enable      (|(own_hits[LAST:FIRST] | top_hits[LAST:FIRST])),
+      .test_enable (scan_en),
+      .gated_clk   (group_clocks[g])
+    );
+  end
+
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic        entry_clock;
     logic [65:0] entry;
 
     assign own_hits[e] = own_write && own_addr == ADDR_WIDTH'(e);
     assign top_hits[e] = top_write && top_addr == ADDR_WIDTH'(e);
 
-    fra_clock_gate u_entry_gate (
-      .clk         (core_clk),
-      .enable      (own_hits[e] | top_hits[e]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry <= ({66{own_hits[e]}} & own_data) | ({66{top_hits[e]}} & top_data);
+    always_ff @(posedge group_clocks[e / GROUP_ENTRIES]) begin
+      if (own_hits[e]) begin
+        entry <= own_data;
+      end else if (top_hits[e]) begin
+        entry <= top_data;
+      end
     end
 
     assign entry_data[e] = entry;
