@@ -127,6 +127,7 @@ package fra_model_pkg;
     bit finish;
     bit droppable;          // the deletion unit may have dropped it
     real accepted_ns;
+    longint order;          // queue order within the client
   } fra_entry_t;
 
   // LANE HISTORY
@@ -161,6 +162,10 @@ package fra_model_pkg;
     bit counters_exact;
     bit draining;           // blocks of the last epoch may still leave after a core reset
     bit last_end;           // end flag of the last queued block
+    bit shared;             // named by two partitions, checked for order per PHY only
+    longint sequence_next;
+    longint last_sequence[PHYS];
+    longint shared_idles[PHYS];
 
     longint accepted;
     longint sent;
@@ -200,6 +205,11 @@ package fra_model_pkg;
       idles_out = 0;
       idles_inside_packet = 0;
       slots = 0;
+      sequence_next = 0;
+      for (int k = 0; k < PHYS; k++) begin
+        last_sequence[k] = -1;
+        shared_idles[k] = 0;
+      end
     endfunction
 
     function int pending_blocks();
@@ -222,6 +232,7 @@ package fra_model_pkg;
     int errors;
     int notes;
     int error_limit;
+    real flag_age_ns;                       // set by the bench to a few core cycles
 
     // partition state
     int calendar[PHYS][2][SLOTS];
@@ -265,6 +276,7 @@ package fra_model_pkg;
       errors = 0;
       notes = 0;
       error_limit = 60;
+      flag_age_ns = 5.0;
       for (int c = 0; c < CLIENTS; c++)
         clients[c] = new(c);
       for (int l = 0; l < LANES; l++) begin
@@ -364,6 +376,7 @@ package fra_model_pkg;
     endfunction
 
     function void phy_reset(int k, real now);
+      note($sformatf("PHY %0d reset", k));
       output_reset(k, now);
       for (int c = 0; c < CLIENTS; c++)
         if (client_on_phy(c, k)) begin
@@ -470,6 +483,7 @@ package fra_model_pkg;
         entry.finish = end_flag(block);
       end
       entry.accepted_ns = now;
+      entry.order = client.sequence_next++;
       entry.droppable = 0;
       record.value = entry.value;
       client.accepted++;
@@ -482,6 +496,11 @@ package fra_model_pkg;
         candidate = 1;
       else if (!header_error && is_sequence_os(block))
         candidate = repeat_on_lane(lane, c, block);
+
+      // The deletion flag may not yet count the blocks of the last few cycles
+      if (client.exact && candidate && client.exact_avail > client.hwm &&
+          settled_avail(client, now) <= client.hwm)
+        client.exact = 0;
 
       if (client.exact) begin
         if (candidate && client.exact_avail > client.hwm && (block == IDLE || definite_repeat(lane, c, block))) begin
@@ -505,6 +524,16 @@ package fra_model_pkg;
         client.expected.push_back(entry);
       end
       push_lane(lane, record);
+    endfunction
+
+    // Queued blocks old enough to count in the registered deletion flag
+    function int settled_avail(fra_client client, real now);
+      int count;
+      count = 0;
+      foreach (client.expected[i])
+        if (client.expected[i].accepted_ns < now - flag_age_ns)
+          count++;
+      return count;
     endfunction
 
     function void push_lane(int lane, fra_lane_record_t record);
@@ -609,11 +638,12 @@ package fra_model_pkg;
     endfunction
 
     // SLOT OF A CLIENT
-    // Lower bound on the time at which the slot of FIFO entry n started
+    // Lower bound on the time at which the slot of the block just taken started. Entry n can be
+    // reserved once entry n - FIFO_DEPTH_MAX - 1 has been taken and its successor has moved to the port.
     function real slot_start_bound(int k);
-      if (entries[k] < FIFO_DEPTH_MAX)
+      if (entries[k] < FIFO_DEPTH_MAX + 2)
         return (recovery_ns[k] > reset_assert_ns[k]) ? recovery_ns[k] : 0.0;
-      return entry_time[k][(entries[k] - FIFO_DEPTH_MAX) % 32];
+      return entry_time[k][(entries[k] - FIFO_DEPTH_MAX - 2) % 32];
     endfunction
 
     // Does the block fit the client's expectations, without changing them
@@ -647,8 +677,18 @@ package fra_model_pkg;
         return;
       end
 
+      if (client.shared) begin
+        shared_slot(k, client, block);
+        return;
+      end
+
       if (block == IDLE) begin
         client.idles_out++;
+        // an IDLE that may belong to the slot's other client leaves the queued one in place
+        if (client.expected.size() > 0 && client.expected[0].value == IDLE && ambiguous) begin
+          credit_step(client, increment, 3, 1);
+          return;
+        end
         if (client.expected.size() > 0 && client.expected[0].value == IDLE) begin
           void'(client.expected.pop_front());
           client.inside_packet = 0;
@@ -727,8 +767,39 @@ package fra_model_pkg;
       client.inside_packet = !client.expected[0].finish;
       void'(client.expected.pop_front());
       client.sent++;
-      if (!reset_seen[k])
+      // a copy of the same block next may be the one that was sent, so the loss is not yet placed
+      if (!reset_seen[k] && !(client.expected.size() > 0 && client.expected[0].value == block))
         client.resync = 0;
+    endfunction
+
+    // A client of two partitions: each block leaves once, on either PHY, in queue order on each
+    function void shared_slot(int k, fra_client client, bit [65:0] block);
+      int index;
+      if (block == IDLE) begin
+        client.idles_out++;
+        client.shared_idles[k]++;
+        return;
+      end
+      index = -1;
+      foreach (client.expected[i])
+        if (client.expected[i].value == block) begin
+          index = i;
+          break;
+        end
+      if (index < 0 && block == ERROR) begin
+        client.underruns++;
+        return;
+      end
+      if (index < 0) begin
+        fail($sformatf("PHY %0d client %0d sent %s, which is not queued or was sent before%s", k, client.id,
+                       hex66(block), owner_text(block)));
+        return;
+      end
+      if (client.expected[index].order <= client.last_sequence[k])
+        fail($sformatf("PHY %0d client %0d sent %s out of order", k, client.id, hex66(block)));
+      client.last_sequence[k] = client.expected[index].order;
+      client.expected.delete(index);
+      client.sent++;
     endfunction
 
     // Which client expects the block, for the error text

@@ -173,6 +173,7 @@ module fra_tb;
   real timeout_us = 60.0;
   real measure_us = 1.5;
   bit clocks_started = 0;
+  int phy_clocks = 2;
   fra_random stimulus_random;
   fra_scoreboard sb;
 
@@ -279,6 +280,29 @@ module fra_tb;
     .pcs_ready7 (pcs_ready[7])
   );
 
+  // ASSERTION CONTROL
+  // The design's assertions presume that a reset has acted, so from a random start state they fire in
+  // the first cycles. They are held off from time 0 until every reset pin has been low for 5 edges of
+  // its clock (the synchronizers take 4), and are on for the rest of the run. The scoreboard checks
+  // the ports throughout.
+  int core_edges_in_reset = 0;
+  int reg_edges_in_reset = 0;
+  bit [PHYS-1:0] phy_reset_acted = '0;
+
+  always @(posedge core_clk)
+    if (!core_rst_n && core_edges_in_reset < 5)
+      core_edges_in_reset++;
+
+  always @(posedge reg_clk)
+    if (!reg_rst_n && reg_edges_in_reset < 5)
+      reg_edges_in_reset++;
+
+  initial begin
+    $assertoff(0, dut);
+    wait (core_edges_in_reset == 5 && reg_edges_in_reset == 5 && phy_reset_acted == '1);
+    $asserton(0, dut);
+  end
+
   // PCS MODELS AND OUTPUT MONITORS
   bit measuring = 0;
   longint measure_ready[PHYS];
@@ -286,6 +310,13 @@ module fra_tb;
 
   for (genvar k = 0; k < PHYS; k++) begin : phy_side
     int cycle = 0;
+    int edges_in_reset = 0;
+
+    always @(posedge phy_clk[k])
+      if (!phy_rst_n[k] && edges_in_reset < 5) begin
+        edges_in_reset++;
+        phy_reset_acted[k] = edges_in_reset == 5;
+      end
 
     initial begin
       real half;
@@ -593,10 +624,11 @@ module fra_tb;
 
   // Standard plan: four clients on each PHY with 4, 3, 2 and 1 slots
   int plan_slots[4] = '{4, 3, 2, 1};
-  int plan_base[4] = '{0, 25, 44, 57};
-  int plan_size[4] = '{25, 19, 13, 7};
-  int plan_hwm[4] = '{12, 9, 6, 2};
-  int plan_burst[4] = '{8, 6, 4, 2};
+  // sizes follow hwm + burst + 5 and fill the bank
+  int plan_base[4] = '{0, 22, 41, 55};
+  int plan_size[4] = '{22, 19, 14, 9};
+  int plan_hwm[4] = '{10, 8, 5, 2};
+  int plan_burst[4] = '{7, 6, 4, 2};
   int plan_start[4] = '{4, 3, 3, 2};
   int plan_order[SLOTS] = '{0, 1, 2, 0, 1, 3, 0, 1, 2, 0};
 
@@ -631,14 +663,22 @@ module fra_tb;
   endtask
 
   // RESETS
-  task automatic pulse_phy_reset(int k, int cycles);
-    #(stimulus_random.range(0, 1279) / 1000.0);
-    phy_rst_n[k] = 0;
-    sb.phy_reset(k, $realtime);
-    #(cycles * phy_period[k] + 0.2);
-    phy_rst_n[k] = 1;
-    sb.output_release(k, $realtime);
-  endtask
+  // Each domain's reset runs in a process of its own, so that a test can overlap it with register
+  // and lane traffic. Verilator builds with split functions lose the join of a fork inside a long
+  // initial process, so the bench uses no fork.
+  bit core_reset_busy = 0;
+  bit core_reset_release_only = 0;
+  bit core_reset_after_request = 0;
+  int core_reset_length = 16;
+  int core_reset_delay = 0;                 // core_clk edges after reg_req rises
+  bit reg_reset_busy = 0;
+  bit reg_reset_release_only = 0;
+  int reg_reset_length = 16;
+  int reg_reset_delay = 0;                  // reg_clk edges before the pin falls
+  real reg_reset_skew = 0.0;
+  bit [PHYS-1:0] phy_reset_busy = '0;
+  bit phy_reset_release_only[PHYS];
+  int phy_reset_length[PHYS];
 
   // Blocks accepted within 4 cycles of the pin may be lost, so the model counts from cycle 5
   task automatic restart_lane_counts();
@@ -650,32 +690,93 @@ module fra_tb;
     end
   endtask
 
-  task automatic pulse_core_reset(int cycles);
-    core_rst_n = 0;
-    sb.core_reset($realtime);
+  // The output of a partition restarts once both of its sides are out of reset
+  initial forever begin
+    wait (core_reset_busy);
+    if (core_reset_after_request) begin
+      wait (reg_req);
+      repeat (core_reset_delay)
+        @(posedge core_clk);
+      #(0.2);
+    end
+    if (!core_reset_release_only) begin
+      core_rst_n = 0;
+      sb.core_reset($realtime);
+    end
     restart_lane_counts();
-    repeat (cycles - 5)
+    repeat (core_reset_length - 5)
       @(posedge core_clk);
     #(0.1);
     core_rst_n = 1;
     for (int k = 0; k < PHYS; k++)
-      sb.output_release(k, $realtime);
-  endtask
+      if (phy_rst_n[k])
+        sb.output_release(k, $realtime);
+    core_reset_after_request = 0;
+    core_reset_release_only = 0;
+    core_reset_busy = 0;
+  end
 
-  task automatic pulse_reg_reset(int cycles);
-    reg_rst_n = 0;
-    repeat (cycles)
+  initial forever begin
+    wait (reg_reset_busy);
+    if (!reg_reset_release_only) begin
+      repeat (reg_reset_delay)
+        @(posedge reg_clk);
+      #(reg_reset_skew);
+      reg_abort = 1;
+      reg_rst_n = 0;
+    end
+    repeat (reg_reset_length)
       @(posedge reg_clk);
     #(0.3);
     reg_rst_n = 1;
+    reg_abort = 0;
+    reg_reset_release_only = 0;
+    reg_reset_busy = 0;
+  end
+
+  for (genvar k = 0; k < PHYS; k++) begin : phy_reset_agent
+    initial forever begin
+      wait (phy_reset_busy[k]);
+      if (!phy_reset_release_only[k]) begin
+        #(stimulus_random.range(0, 1279) / 1000.0);
+        phy_rst_n[k] = 0;
+        sb.phy_reset(k, $realtime);
+      end
+      #(phy_reset_length[k] * phy_period[k] + 0.2);
+      phy_rst_n[k] = 1;
+      if (core_rst_n)
+        sb.output_release(k, $realtime);
+      phy_reset_release_only[k] = 0;
+      phy_reset_busy[k] = 0;
+    end
+  end
+
+  task automatic start_phy_reset(int k, int cycles);
+    phy_reset_length[k] = cycles;
+    phy_reset_busy[k] = 1;
   endtask
 
-  // The output of a partition restarts once both of its sides are out of reset
-  task automatic release_phy_reset(int k, int cycles);
-    #(cycles * phy_period[k] + 0.2);
-    phy_rst_n[k] = 1;
-    if (core_rst_n)
-      sb.output_release(k, $realtime);
+  task automatic pulse_phy_reset(int k, int cycles);
+    start_phy_reset(k, cycles);
+    wait (!phy_reset_busy[k]);
+  endtask
+
+  task automatic start_core_reset(int cycles);
+    core_reset_length = cycles;
+    core_reset_busy = 1;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    start_core_reset(cycles);
+    wait (!core_reset_busy);
+  endtask
+
+  // The pin falls after the given reg_clk edges and the skew, with the driver told to give up
+  task automatic start_reg_reset(int cycles, int delay, real skew);
+    reg_reset_length = cycles;
+    reg_reset_delay = delay;
+    reg_reset_skew = skew;
+    reg_reset_busy = 1;
   endtask
 
   // All resets together, each for the given count of its own clock
@@ -686,32 +787,18 @@ module fra_tb;
     sb.core_reset($realtime);
     for (int k = 0; k < PHYS; k++)
       sb.phy_reset(k, $realtime);
-    fork
-      begin
-        restart_lane_counts();
-        repeat (cycles - 5)
-          @(posedge core_clk);
-        #(0.1);
-        core_rst_n = 1;
-        for (int k = 0; k < PHYS; k++)
-          if (phy_rst_n[k])
-            sb.output_release(k, $realtime);
-      end
-      begin
-        repeat (cycles)
-          @(posedge reg_clk);
-        #(0.3);
-        reg_rst_n = 1;
-      end
-      begin
-        for (int k = 0; k < PHYS; k++)
-          fork
-            automatic int kk = k;
-            release_phy_reset(kk, cycles);
-          join_none
-        wait fork;
-      end
-    join
+    core_reset_release_only = 1;
+    reg_reset_release_only = 1;
+    core_reset_length = cycles;
+    reg_reset_length = cycles;
+    for (int k = 0; k < PHYS; k++) begin
+      phy_reset_release_only[k] = 1;
+      phy_reset_length[k] = cycles;
+    end
+    core_reset_busy = 1;
+    reg_reset_busy = 1;
+    phy_reset_busy = '1;
+    wait (!core_reset_busy && !reg_reset_busy && phy_reset_busy == '0);
     ready_expected = 1;
   endtask
 
@@ -828,18 +915,22 @@ module fra_tb;
         sb.fail($sformatf("client %0d underran %0d times at its paced rate", list[i], sb.clients[list[i]].underruns));
   endtask
 
-  task automatic release_pcs(int k, real release_time);
-    #(release_time - $realtime);
-    pcs_hold[k] = 0;
-    #(30.0);
-    for (int j = 0; j < 4; j++)
-      start_source(4 * k + j, client_rate(k, plan_slots[j]), plan_burst[j], 0);
-  endtask
+  real pcs_release_ns[PHYS];
+
+  for (genvar k = 0; k < PHYS; k++) begin : pcs_release
+    initial begin
+      wait (clocks_started && pcs_release_ns[k] > 0.0);
+      #(pcs_release_ns[k] - $realtime);
+      pcs_hold[k] = 0;
+      #(30.0);
+      for (int j = 0; j < 4; j++)
+        start_source(4 * k + j, client_rate(k, plan_slots[j]), plan_burst[j], 0);
+    end
+  end
 
   // pcs_ready low from reset, released at random
   task automatic test_fill();
     int list[$];
-    real release_time[PHYS];
     for (int k = 0; k < PHYS; k++) begin
       setup_standard_phy(k, 0);
       for (int j = 0; j < 4; j++) begin
@@ -854,12 +945,7 @@ module fra_tb;
       end
     end
     for (int k = 0; k < PHYS; k++)
-      release_time[k] = $realtime + stimulus_random.range(200, 3000);
-    for (int k = 0; k < PHYS; k++)
-      fork
-        automatic int kk = k;
-        release_pcs(kk, release_time[kk]);
-      join_none
+      pcs_release_ns[k] = $realtime + stimulus_random.range(200, 3000);
     #(6000.0);
     // only the block held on the port from reset may be LOCAL_FAULT
     for (int k = 0; k < PHYS; k++)
@@ -913,6 +999,14 @@ module fra_tb;
       request_switch(k);
     request_switch(5);
     reg_expect(calendar_control_address(0), 32'h2, "switch pending");
+
+    // a PHY reset with a request pending restarts on the new table
+    request_switch(7);
+    pulse_phy_reset(7, 16);
+    #(1000.0);
+    reg_expect(calendar_control_address(7), 32'h1, "after a PHY reset with a switch pending");
+    if (sb.switches_seen[7] != 1)
+      sb.fail("PHY 7 did not restart on the new table");
     #(3000.0);
     reg_write(calendar_control_address(0), 32'h2);
     reg_expect(calendar_control_address(0), 32'h2, "second request while pending");
@@ -972,22 +1066,37 @@ module fra_tb;
     bit stall_allowed[CLIENTS];
     bit [31:0] value;
     bit [31:0] conflicts;
-    setup_client(8, 2, 0, 16, 8, 2, ONE, 0);
-    setup_client(9, 2, 16, 24, 12, 2, ONE, 0);
-    setup_client(12, 3, 0, 32, 16, 4, ONE, 0);
-    setup_client(13, 3, 32, 16, 8, 2, ONE, 0);
+    setup_client(8, 2, 0, 16, 6, 2, ONE, 0);
+    setup_client(9, 2, 16, 24, 11, 2, ONE, 0);
+    setup_client(12, 3, 0, 32, 15, 4, ONE, 0);
+    setup_client(13, 3, 32, 16, 6, 2, ONE, 0);
     sb.clients[9].conflict_possible = 1;
     stall_allowed[9] = 1;
     set_slot(2, 0, 0, 8);
     set_slot(2, 0, 5, 8);
     for (int s = 0; s < SLOTS; s++)
       set_slot(3, 0, s, (s == 2 || s == 7) ? 9 : (s % 3 == 0) ? 13 : 12);
+
+    // partition 1 names client 10 of bank 2, which stays disabled
+    reg_write(client_address(10, 0), {15'h0, 7'd8, 6'd40, 3'd2, 1'b0});
+    sb.client_config(10, 0, 2, 40, 8);
+    for (int s = 0; s < SLOTS; s++)
+      set_slot(1, 0, s, 10);
+
+    // partitions 4 and 5 share client 20 of bank 5, which paces it for partition 5 alone
+    setup_client(20, 5, 0, 32, 12, 8, ONE, 0);
+    sb.clients[20].shared = 1;
+    sb.clients[20].conflict_possible = 1;
+    for (int s = 0; s < SLOTS; s++)
+      set_slot(4 + s % 2, 0, s, 20);
+
     start_source(8, client_rate(2, 2.0), 5, 0);
     start_source(9, client_rate(3, 2.0), 8, 2);
     start_source(12, client_rate(3, 4.0), 12, 0);
     start_source(13, client_rate(3, 3.0), 5, 0);
+    start_source(20, 0.9 * client_rate(5, 5.0), 8, 2);
     #(6000.0);
-    list = '{8, 9, 12, 13};
+    list = '{8, 9, 12, 13, 20};
     drain_and_check(list, stall_allowed);
     reg_read(conflict_address(3), conflicts);
     if (conflicts == 0)
@@ -996,12 +1105,19 @@ module fra_tb;
       sb.fail($sformatf("CONFLICT[3] %0d, client 9 had %0d idles inside packets and %0d in all", conflicts,
                         sb.clients[9].idles_inside_packet, sb.clients[9].idles_out));
     for (int k = 0; k < PHYS; k++)
-      if (k != 3) begin
+      if (k != 3 && k != 4) begin
         reg_read(conflict_address(k), value);
         if (value != 0)
           sb.fail($sformatf("CONFLICT[%0d] %0d, expected 0", k, value));
       end
-    $display("BENCH NOTE conflict: CONFLICT[3] %0d, client 9 sent %0d blocks", conflicts, sb.clients[9].sent);
+    reg_read(conflict_address(4), value);
+    if (value == 0 || value > sb.clients[20].shared_idles[4])
+      sb.fail($sformatf("CONFLICT[4] %0d with partition 5 serving client 20 of its own bank, %0d idles on PHY 4",
+                        value, sb.clients[20].shared_idles[4]));
+    if (sb.clients[20].last_sequence[4] < 0 || sb.clients[20].last_sequence[5] < 0)
+      sb.fail("client 20 was not sent on both PHYs");
+    $display("BENCH NOTE conflict: CONFLICT[3] %0d, client 9 sent %0d blocks; CONFLICT[4] %0d, client 20 sent %0d blocks",
+             conflicts, sb.clients[9].sent, value, sb.clients[20].sent);
   endtask
 
   // DIRECTED CASES
@@ -1040,6 +1156,8 @@ module fra_tb;
       @(posedge core_clk);
     #(100.0);
     for (int c = 0; c < 3; c++) begin
+      if (!sb.clients[c].exact)
+        sb.fail($sformatf("client %0d deletion left undecided by the flag's age", c));
       reg_read(client_address(c, 4), value);
       if (value[6:0] != 7'(sb.clients[c].exact_avail) || value[14:8] != 7'(sb.clients[c].exact_avail))
         sb.fail($sformatf("client %0d CLIENT_STATUS 0x%08h, model avail %0d", c, value, sb.clients[c].exact_avail));
@@ -1099,7 +1217,7 @@ module fra_tb;
 
   // Bursts within the allowance
   task automatic directed_burst_within();
-    setup_client(12, 3, 0, 19, 8, 3, ONE, 0);
+    setup_client(12, 3, 0, 19, 6, 3, ONE, 0);
     setup_client(13, 3, 19, 45, 24, 4, ONE, 0);
     for (int s = 0; s < SLOTS; s++)
       set_slot(3, 0, s, (s % 3 == 0) ? 12 : 13);
@@ -1143,7 +1261,7 @@ module fra_tb;
     bit [31:0] value;
     longint events_before;
     longint events_after;
-    setup_client(20, 5, 0, 16, 8, 2, ONE, 0);
+    setup_client(20, 5, 0, 16, 6, 2, ONE, 0);
     setup_client(23, 6, 40, 8, 4, 1, ONE, 0);
     for (int s = 0; s < 4; s++)
       set_slot(5, 0, 2 * s, 20);
@@ -1201,8 +1319,8 @@ module fra_tb;
 
   // A slot of the active table written while traffic runs
   task automatic directed_slot_write();
-    setup_client(24, 6, 0, 16, 8, 2, ONE, 0);
-    setup_client(25, 6, 16, 16, 8, 2, ONE, 0);
+    setup_client(24, 6, 0, 16, 7, 2, ONE, 0);
+    setup_client(25, 6, 16, 16, 7, 2, ONE, 0);
     set_slot(6, 0, 1, 24);
     set_slot(6, 0, 6, 24);
     start_source(24, client_rate(6, 1.0), 4, 0);
@@ -1238,9 +1356,13 @@ module fra_tb;
     reg_write(client_address(30, 1), 32'hFFFFFFFF);
     reg_expect(client_address(30, 1), 32'h00007F7F, "CLIENT_LEVEL bits");
     reg_write(client_address(30, 2), 32'hFFFFFFFF);
-    reg_expect(client_address(30, 2), 32'h0001FFFF, "INC_A bits");
+    reg_expect(client_address(30, 2), 32'h00010000, "INC_A above ONE");
+    reg_write(client_address(30, 2), 32'h0000FFFF);
+    reg_expect(client_address(30, 2), 32'h0000FFFF, "INC_A bits");
     reg_write(client_address(30, 3), 32'hFFFF0000);
     reg_expect(client_address(30, 3), 32'h00010000, "INC_B bits");
+    reg_write(client_address(30, 3), 32'h00010001);
+    reg_expect(client_address(30, 3), 32'h00010000, "INC_B above ONE");
     reg_write(client_address(30, 0), 32'hFFFFFFFE);
     reg_expect(client_address(30, 0), 32'h0001FFFE, "CLIENT_CFG bits of a disabled client");
     reg_write(client_address(30, 4), 32'hFFFFFFFF);
@@ -1266,22 +1388,36 @@ module fra_tb;
     reg_expect(client_address(30, 5), 32'h0, "UNDERRUN cleared by a write");
   endtask
 
+  // Each directed case runs in a process of its own, all at once
+  string directed_only = "";
+  bit directed_go = 0;
+  int directed_left = 0;
+
+  for (genvar i = 0; i < 8; i++) begin : directed_case
+    initial begin
+      wait (directed_go);
+      case (i)
+        0: if (directed_only inside {"", "deletion"}) directed_deletion();
+        1: if (directed_only inside {"", "start_level"}) directed_start_level();
+        2: if (directed_only inside {"", "slow_client"}) directed_slow_client();
+        3: if (directed_only inside {"", "burst_within"}) directed_burst_within();
+        4: if (directed_only inside {"", "burst_beyond"}) directed_burst_beyond();
+        5: if (directed_only inside {"", "counters"}) directed_counters();
+        6: if (directed_only inside {"", "slot_write"}) directed_slot_write();
+        default: if (directed_only inside {"", "registers"}) directed_registers();
+      endcase
+      directed_left--;
+    end
+  end
+
   task automatic test_directed();
-    string only;
     int list[$];
     bit stall_allowed[CLIENTS];
     bit [31:0] value;
-    void'($value$plusargs("only=%s", only));
-    fork
-      if (only == "" || only == "deletion") directed_deletion();
-      if (only == "" || only == "start_level") directed_start_level();
-      if (only == "" || only == "slow_client") directed_slow_client();
-      if (only == "" || only == "burst_within") directed_burst_within();
-      if (only == "" || only == "burst_beyond") directed_burst_beyond();
-      if (only == "" || only == "counters") directed_counters();
-      if (only == "" || only == "slot_write") directed_slot_write();
-      if (only == "" || only == "registers") directed_registers();
-    join
+    void'($value$plusargs("only=%s", directed_only));
+    directed_left = 8;
+    directed_go = 1;
+    wait (directed_left == 0);
     stall_allowed[16] = 1;
     list = '{0, 1, 2, 4, 8, 12, 13, 16, 20, 23, 24, 25};
     drain_and_check(list, stall_allowed);
@@ -1298,7 +1434,6 @@ module fra_tb;
   task automatic test_resets();
     int list[$];
     bit [31:0] value;
-    bit [31:0] scratch_old;
     for (int k = 0; k < PHYS; k++)
       setup_standard_phy(k, 1);
     reg_write(SCRATCH, 32'h11111111);
@@ -1307,16 +1442,13 @@ module fra_tb;
     // each PHY alone
     for (int k = 0; k < PHYS; k++) begin
       if (k == 3) begin
-        fork
-          pulse_phy_reset(3, 1600);
-          begin
-            #(300.0);
-            reg_expect(part_status_address(3), 32'h0, "PART_STATUS during a PHY reset");
-            reg_expect(part_status_address(4), 32'h1, "PART_STATUS of another partition");
-            reg_expect(calendar_address(3, 0, 0), 32'h0, "CAL_A of a partition in reset");
-            reg_write(calendar_address(3, 0, 0), 32'h0);
-          end
-        join
+        start_phy_reset(3, 1600);
+        #(300.0);
+        reg_expect(part_status_address(3), 32'h0, "PART_STATUS during a PHY reset");
+        reg_expect(part_status_address(4), 32'h1, "PART_STATUS of another partition");
+        reg_expect(calendar_address(3, 0, 0), 32'h0, "CAL_A of a partition in reset");
+        reg_write(calendar_address(3, 0, 0), 32'h0);
+        wait (!phy_reset_busy[3]);
       end else
         pulse_phy_reset(k, 24 + k);
       #(900.0);
@@ -1328,64 +1460,49 @@ module fra_tb;
     reg_expect(overhead_id_address(5), 32'h2A05, "OH_ID after a PHY reset");
 
     // register port alone, with a request in progress
-    fork
-      reg_write(SCRATCH, 32'h22222222);
-      begin
-        repeat (3)
-          @(posedge reg_clk);
-        reg_abort = 1;
-        pulse_reg_reset(20);
-        reg_abort = 0;
-      end
-    join
+    start_reg_reset(20, 3, 0.0);
+    reg_write(SCRATCH, 32'h22222222);
+    wait (!reg_reset_busy);
     reg_read(SCRATCH, value);
     if (value != 32'h11111111 && value != 32'h22222222)
       sb.fail($sformatf("SCRATCH 0x%08h after a register port reset", value));
     reg_expect(ID, 32'h46524131, "ID after a register port reset");
     #(1000.0);
 
-    // core alone; a request waits through it and a block is offered in the first cycle after it
+    // core alone; a block and a request wait through it, and more come in the first cycle after it
     stop_sources_now();
-    fork
-      pulse_core_reset(40);
-      begin
-        repeat (10)
-          @(posedge core_clk);
-        reg_write(SCRATCH, 32'h33333333);
-      end
-      begin
-        wait (!core_rst_n);
-        repeat (6)
-          @(posedge core_clk);
-        raw_client[0].push_back(0);
-        raw_block[0].push_back(data_block(stimulus_random));
-      end
-    join
+    start_core_reset(40);
+    wait (!core_rst_n);
+    repeat (6)
+      @(posedge core_clk);
+    raw_client[0].push_back(0);
+    raw_block[0].push_back(data_block(stimulus_random));
+    repeat (4)
+      @(posedge core_clk);
+    reg_write(SCRATCH, 32'h33333333);
+    wait (!core_reset_busy);
+    raw_client[2].push_back(9);
+    raw_block[2].push_back(data_block(stimulus_random));
     reg_expect(SCRATCH, 32'h33333333, "SCRATCH written during a core reset");
     reg_expect(client_address(5, 0), 32'h0, "CLIENT_CFG after a core reset");
     reg_expect(client_address(5, 2), 32'h0, "INC_A after a core reset");
     reg_expect(calendar_address(2, 0, 3), 32'h0, "CAL_A after a core reset");
     reg_expect(overhead_id_address(6), 32'h0, "OH_ID after a core reset");
-    reg_expect(lane_discard_address(0), 32'h1, "LANE_DISCARD of the block in the first cycle");
+    reg_expect(lane_discard_address(0), 32'h1, "LANE_DISCARD of the block offered in the reset");
+    reg_expect(lane_discard_address(2), 32'h1, "LANE_DISCARD of the block in the first cycle");
     #(500.0);
     setup_standard_phy(0, 1);
     setup_standard_phy(1, 1);
     #(1500.0);
 
     // all together
-    scratch_old = 32'h33333333;
-    fork
-      reset_all(48);
-      begin
-        wait (!core_rst_n);
-        for (int c = 0; c < CLIENTS; c++)
-          sources[c].restart();
-        repeat (6)
-          @(posedge core_clk);
-        raw_client[1].push_back(5);
-        raw_block[1].push_back(data_block(stimulus_random));
-      end
-    join
+    for (int c = 0; c < CLIENTS; c++)
+      sources[c].restart();
+    raw_client[1].push_back(5);
+    raw_block[1].push_back(data_block(stimulus_random));
+    reset_all(48);
+    raw_client[3].push_back(14);
+    raw_block[3].push_back(data_block(stimulus_random));
     reg_expect(SCRATCH, 32'h0, "SCRATCH after all resets");
     wait_lanes_idle(1000.0);
     for (int l = 0; l < LANES; l++)
@@ -1417,17 +1534,9 @@ module fra_tb;
     for (int offset = 0; offset <= transfer_cycles + 1; offset++) begin
       bit [31:0] pattern;
       pattern = 32'hA0000000 | 32'(offset);
-      fork
-        reg_write(SCRATCH, pattern);
-        begin
-          repeat (offset + 1)
-            @(posedge reg_clk);
-          #(0.5);
-          reg_abort = 1;
-          pulse_reg_reset(16);
-          reg_abort = 0;
-        end
-      join
+      start_reg_reset(16, offset + 1, 0.5);
+      reg_write(SCRATCH, pattern);
+      wait (!reg_reset_busy);
       reg_read(SCRATCH, value);
       if (value != previous && value != pattern)
         sb.fail($sformatf("SCRATCH 0x%08h after a register reset in cycle %0d of a write", value, offset));
@@ -1439,16 +1548,11 @@ module fra_tb;
     for (int offset = 0; offset <= core_offsets; offset++) begin
       bit [31:0] pattern;
       pattern = 32'hC0000000 | 32'(offset);
-      fork
-        reg_write(SCRATCH, pattern);
-        begin
-          wait (reg_req);
-          repeat (offset)
-            @(posedge core_clk);
-          #(0.2);
-          pulse_core_reset(16);
-        end
-      join
+      core_reset_after_request = 1;
+      core_reset_delay = offset;
+      start_core_reset(16);
+      reg_write(SCRATCH, pattern);
+      wait (!core_reset_busy);
       reg_read(SCRATCH, value);
       if (value != 32'h0 && value != pattern)
         sb.fail($sformatf("SCRATCH 0x%08h after a core reset in cycle %0d of a write", value, offset));
@@ -1484,6 +1588,7 @@ module fra_tb;
     void'($value$plusargs("measure_us=%f", measure_us));
     stimulus_random = new(64'(seed));
     sb = new();
+    sb.flag_age_ns = 5.0 * core_period;
     for (int c = 0; c < CLIENTS; c++) begin
       sources[c] = new(c, c / 4, 64'(seed));
       stall_none[c] = 0;
@@ -1498,22 +1603,33 @@ module fra_tb;
       lane_discards_sent[l] = 0;
     end
 
-    // PHY clocks at different offsets within 100 ppm, alternately fast and slow
+    // PHY clocks within 100 ppm, alternately fast and slow. PHYs share one clock per group, since
+    // every distinct clock edge costs the simulator a full evaluation; +phy_clocks=8 gives each its own.
+    case (test_name)
+      "switch": phy_clocks = 1;
+      default: phy_clocks = 2;
+    endcase
+    void'($value$plusargs("phy_clocks=%d", phy_clocks));
     for (int k = 0; k < PHYS; k++) begin
       real ppm;
       ppm = (k % 2 == 0) ? 100.0 - stimulus_random.range(0, 30) : -100.0 + stimulus_random.range(0, 30);
-      if (k == 0)
-        ppm = 100.0;
-      if (k == 1)
-        ppm = -100.0;
+      if (k < 2)
+        ppm = (k == 0) ? 100.0 : -100.0;
       phy_period[k] = 1.28 * (1.0 + ppm * 1.0e-6);
       phy_phase[k] = stimulus_random.range(0, 1279) / 1000.0;
+      if (k >= phy_clocks) begin
+        phy_period[k] = phy_period[k % phy_clocks];
+        phy_phase[k] = phy_phase[k % phy_clocks];
+      end
       pcs_interval[k] = stimulus_random.range(260, 380);
       pcs_gap[k] = stimulus_random.range(1, 4);
       phy_duty[k] = real'(pcs_interval[k] - pcs_gap[k]) / real'(pcs_interval[k]);
       pcs_hold[k] = test_name == "fill";
       measure_ready[k] = 0;
       measure_blocks[k] = 0;
+      pcs_release_ns[k] = 0.0;
+      phy_reset_release_only[k] = 0;
+      phy_reset_length[k] = 16;
     end
     case (test_name)
       "workload": timeout_us = 30.0 + measure_us;
