@@ -149,6 +149,7 @@
       "+test=fill",
       "+test=switch",
       "+test=resets",
+      "+test=resets +seed=3",
       "+test=minimum_resets +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
