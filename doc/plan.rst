@@ -260,8 +260,12 @@ Scan
 Scan is muxed-D with full scan. Chains never cross a functional clock
 domain, so no lockup latches are needed, and every chain starts and ends
 at a port of its level. Clock gates are ``fra_clock_gate`` around the
-ASAP7 ICG, with the test enable on ``scan_en``. We gate the FIFO entries,
-the client-table rows, the configuration registers and the flag rows.
+ASAP7 ICG, with the test enable on ``scan_en``. We gate the FIFO entries
+six at a time, each calendar table, the client-table and configuration
+registers, the credits, the counters, the ingress buffers and the flag
+rows sixteen words at a time. Each gated clock costs simulation time, so
+the FIFO and calendar gates are grouped; the kit's flops have no enable,
+so a finer gate saves a hold multiplexer on every flop behind it.
 
 Floorplan
 ---------
@@ -277,10 +281,39 @@ centre by its pins. The crossbar buses (8 x 65 bits) run east and west
 across the strip.
 
 The first estimate, at 0.14 um2 a cell and 10% growth for the tree and
-repair, is 2,800 um2 of cells per partition. At 58% that is a partition
+repair, was 2,800 um2 of cells per partition. At 58% that is a partition
 of about 50 x 96 um. With channels of 5 um the row is about 445 um wide,
 the die about 445 x 150 um, and the strip about 42 um high. The synthesis
 figures in the runs record replace these estimates.
+
+Synthesis replaced these estimates. The partition's FIFO costs about 175
+cells an entry, so no depth in the accepted range brings it near 18,000
+cells. We chose ``DEPTH`` = 24, the nearest, and the split between the
+levels moved from the plan's 8 x 18,000 and 20,000 to the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells after synthesis
+     - flops
+     - cell area
+   * - ``fra_phy`` (``DEPTH`` 24)
+     - 8,362
+     - 2,296
+     - 1,324 um2
+   * - ``fra_top``
+     - about 59,700
+     - about 12,500
+     - about 8,400 um2
+
+The top's size comes from its per-client state: 32 clients with their
+table rows, credits, pointers, counts and three 16-bit counters each, and
+the flag flops beside the banks. The partition is therefore smaller and
+the strip taller than planned. At 58% the partition is 43.2 x 71.3 um,
+1.7 times as high as wide, so that the row stays wide and the outline near
+3:1 while the strip holds the top's cells. The runs record gives the
+outline of each layout.
 
 Partitions route M1 to M5 and have their power pins on M5. The top
 routes M1 to M7 with a third of the M7 tracks held back for the chip's
