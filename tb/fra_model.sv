@@ -758,6 +758,18 @@ package fra_model_pkg;
         return;
       end
 
+      // A copy that may have been dropped looks the same as the queued copy behind it, and the block
+      // sent may be that queued copy. The queued copy then becomes one that may have been dropped.
+      if (client.expected[index].droppable)
+        for (int i = index + 1; i < client.expected.size(); i++) begin
+          if (client.expected[i].value == block && !client.expected[i].droppable) begin
+            client.expected[i].droppable = 1;
+            break;
+          end
+          if (client.expected[i].value != block && client.expected[i].value != IDLE)
+            break;
+        end
+
       for (int i = 0; i < index; i++) begin
         if (client.expected[0].droppable && is_sequence_os(client.expected[0].value))
           client.deleted_known++;
