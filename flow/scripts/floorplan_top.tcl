@@ -9,7 +9,10 @@
 global channel side_margin south_margin block dbu column partition_width
 set channel 5.0
 set side_margin 5.4
-set south_margin 2.16
+# Six rows below the partitions, clear of the macro halo, hold the buffers
+# of the PHY ports, so that those nets run straight down to the south edge
+# and do not climb into the strip and back.
+set south_margin 5.4
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -10,7 +10,7 @@
 # stopped at 69,000 violations.
 set channel 5.0
 set side_margin 5.4
-set south_margin 2.16
+set south_margin 5.4
 set core_margin 1.08
 set aspect 3.0
 set utilization 0.60
