@@ -38,6 +38,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FRA_ROOT)/flow/scripts/route_layers_top.tcl
 # keep about 0.1% of overflow after global routing, which is left to the
 # detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
+# No repair at global route. Extracted after routing, the tree's branches
+# came 80 ps apart where the estimates had them even, and repair on the
+# global routes had then spent 12.6% of the cell area on hold buffers. The
+# ECO evens the routed tree first and repairs on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # PLACEMENT
 export FRA_SCAN_CHAINS = core_clk:0,1,2,3 reg_clk:4

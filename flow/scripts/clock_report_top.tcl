@@ -12,6 +12,8 @@ read_sdc $::env(FRA_ROOT)/constraints/fra_top_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
+} elseif {[info exists ::env(ROUTED)]} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
