@@ -1,6 +1,6 @@
 export FRA_ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 8
+THREADS ?= 6
 
 PHY_SOURCES = $(sort $(wildcard rtl/common/*.sv rtl/phy/*.sv))
 TOP_SOURCES = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/phy/fra_phy.sv
@@ -10,7 +10,7 @@ include tools/tools.mk
 include ci.mk
 include model/model.mk
 
-.PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
+.PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top picture-top signoff grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -46,6 +46,8 @@ TOP_VIEWS = slow {$(PHY_ABSTRACT)/fra_phy_slow.lib $(MACRO_LIBS)} fast {$(PHY_AB
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_DIR)/fra_top.v constraints/fra_top.sdc
 	mkdir -p $(@D)
+	rm -f $(@D)/[1-6]_*
+	rm -rf $(TOP_WORK)/results/asap7/fra_top/eco
 	cp $(TOP_SYNTH_DIR)/fra_top.v $@
 	cp constraints/fra_top.sdc $(@D)/1_2_yosys.sdc
 
@@ -76,6 +78,35 @@ finish-phy: $(PHY_RESULTS)/1_2_yosys.v
 phy-gds: synth-phy
 	$(MAKE) finish-phy
 	$(MAKE) abstract-phy
+
+# The top's routing, then its ECO on the routed database, written to the
+# eco variant, where fill, the final database, DEF and GDS follow. The GDS
+# takes in the partition's own.
+TOP_ECO = $(TOP_WORK)/results/asap7/fra_top/eco
+PHY_GDS = $(PHY_RESULTS)/6_final.gds
+
+route-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) $(TOP_RESULTS)/5_2_route.odb
+
+$(TOP_ECO)/5_2_route.odb: $(TOP_RESULTS)/5_2_route.odb flow/scripts/eco_top.tcl
+	$(TOP_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(FRA_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=5_2_eco run
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/5_2_route.odb $(PHY_GDS)
+	$(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+eco-top: route-top
+	$(MAKE) $(TOP_ECO)/5_2_route.odb
+
+finish-top: eco-top
+	$(MAKE) $(TOP_ECO)/6_final.gds
+
+# From the partition's views to the top's GDS and DEF
+top-gds: synth-top
+	$(MAKE) finish-top
+
+# Core_clk arrivals by group and hold buffers by cause, of a stage of the top
+clock-top:
+	CORNER=slow DB=$(TOP_RESULTS)/$(STAGE).odb MACRO_VIEWS="$(TOP_VIEWS)" $(LAYOUT_SHELL) flow/scripts/clock_report_top.tcl
 
 # Floorplan and scan check, and hold buffers by cause, of a level's stage
 STAGE ?= 3_place
@@ -155,6 +186,24 @@ own-checks:
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# A small picture of the top's final layout for the runs record
+picture-top:
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PHY_ABSTRACT)/fra_phy.lef" \
+	DEF=$(TOP_ECO)/6_final.def WIDTH=900 IMAGE=runs/fra_top_final.png openroad -no_init -exit flow/scripts/picture.tcl
+
+# SIGN-OFF
+# Every level from its sources to GDS, the partition first, then the
+# sign-off command on each level and the project's own checks. Each step
+# runs, and the run fails at the end if any of them failed.
+signoff:
+	$(MAKE) phy-gds
+	$(MAKE) top-gds
+	failed=""; \
+	signoff run signoff/fra_phy.toml || failed="$$failed fra_phy"; \
+	signoff run signoff/fra_top.toml || failed="$$failed fra_top"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 clean-flow:
 	rm -rf build/flow
