@@ -3,8 +3,8 @@ design = "designs/fra_top.json"
 
 [files]
 synth = "build/synth/fra_top/fra_top.v"
-def = "build/flow/fra_top/results/asap7/fra_top/base/6_final.def"
-gds = "build/flow/fra_top/results/asap7/fra_top/base/6_final.gds"
+def = "build/flow/fra_top/results/asap7/fra_top/eco/6_final.def"
+gds = "build/flow/fra_top/results/asap7/fra_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +23,204 @@ name = "fra_phy"
 lef = "build/flow/fra_phy/abstract/fra_phy.lef"
 gds = "build/flow/fra_phy/results/asap7/fra_phy/base/6_final.gds"
 lib = { slow = "build/flow/fra_phy/abstract/fra_phy_slow.lib", typical = "build/flow/fra_phy/abstract/fra_phy_typical.lib", fast = "build/flow/fra_phy/abstract/fra_phy_fast.lib" }
+
+# Bumps on M9 every 50 um on each rail, VSS half a step from VDD, each pad
+# as five points on its strap (flow/scripts/bumps_top.tcl prints them)
+[power]
+sources.VDD = [
+    ["M9", 8.680, 6.100],
+    ["M9", 8.680, 9.300],
+    ["M9", 8.680, 12.500],
+    ["M9", 8.680, 15.700],
+    ["M9", 8.680, 18.900],
+    ["M9", 8.680, 56.100],
+    ["M9", 8.680, 59.300],
+    ["M9", 8.680, 62.500],
+    ["M9", 8.680, 65.700],
+    ["M9", 8.680, 68.900],
+    ["M9", 8.680, 106.100],
+    ["M9", 8.680, 109.300],
+    ["M9", 8.680, 112.500],
+    ["M9", 8.680, 115.700],
+    ["M9", 8.680, 118.900],
+    ["M9", 58.680, 6.100],
+    ["M9", 58.680, 9.300],
+    ["M9", 58.680, 12.500],
+    ["M9", 58.680, 15.700],
+    ["M9", 58.680, 18.900],
+    ["M9", 58.680, 56.100],
+    ["M9", 58.680, 59.300],
+    ["M9", 58.680, 62.500],
+    ["M9", 58.680, 65.700],
+    ["M9", 58.680, 68.900],
+    ["M9", 58.680, 106.100],
+    ["M9", 58.680, 109.300],
+    ["M9", 58.680, 112.500],
+    ["M9", 58.680, 115.700],
+    ["M9", 58.680, 118.900],
+    ["M9", 108.680, 6.100],
+    ["M9", 108.680, 9.300],
+    ["M9", 108.680, 12.500],
+    ["M9", 108.680, 15.700],
+    ["M9", 108.680, 18.900],
+    ["M9", 108.680, 56.100],
+    ["M9", 108.680, 59.300],
+    ["M9", 108.680, 62.500],
+    ["M9", 108.680, 65.700],
+    ["M9", 108.680, 68.900],
+    ["M9", 108.680, 106.100],
+    ["M9", 108.680, 109.300],
+    ["M9", 108.680, 112.500],
+    ["M9", 108.680, 115.700],
+    ["M9", 108.680, 118.900],
+    ["M9", 158.680, 6.100],
+    ["M9", 158.680, 9.300],
+    ["M9", 158.680, 12.500],
+    ["M9", 158.680, 15.700],
+    ["M9", 158.680, 18.900],
+    ["M9", 158.680, 56.100],
+    ["M9", 158.680, 59.300],
+    ["M9", 158.680, 62.500],
+    ["M9", 158.680, 65.700],
+    ["M9", 158.680, 68.900],
+    ["M9", 158.680, 106.100],
+    ["M9", 158.680, 109.300],
+    ["M9", 158.680, 112.500],
+    ["M9", 158.680, 115.700],
+    ["M9", 158.680, 118.900],
+    ["M9", 208.680, 6.100],
+    ["M9", 208.680, 9.300],
+    ["M9", 208.680, 12.500],
+    ["M9", 208.680, 15.700],
+    ["M9", 208.680, 18.900],
+    ["M9", 208.680, 56.100],
+    ["M9", 208.680, 59.300],
+    ["M9", 208.680, 62.500],
+    ["M9", 208.680, 65.700],
+    ["M9", 208.680, 68.900],
+    ["M9", 208.680, 106.100],
+    ["M9", 208.680, 109.300],
+    ["M9", 208.680, 112.500],
+    ["M9", 208.680, 115.700],
+    ["M9", 208.680, 118.900],
+    ["M9", 258.680, 6.100],
+    ["M9", 258.680, 9.300],
+    ["M9", 258.680, 12.500],
+    ["M9", 258.680, 15.700],
+    ["M9", 258.680, 18.900],
+    ["M9", 258.680, 56.100],
+    ["M9", 258.680, 59.300],
+    ["M9", 258.680, 62.500],
+    ["M9", 258.680, 65.700],
+    ["M9", 258.680, 68.900],
+    ["M9", 258.680, 106.100],
+    ["M9", 258.680, 109.300],
+    ["M9", 258.680, 112.500],
+    ["M9", 258.680, 115.700],
+    ["M9", 258.680, 118.900],
+    ["M9", 308.680, 6.100],
+    ["M9", 308.680, 9.300],
+    ["M9", 308.680, 12.500],
+    ["M9", 308.680, 15.700],
+    ["M9", 308.680, 18.900],
+    ["M9", 308.680, 56.100],
+    ["M9", 308.680, 59.300],
+    ["M9", 308.680, 62.500],
+    ["M9", 308.680, 65.700],
+    ["M9", 308.680, 68.900],
+    ["M9", 308.680, 106.100],
+    ["M9", 308.680, 109.300],
+    ["M9", 308.680, 112.500],
+    ["M9", 308.680, 115.700],
+    ["M9", 308.680, 118.900],
+    ["M9", 358.680, 6.100],
+    ["M9", 358.680, 9.300],
+    ["M9", 358.680, 12.500],
+    ["M9", 358.680, 15.700],
+    ["M9", 358.680, 18.900],
+    ["M9", 358.680, 56.100],
+    ["M9", 358.680, 59.300],
+    ["M9", 358.680, 62.500],
+    ["M9", 358.680, 65.700],
+    ["M9", 358.680, 68.900],
+    ["M9", 358.680, 106.100],
+    ["M9", 358.680, 109.300],
+    ["M9", 358.680, 112.500],
+    ["M9", 358.680, 115.700],
+    ["M9", 358.680, 118.900],
+]
+sources.VSS = [
+    ["M9", 31.080, 31.100],
+    ["M9", 31.080, 34.300],
+    ["M9", 31.080, 37.500],
+    ["M9", 31.080, 40.700],
+    ["M9", 31.080, 43.900],
+    ["M9", 31.080, 81.100],
+    ["M9", 31.080, 84.300],
+    ["M9", 31.080, 87.500],
+    ["M9", 31.080, 90.700],
+    ["M9", 31.080, 93.900],
+    ["M9", 81.080, 31.100],
+    ["M9", 81.080, 34.300],
+    ["M9", 81.080, 37.500],
+    ["M9", 81.080, 40.700],
+    ["M9", 81.080, 43.900],
+    ["M9", 81.080, 81.100],
+    ["M9", 81.080, 84.300],
+    ["M9", 81.080, 87.500],
+    ["M9", 81.080, 90.700],
+    ["M9", 81.080, 93.900],
+    ["M9", 131.080, 31.100],
+    ["M9", 131.080, 34.300],
+    ["M9", 131.080, 37.500],
+    ["M9", 131.080, 40.700],
+    ["M9", 131.080, 43.900],
+    ["M9", 131.080, 81.100],
+    ["M9", 131.080, 84.300],
+    ["M9", 131.080, 87.500],
+    ["M9", 131.080, 90.700],
+    ["M9", 131.080, 93.900],
+    ["M9", 181.080, 31.100],
+    ["M9", 181.080, 34.300],
+    ["M9", 181.080, 37.500],
+    ["M9", 181.080, 40.700],
+    ["M9", 181.080, 43.900],
+    ["M9", 181.080, 81.100],
+    ["M9", 181.080, 84.300],
+    ["M9", 181.080, 87.500],
+    ["M9", 181.080, 90.700],
+    ["M9", 181.080, 93.900],
+    ["M9", 231.080, 31.100],
+    ["M9", 231.080, 34.300],
+    ["M9", 231.080, 37.500],
+    ["M9", 231.080, 40.700],
+    ["M9", 231.080, 43.900],
+    ["M9", 231.080, 81.100],
+    ["M9", 231.080, 84.300],
+    ["M9", 231.080, 87.500],
+    ["M9", 231.080, 90.700],
+    ["M9", 231.080, 93.900],
+    ["M9", 281.080, 31.100],
+    ["M9", 281.080, 34.300],
+    ["M9", 281.080, 37.500],
+    ["M9", 281.080, 40.700],
+    ["M9", 281.080, 43.900],
+    ["M9", 281.080, 81.100],
+    ["M9", 281.080, 84.300],
+    ["M9", 281.080, 87.500],
+    ["M9", 281.080, 90.700],
+    ["M9", 281.080, 93.900],
+    ["M9", 331.080, 31.100],
+    ["M9", 331.080, 34.300],
+    ["M9", 331.080, 37.500],
+    ["M9", 331.080, 40.700],
+    ["M9", 331.080, 43.900],
+    ["M9", 331.080, 81.100],
+    ["M9", 331.080, 84.300],
+    ["M9", 331.080, 87.500],
+    ["M9", 331.080, 90.700],
+    ["M9", 331.080, 93.900],
+]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
