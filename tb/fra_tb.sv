@@ -1434,6 +1434,7 @@ module fra_tb;
   task automatic test_resets();
     int list[$];
     bit [31:0] value;
+    int avail_in_reset[4];
     for (int k = 0; k < PHYS; k++)
       setup_standard_phy(k, 1);
     reg_write(SCRATCH, 32'h11111111);
@@ -1448,6 +1449,21 @@ module fra_tb;
         reg_expect(part_status_address(4), 32'h1, "PART_STATUS of another partition");
         reg_expect(calendar_address(3, 0, 0), 32'h0, "CAL_A of a partition in reset");
         reg_write(calendar_address(3, 0, 0), 32'h0);
+
+        // no slot takes a block while part_ready is low, so avail can only grow
+        for (int j = 0; j < 4; j++) begin
+          reg_read(client_address(12 + j, 4), value);
+          avail_in_reset[j] = int'(value[6:0]);
+        end
+        #(500.0);
+        for (int j = 0; j < 4; j++) begin
+          reg_read(client_address(12 + j, 4), value);
+          if (int'(value[6:0]) < avail_in_reset[j])
+            sb.fail($sformatf("client %0d avail fell from %0d to %0d while PHY 3 was in reset", 12 + j,
+                              avail_in_reset[j], value[6:0]));
+        end
+        if (!phy_reset_busy[3])
+          sb.fail("PHY 3 reset ended before its avail check");
         wait (!phy_reset_busy[3]);
       end else
         pulse_phy_reset(k, 24 + k);
