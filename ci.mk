@@ -22,10 +22,10 @@ ci-lock:
 
 # Bench, mutants and the design description of each level
 ci-bench-top:
-	signoff run signoff/fra_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-bench
+	signoff run signoff/fra_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-bench
 
 ci-bench-phy:
-	signoff run signoff/fra_phy.toml --only lock,design,bench,mutants --out $(CI_OUT)/phy-bench
+	signoff run signoff/fra_phy.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/phy-bench
 
 # Constraints in every mode and corner, on the placed partition and the
 # top's synthesized netlist
