@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so that one landing shows
 # every failure; the last line counts them.
-CI_OUT = build/ci
+CI_OUT = $(CURDIR)/build/ci
 CI_STEPS = ci-lock ci-bench-top ci-bench-phy ci-flow ci-check-cases ci-early-phy ci-early-top
 
 .PHONY: ci $(CI_STEPS)
