@@ -17,3 +17,8 @@ phy_layout,fra_phy,502677b,global route,-1.5,-2.5,+2.5,0,,1429.1,,phy_layout.rst
 phy_layout,fra_phy,502677b,detailed route,+7.4,0,+6.0,0,0,1429.1,,phy_layout.rst
 phy_layout,fra_phy,502677b,ECO and GDS (sign-off),+2.3,0,+2.7,0,0,1429.1,7746,phy_layout.rst
 cts_one_tree,fra_top,502677b,clock tree,+2.9,0,-28.6 (24 ingress inputs at FF),,,11149.5,79243,cts_one_tree.rst
+route_first,fra_top,502677b,detailed route (stopped),,,,7732,69269,,,route_top.rst
+route_tall,fra_top,502677b,detailed route,+2.9 (global route),0,,2087,42,,,route_top.rst
+route_south_rows,fra_top,598fc7e,detailed route,,,,,0,13771.1,,route_top.rst
+eco_final,fra_top,598fc7e,ECO and GDS,+0.4,0,-28.8,,0,10962.8,,route_top.rst
+signoff_phy,fra_phy,3e82e3a,sign-off (whole run),+5.1,0,+7.5,0,0,1627.1,8362,signoff_phy.rst
