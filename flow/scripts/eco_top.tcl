@@ -1,8 +1,7 @@
 # ROUTED REPAIR
-# The partitions' and banks' clock pins are moved on the routed tree, the
-# tree is evened out on extracted parasitics, and then setup, hold and the
-# slew and capacitance limits are repaired at both corners, and the nets
-# that change are routed again. The routed database
+# The routed clock tree is evened out on extracted parasitics, and then
+# setup, hold and the slew and capacitance limits are repaired at both
+# corners, and the nets that change are routed again. The routed database
 # of the base run stays as it is; this one is written to the variant's
 # results, where filling and the final steps take it up.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -15,7 +14,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-source $::env(FRA_ROOT)/flow/scripts/clock_skew_eco_top.tcl
 repair_clock_tree -max_skew 40 -rounds 3 -extract_args [list -ext_model_file $rules]
 repair_routed_timing -rounds 2 -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -extract_args [list -ext_model_file $rules] \
