@@ -160,6 +160,11 @@ sources.VSS = [
     ["M9", 31.080, 87.500],
     ["M9", 31.080, 90.700],
     ["M9", 31.080, 93.900],
+    ["M9", 31.080, 131.100],
+    ["M9", 31.080, 134.300],
+    ["M9", 31.080, 137.500],
+    ["M9", 31.080, 140.700],
+    ["M9", 31.080, 143.900],
     ["M9", 81.080, 31.100],
     ["M9", 81.080, 34.300],
     ["M9", 81.080, 37.500],
@@ -170,6 +175,11 @@ sources.VSS = [
     ["M9", 81.080, 87.500],
     ["M9", 81.080, 90.700],
     ["M9", 81.080, 93.900],
+    ["M9", 81.080, 131.100],
+    ["M9", 81.080, 134.300],
+    ["M9", 81.080, 137.500],
+    ["M9", 81.080, 140.700],
+    ["M9", 81.080, 143.900],
     ["M9", 131.080, 31.100],
     ["M9", 131.080, 34.300],
     ["M9", 131.080, 37.500],
@@ -180,6 +190,11 @@ sources.VSS = [
     ["M9", 131.080, 87.500],
     ["M9", 131.080, 90.700],
     ["M9", 131.080, 93.900],
+    ["M9", 131.080, 131.100],
+    ["M9", 131.080, 134.300],
+    ["M9", 131.080, 137.500],
+    ["M9", 131.080, 140.700],
+    ["M9", 131.080, 143.900],
     ["M9", 181.080, 31.100],
     ["M9", 181.080, 34.300],
     ["M9", 181.080, 37.500],
@@ -190,6 +205,11 @@ sources.VSS = [
     ["M9", 181.080, 87.500],
     ["M9", 181.080, 90.700],
     ["M9", 181.080, 93.900],
+    ["M9", 181.080, 131.100],
+    ["M9", 181.080, 134.300],
+    ["M9", 181.080, 137.500],
+    ["M9", 181.080, 140.700],
+    ["M9", 181.080, 143.900],
     ["M9", 231.080, 31.100],
     ["M9", 231.080, 34.300],
     ["M9", 231.080, 37.500],
@@ -200,6 +220,11 @@ sources.VSS = [
     ["M9", 231.080, 87.500],
     ["M9", 231.080, 90.700],
     ["M9", 231.080, 93.900],
+    ["M9", 231.080, 131.100],
+    ["M9", 231.080, 134.300],
+    ["M9", 231.080, 137.500],
+    ["M9", 231.080, 140.700],
+    ["M9", 231.080, 143.900],
     ["M9", 281.080, 31.100],
     ["M9", 281.080, 34.300],
     ["M9", 281.080, 37.500],
@@ -210,6 +235,11 @@ sources.VSS = [
     ["M9", 281.080, 87.500],
     ["M9", 281.080, 90.700],
     ["M9", 281.080, 93.900],
+    ["M9", 281.080, 131.100],
+    ["M9", 281.080, 134.300],
+    ["M9", 281.080, 137.500],
+    ["M9", 281.080, 140.700],
+    ["M9", 281.080, 143.900],
     ["M9", 331.080, 31.100],
     ["M9", 331.080, 34.300],
     ["M9", 331.080, 37.500],
@@ -220,6 +250,26 @@ sources.VSS = [
     ["M9", 331.080, 87.500],
     ["M9", 331.080, 90.700],
     ["M9", 331.080, 93.900],
+    ["M9", 331.080, 131.100],
+    ["M9", 331.080, 134.300],
+    ["M9", 331.080, 137.500],
+    ["M9", 331.080, 140.700],
+    ["M9", 331.080, 143.900],
+    ["M9", 381.080, 31.100],
+    ["M9", 381.080, 34.300],
+    ["M9", 381.080, 37.500],
+    ["M9", 381.080, 40.700],
+    ["M9", 381.080, 43.900],
+    ["M9", 381.080, 81.100],
+    ["M9", 381.080, 84.300],
+    ["M9", 381.080, 87.500],
+    ["M9", 381.080, 90.700],
+    ["M9", 381.080, 93.900],
+    ["M9", 381.080, 131.100],
+    ["M9", 381.080, 134.300],
+    ["M9", 381.080, 137.500],
+    ["M9", 381.080, 140.700],
+    ["M9", 381.080, 143.900],
 ]
 
 [[inserted]]
