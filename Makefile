@@ -190,7 +190,7 @@ own-checks:
 # A small picture of the top's final layout for the runs record
 picture-top:
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PHY_ABSTRACT)/fra_phy.lef" \
-	DEF=$(TOP_ECO)/6_final.def WIDTH=900 IMAGE=runs/fra_top_final.png openroad -no_init -exit flow/scripts/picture.tcl
+	DEF=$(TOP_ECO)/6_final.def WIDTH=600 IMAGE=runs/fra_top_final.png openroad -no_init -exit flow/scripts/picture.tcl
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, then the

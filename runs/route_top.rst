@@ -67,3 +67,47 @@ routes therefore padded for skew that the tree builder had not seen. The
 flow now makes no repair at global route; the ECO on the routed database
 evens out the tree on extracted parasitics first and then repairs setup
 and hold.
+
+ECO and final layout
+--------------------
+
+The ECO (``flow/scripts/eco_top.tcl``) ran on the routed database of the
+run with rows below the partitions, no repair having been made at global
+route. The tree builder's own evening-out on extracted parasitics took the
+core_clk skew from 204 to 180 ps by its count, and two rounds of routed
+repair left setup at +0.4 ps and hold at -28.8 ps. Fill, the final report
+and the GDS with the partition's GDS merged followed.
+
+Final layout, 391.8 x 151.2 um (2.59:1, since the partition grew to
+43 um), timed on sign-off's slow-corner parasitics of the whole run
+(``make clock-top`` with its SPEF):
+
+.. code-block:: text
+
+   bank pins                      16    344.9    402.3    487.2
+   partition flops (view)          8    480.7    494.0    505.3
+   registers, trunk            11640    475.2    499.3    522.3
+   flat: 344.9 to 522.3 ps, spread 177.4 ps      (fast: 110.5 ps)
+
+   fra_top hold buffers, against 10962.8 um2 of standard cells
+   partition_ports                149      14.30    0.13%
+   macro_pins                      36       2.65    0.02%
+   shift_domain_boundaries        159      12.87    0.12%
+   other                         3988     364.27    3.32%
+   total                                  394.10    3.59% of the 8.00% budget
+
+Insertion is at most 522 ps against 595, and the hold buffers take 3.6%
+against 8%. The registers and the partitions' flops lie within 47 ps of
+each other, as the tree stage planned. The skew limit of 100 ps is missed
+by the banks alone, which come 35 to 130 ps early: their buffers were fed
+90 ps ahead of the nearest register by the estimates, and each drives
+50 fF and a wire that the estimates priced low. Feeding them about 40 ps
+ahead, which still eases the bank inputs' hold, is the next change.
+
+The router's own extraction puts the top's leaves some 170 ps earlier
+than sign-off's parasitics do, which misled the evening-out in the ECO
+and a second ECO tried on it. That one moved each partition's
+``core_clk`` pin up to the net that feeds its tap and each bank buffer one
+level down. By sign-off's timing its hold got worse (214 and 151 failing
+endpoints at FF in func and shift, against 56 and 1), so the flow keeps
+the first ECO.

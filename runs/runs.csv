@@ -22,3 +22,4 @@ route_tall,fra_top,502677b,detailed route,+2.9 (global route),0,,2087,42,,,route
 route_south_rows,fra_top,598fc7e,detailed route,,,,,0,13771.1,,route_top.rst
 eco_final,fra_top,598fc7e,ECO and GDS,+0.4,0,-28.8,,0,10962.8,,route_top.rst
 signoff_phy,fra_phy,3e82e3a,sign-off (whole run),+5.1,0,+7.5,0,0,1627.1,8362,signoff_phy.rst
+signoff_top,fra_top,598fc7e,sign-off (whole run),-4.4,-7.3,-33.2,,10 (drc),10962.8,78080,signoff_top.rst
