@@ -150,7 +150,8 @@
       "+test=switch",
       "+test=resets",
       "+test=resets +seed=3",
-      "+test=minimum_resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=minimum_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=read_back"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1594,6 +1594,64 @@ module fra_tb;
     drain_and_check(list, stall_none);
   endtask
 
+  // Distinct random values in every client and partition register, then read back
+  task automatic test_read_back();
+    bit [31:0] client_values[CLIENTS][4];
+    bit [31:0] client_expected[CLIENTS][4];
+    bit [31:0] calendar_values[PHYS][2][SLOTS];
+    bit [31:0] overhead_values[PHYS];
+    for (int c = 0; c < CLIENTS; c++) begin
+      bit [31:0] value;
+      int size;
+      size = stimulus_random.range(1, 64);
+      value = 32'(stimulus_random.next());
+      client_values[c][0] = {value[31:17], 7'(size), value[9:1], 1'b0};
+      client_expected[c][0] = client_values[c][0] & 32'h0001FFFE;
+      client_values[c][1] = 32'(stimulus_random.next());
+      client_expected[c][1] = client_values[c][1] & 32'h00007F7F;
+      client_values[c][2] = 32'(stimulus_random.range(0, 16'h3FFF)) | (32'(stimulus_random.next()) & 32'hFFFE0000);
+      client_expected[c][2] = client_values[c][2] & 32'h0001FFFF;
+      client_values[c][3] = 32'(stimulus_random.range(16'h8000, 16'hA000)) | (32'(stimulus_random.next()) & 32'hFFFE0000);
+      client_expected[c][3] = client_values[c][3] & 32'h0001FFFF;
+      reg_write(client_address(c, 0), client_values[c][0]);
+      sb.client_config(c, 0, int'(value[3:1]), int'(value[9:4]), size);
+      reg_write(client_address(c, 1), client_values[c][1]);
+      sb.client_level(c, int'(client_values[c][1][6:0]), int'(client_values[c][1][14:8]));
+      reg_write(client_address(c, 2), client_values[c][2]);
+      sb.client_increment(c, 0, int'(client_expected[c][2]));
+      reg_write(client_address(c, 3), client_values[c][3]);
+      sb.client_increment(c, 1, int'(client_expected[c][3]));
+    end
+
+    // every client is disabled, so the slots that name one send idles
+    for (int k = 0; k < PHYS; k++) begin
+      for (int t = 0; t < 2; t++)
+        for (int s = 0; s < SLOTS; s++) begin
+          bit [31:0] value;
+          value = 32'(stimulus_random.next());
+          calendar_values[k][t][s] = value;
+          sb.calendar_write(k, t, s, value[5] ? int'(value[4:0]) : -1, $realtime);
+          reg_write(calendar_address(k, t, s), value);
+          sb.calendar_change_end[k][t][s] = $realtime;
+        end
+      overhead_values[k] = 32'(stimulus_random.next());
+      set_overhead_id(k, overhead_values[k][2:0], overhead_values[k][15:8]);
+    end
+
+    for (int c = 0; c < CLIENTS; c++)
+      for (int i = 0; i < 4; i++)
+        reg_expect(client_address(c, i), client_expected[c][i], $sformatf("client %0d register %0d read-back", c, i));
+    for (int k = 0; k < PHYS; k++) begin
+      for (int t = 0; t < 2; t++)
+        for (int s = 0; s < SLOTS; s++)
+          reg_expect(calendar_address(k, t, s), calendar_values[k][t][s] & 32'h3F,
+                     $sformatf("PHY %0d table %0d slot %0d read-back", k, t, s));
+      reg_expect(overhead_id_address(k), {16'h0, overhead_values[k][15:8], 5'h0, overhead_values[k][2:0]},
+                 $sformatf("PHY %0d OH_ID read-back", k));
+    end
+    #(500.0);
+  endtask
+
   // MAIN
   initial begin
     bit minimum;
@@ -1667,6 +1725,7 @@ module fra_tb;
       "directed": test_directed();
       "resets": test_resets();
       "minimum_resets": test_minimum_resets();
+      "read_back": test_read_back();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
