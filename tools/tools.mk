@@ -2,7 +2,11 @@
 SYNTHESIS = gatesyn
 LAYOUT_EXE = $(shell command -v laypnr)
 LAYOUT_SHELL = $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit
-FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) FRA_CTS_LIMITS="-max_skew 40"
+
+# The top's ECO on its routed database uses the router's own routed repair
+# and tree evening-out, so it lives here.
+TOP_ECO_SCRIPT = $(FRA_ROOT)/tools/eco_top.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 

@@ -1,0 +1,30 @@
+# ROUTED REPAIR
+# The routed clock tree is evened out on extracted parasitics, and then
+# setup, hold and the slew and capacitance limits are repaired at both
+# corners, and the nets that change are routed again. The routed database
+# of the base run stays as it is; this one is written to the variant's
+# results, where filling and the final steps take it up.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set routed [file join [file dirname $::env(RESULTS_DIR)] base]
+read_db $routed/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FRA_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_clock_tree -max_skew 40 -rounds 3 -extract_args [list -ext_model_file $rules]
+repair_routed_timing -rounds 2 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_end_iter 30]
+
+file mkdir $::env(RESULTS_DIR)
+write_db $::env(RESULTS_DIR)/5_2_route.odb
+file copy -force $routed/5_1_grt.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+
+# Report after the round
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
