@@ -88,8 +88,8 @@ PHY_GDS = $(PHY_RESULTS)/6_final.gds
 route-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) $(TOP_RESULTS)/5_2_route.odb
 
-$(TOP_ECO)/5_2_route.odb: $(TOP_RESULTS)/5_2_route.odb flow/scripts/eco_top.tcl
-	$(TOP_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(FRA_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=5_2_eco run
+$(TOP_ECO)/5_2_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO_SCRIPT)
+	$(TOP_FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco run
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/5_2_route.odb $(PHY_GDS)
 	$(TOP_FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

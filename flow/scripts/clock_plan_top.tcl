@@ -148,8 +148,9 @@ dict for {lane partition} $partitions {
 
 # The tree is built from the clock's source in one piece, so that the
 # gated branches, the taps and the partitions' own insertion are balanced
-# together. Named nets would each get a tree of their own, and the nets
-# behind their gates none.
+# together, within the skew bound that the tools' settings give. Named nets
+# would each get a tree of their own, and the nets behind their gates none.
 global_connect
 set_wire_rc -clock -layer M5
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -max_skew 40]
+set limits [expr {[info exists ::env(FRA_CTS_LIMITS)] ? $::env(FRA_CTS_LIMITS) : ""}]
+set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets $limits]
