@@ -277,3 +277,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.acknowledge", "u_reg_if.hold_write", "u_reg_if.request"]
+reason = "register port handshake: request into core_clk and acknowledge into reg_clk, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.hold_address", "u_reg_if.hold_wdata"]
+to = ["u_reg_if.access_address", "u_reg_if.access_wdata"]
+reason = "address and write data are held stable from the request until the acknowledge, and taken in core_clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.answer"]
+to = ["u_reg_if.reg_rdata"]
+reason = "read data is held in core_clk from the acknowledge until the request falls, and taken in reg_clk after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous register port reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "asynchronous core reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "phy_rst_n*"]
+to = ["u_phy*.core_rst_n", "u_phy*.phy_rst_n"]
+modes = ["func"]
+reason = "the reset pins go straight to each partition, which synchronizes them in each of its domains; the partition's own sign-off checks those synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_phy*.scan_out", "u_reg_if.hold_wdata"]
+to = ["u_phy*.scan_in", "scan_out"]
+modes = ["func"]
+reason = "scan chain ports and links carry data only in shift mode, where every flop runs on scan_clk; in functional mode scan_en holds every scan input unused"
