@@ -1,13 +1,15 @@
 name,figure,value
-fra_phy,cell_area_um2,1429.09
-fra_phy,core_area_um2,2491.43
-fra_phy,die_area_um2,2719.11
+fra_phy,bench_group_blocks_per_us,6250
+fra_phy,cell_area_um2,1627.13
+fra_phy,core_area_um2,2836.68
+fra_phy,die_area_um2,3079.3
 fra_phy,excepted_endpoints,740
 fra_phy,exceptions,22
-fra_phy,hold_slack_ns,0.002746
+fra_phy,hold_slack_ns,0.007479
 fra_phy,max_delays_ns,2.94118
 fra_phy,period_ns,0.94118
-fra_phy,setup_slack_ns,0.002307
-fra_phy,synth_cells,6462
-fra_phy,timed_endpoints,9398
-fra_phy,wire_length_um,53413.7
+fra_phy,power_mw,2.32541
+fra_phy,setup_slack_ns,0.005093
+fra_phy,synth_cells,8362
+fra_phy,timed_endpoints,9322
+fra_phy,wire_length_um,57626.9

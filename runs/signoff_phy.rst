@@ -57,3 +57,31 @@ recorded.
 
 Not run in this record: the partition's mutants with the later survivor
 tests, and flat timing with the routed top.
+
+Clean run
+---------
+
+After the bench model fix (commit 21a5b95) and the removal of the stale
+rows, the whole run was repeated with ``--record`` into the default output
+folder, on the same layout:
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 3 (all): rtl/phy/fra_subst.sv:60: 'open_count != '0' stuck at 1
+         note: survivor 17 (all): rtl/phy/fra_calendar.sv:87: u_efifo.running stuck at 1
+   SIGNOFF PASS fra_phy: 26 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, goals, faults, record
+
+The two survivors cannot be shown at the top's ports with legal stimulus.
+The first needs an answer with no open slot, which a correct top never
+gives; the RTL assertion ``answer_has_open_slot`` covers it. The second
+starts slots while the partition is not running, but ``fifo_room`` already
+holds them off for every reset length, so the extra slots only rewrite
+OVERHEAD index 0 with the same block. A check that client queues do not
+drain while a PHY is in reset was added to ``test=resets`` for it, and it
+passes on both the design and the mutant.
