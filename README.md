@@ -10,50 +10,66 @@ banks over eight copies `u_phy0` to `u_phy7` of the hardened partition
 `fra_phy`, which holds the calendar, the overhead generator and the
 elastic FIFO into its PHY clock.
 
-**Status: not signed off.** The design is synthesized and placed at full
-size at both levels; layout beyond placement, the whole sign-off runs and
-RTL freeze are open.
+![fra_top layout](runs/fra_top_final.png)
+
+**Status: not signed off.** `fra_phy` passes its whole sign-off
+(SIGNOFF PASS, recorded in `runs/signoff.csv`). `fra_top` is routed with
+GDS and fails its whole sign-off on the items in `signoff/pending`: IR
+drop, hold at the ingress inputs, a few picoseconds of setup, one M7
+width rule, the core_clk skew to the banks, and the mutant score of its
+bench. Figures below come from commit `9cb5561`.
 
 ## Targets and results
 
-Figures are from the runs named, recorded in `runs/`.
+| target | limit | fra_phy | fra_top | run |
+|---|---|---|---|---|
+| Setup slack, SS, 5% OCV, both modes | >= 0 | +5.1 ps | -4.4 ps (2 endpoints) | signoff_phy, signoff_top |
+| Hold slack, SS/TT/FF, both modes | >= 0 | +7.5 ps | -33.2 ps (43 to 56 ingress inputs) | signoff_phy, signoff_top |
+| Group throughput (bench) | >= 6249 blocks/us | 6250 | 6250 | signoff_phy |
+| core_clk insertion | <= 595 ps | 182 ps | at most 522 ps | signoff_phy, signoff_top |
+| core_clk skew across the hierarchy | <= 100 ps | 51 ps | 177 ps (banks early) | signoff_top |
+| phy_clk insertion, skew | <= 350 ps, <= 80 ps | 104 ps, under 3 ps | | signoff_phy |
+| Hold buffers | <= 8% of cell area | 2.2% | 3.6% | phy_layout, route_top |
+| SLVT share | <= 35% | 2.8% | 4.5% | synthesis |
+| Static IR drop | 1.0% partition, 2.0% top | 0.17% | 5.8% VDD, 9.6% VSS | signoff_phy, signoff_top |
+| Partition utilization | 58% | 58.1% | | phy_layout |
+| Channels between partitions | <= 10 um | | 5 um | route_top |
+| Outline | about 3:1 | 43.2 x 71.3 um | 391.8 x 151.2 um, 2.59:1 | route_top |
+| Cells after synthesis | 18,000 and 20,000 planned | 8,362 | 59,881 | signoff_phy, route_top |
+| DRC, LVS, routing | clean | clean | one M7 width rule, 10 markers | signoff_phy, signoff_top |
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core_clk setup at placement, SS, 5% OCV | >= -47 ps | fra_phy +75.1 ps, fra_top +32.6 ps | placement_first |
-| Group throughput (bench) | >= 6249 blocks/us | open | |
-| Partition utilization | 58% | 58% (floorplan) | placement_first |
-| Channels between partitions | <= 10 um | 5 um | placement_first |
-| Outline | about 3:1 | 2.49:1 | placement_first |
-| SLVT share | <= 35% | <= 9.2% | placement_first |
-| core_clk insertion, skew | <= 595 ps, <= 100 ps | open | |
-| phy_clk insertion, skew | <= 350 ps, <= 80 ps | open | |
-| Hold buffers per level | <= 8% of cell area | 8.3% (partition, trial) | cts_trial |
-| Static IR drop | 1.0% partition, 2.0% top | open | |
-| Cells, fra_phy (DEPTH 24) | 18,000 planned | 6,453 | synth_first |
-| Cells, fra_top | 20,000 planned | 57,658 | synth_first |
+Each figure names its record under `runs/`. Figures that rest on the
+banks' typical-only Liberty view are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
-review table (`doc/design_review.rst`), RTL of every unit at full size,
-constraints by mode, synthesis and placement of both levels.
+Closed: the specification (`doc/interface.rst`), the plan with its
+budgets (`doc/plan.rst`), the review table (`doc/design_review.rst`), the
+protocol models (`doc/protocol_model.rst`, `make model`), RTL of every
+unit at full size, the self-checking testbench with its reference model,
+constraints by mode, synthesis, placement, clock trees, routing and GDS
+of both levels, the partition's views, and the partition's sign-off.
 
-Open: the testbench does not pass yet, routing and GDS, the whole sign-off
-of both levels, the project's own sign-off scripts, and RTL freeze. The
-open items of sign-off stand in `signoff/pending`.
+Open, each with its figure in `signoff/pending`: the top's IR drop (its
+M8 grid joins the lower straps too rarely), ingress hold, two setup
+endpoints, the M7 width rule at the supply vias, the core_clk skew to the
+banks, and the top's mutant score. The project's own scripts
+(`doc/signoff.rst`) have not run on the final top. RTL freeze is not
+declared.
 
 ## Building
 
-The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the ASAP7 platform, Verilator, and the team's
-synthesis, layout, simulation and equivalence tools described in
-`tools/README.rst`.
+The project needs the installed `signoff` command, which is the
+project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform,
+Verilator, rumur for `make model`, and the team's synthesis, layout,
+simulation and equivalence tools described in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the bench and mutants at both levels, the partition through global placement with its checks and equivalence, and early sign-off of both levels |
-| `make synth-phy`, `make synth-top` | synthesis of each level |
-| `make place-phy`, `make abstract-phy`, `make place-top` | placement of the partition, its views, placement of the top |
+| `make ci` | the test command: the bench, coverage and mutants of both levels, the partition through global placement with its checks and equivalence, and early sign-off of both levels |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on `fra_phy` and `fra_top`, and the own checks |
+| `make phy-gds`, `make top-gds` | one level to GDS, DEF and views |
+| `make own-checks` | the project's own sign-off scripts |
+| `make model` | the protocol models |
 
 `build/` holds every result and is never committed.
