@@ -73,7 +73,8 @@
       "+test=resets",
       "+test=resets +seed=3",
       "+test=minimum_resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=read_back"
+      "+test=read_back",
+      "+test=rotation"
     ],
     "timescale": "1ns/1ps"
   },

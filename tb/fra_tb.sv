@@ -1594,6 +1594,209 @@ module fra_tb;
     drain_and_check(list, stall_none);
   endtask
 
+  // ROTATION
+  // Every client moves one lane per phase, so over eight phases its queue state meets every lane,
+  // bank and partition. Partition k names the four clients of lane k in table B. The deletion checks
+  // of a phase run before the calendars name the clients, so that the model knows avail exactly.
+  localparam int ROTATION_HWM = 4;
+  int rotation_deletes[CLIENTS];
+
+  function automatic int rotation_lane(int c, int phase);
+    return (c / 4 + phase) % LANES;
+  endfunction
+
+  function automatic int rotation_client(int k, int phase, int slot);
+    return 4 * ((k - phase + LANES) % LANES) + slot;
+  endfunction
+
+  // The model takes a block as counted in the deletion flag five cycles after it, so the gaps leave
+  // a margin of one cycle.
+  function automatic void rotation_push(int lane, int c, bit [65:0] block);
+    raw_client[lane].push_back(c);
+    raw_block[lane].push_back(block);
+    repeat (5) begin
+      raw_client[lane].push_back(-1);
+      raw_block[lane].push_back('0);
+    end
+  endfunction
+
+  task automatic rotation_wait_raw();
+    for (int l = 0; l < LANES; l++)
+      while (!(raw_client[l].size() == 0 && !lane_busy[l]))
+        @(posedge core_clk);
+    #(20.0);
+  endtask
+
+  // The first client of its lane is pushed above hwm, so its idles and repeated sequence ordered sets
+  // drop, while an ordered set of another O code, also back to back, and a sequence set after it with
+  // the same bytes, stay.
+  // The next client of the group, below hwm, then keeps both copies of a repeated sequence ordered set.
+  // It sends no idles, because a queued idle that waits for credit cannot be told apart from the idle
+  // that the slot gets instead.
+  function automatic void rotation_deletion_step(int lane, int phase, int position);
+    int group;
+    int first;
+    bit [65:0] repeated;
+    bit [65:0] signal;
+    bit [23:0] bytes;
+    group = (lane - phase + LANES) % LANES;
+    first = 4 * group + position;
+
+    // Lane L waits L cycles before each step, so that neighbouring lanes never drop blocks in the
+    // same cycle. Otherwise a DELETE that counts the drops of another client could still read right.
+    repeat (lane) begin
+      raw_client[lane].push_back(-1);
+      raw_block[lane].push_back('0);
+    end
+    rotation_push(lane, first, start_block(stimulus_random));
+    repeat (ROTATION_HWM - 1)
+      rotation_push(lane, first, data_block(stimulus_random));
+    rotation_push(lane, first, terminate_block(stimulus_random));
+    repeat (1 + group % 2)
+      rotation_push(lane, first, IDLE);
+    repeated = sequence_set(24'(stimulus_random.next()));
+    rotation_push(lane, first, repeated);
+    rotation_push(lane, first, repeated);
+    signal = signal_set(24'(stimulus_random.next()));
+    rotation_push(lane, first, signal);
+    rotation_push(lane, first, signal);
+    signal = signal_set(24'(stimulus_random.next()));
+    raw_client[lane].push_back(first);
+    raw_block[lane].push_back(signal);
+    rotation_push(lane, first, signal);
+    bytes = 24'(stimulus_random.next());
+    bytes[7:0] = 8'hC5;
+    rotation_push(lane, first, signal_set(bytes));
+    rotation_push(lane, first, sequence_set(bytes));
+    repeated = sequence_set(24'(stimulus_random.next()));
+    rotation_push(lane, 4 * group + (position + 1) % 4, repeated);
+    rotation_push(lane, 4 * group + (position + 1) % 4, repeated);
+  endfunction
+
+  task automatic rotation_phase(int phase);
+    for (int c = 0; c < CLIENTS; c++) begin
+      int lane;
+      lane = rotation_lane(c, phase);
+      reg_write(client_address(c, 0), {15'h0, 7'd16, 6'(16 * (c % 4)), 3'(lane), 1'b1});
+      sb.client_config(c, 1, lane, 16 * (c % 4), 16);
+      sources[c].restart();
+      sources[c].lane = lane;
+    end
+    lane_clients_update();
+
+    // one client of each lane at a time above hwm
+    for (int position = 0; position < 4; position++) begin
+      if (position == 3) begin
+        rotation_wait_raw();
+        for (int l = 0; l < LANES; l++) begin
+          int c;
+          c = 4 * ((l - phase + LANES) % LANES);
+          reg_write(client_address(c, 1), {17'h0, 7'(ROTATION_HWM), 1'b0, 7'd40});
+          sb.client_level(c, 40, ROTATION_HWM);
+        end
+      end
+      for (int l = 0; l < LANES; l++)
+        rotation_deletion_step(l, phase, position);
+      if (position == 0)
+        for (int l = 0; l < LANES; l++)
+          rotation_push(l, rotation_client((l + 1) % LANES, phase, 2), data_block(stimulus_random));
+    end
+    rotation_wait_raw();
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (!sb.clients[c].exact)
+        sb.fail($sformatf("client %0d deletion of phase %0d left undecided", c, phase));
+      rotation_deletes[c] += int'(sb.clients[c].deleted_known);
+    end
+
+    // the calendars follow their clients
+    for (int k = 0; k < PHYS; k++)
+      for (int s = 0; s < 4; s++)
+        set_slot(k, 1, s, rotation_client(k, phase, s));
+
+    // Each credit goes negative within the first packet. An invalid header follows between packets,
+    // and its ERROR leaves the client there, so the empty queue gives idles. Then comes a packet with
+    // a late block, whose start waits for the start level.
+    #(500.0);
+    for (int c = 0; c < CLIENTS; c++) begin
+      bit [65:0] bad;
+      bad = data_block(stimulus_random);
+      bad[1:0] = (c % 2 == 0) ? 2'b00 : 2'b11;
+      sources[c].paced = 0;
+      sources[c].script.push_back(bad);
+    end
+    #(300.0);
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (sb.clients[c].expected.size() != 0)
+        sb.fail($sformatf("client %0d still has %0d blocks queued after its ERROR", c, sb.clients[c].expected.size()));
+      sources[c].script.push_back(start_block(stimulus_random));
+      sources[c].script.push_back(data_block(stimulus_random));
+      sources[c].script.push_back(data_block(stimulus_random));
+    end
+    #(300.0);
+    for (int c = 0; c < CLIENTS; c++) begin
+      sources[c].script.push_back(data_block(stimulus_random));
+      sources[c].script.push_back(terminate_block(stimulus_random));
+    end
+    wait_lanes_idle(2000.0);
+    #(600.0);
+    for (int c = 0; c < CLIENTS; c++) begin
+      sb.check_drained(c);
+      if (sb.clients[c].underruns != 0)
+        sb.fail($sformatf("client %0d underran %0d times in phase %0d with its start block held", c,
+                          sb.clients[c].underruns, phase));
+    end
+
+    for (int c = 0; c < CLIENTS; c++) begin
+      reg_write(client_address(c, 0), {15'h0, 7'd16, 6'(16 * (c % 4)), 3'(rotation_lane(c, phase)), 1'b0});
+      sb.client_config(c, 0, rotation_lane(c, phase), 16 * (c % 4), 16);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      int c;
+      c = 4 * ((l - phase + LANES) % LANES);
+      reg_write(client_address(c, 1), {17'h0, 7'(ROTATION_HWM), 1'b0, 7'(ROTATION_HWM)});
+      sb.client_level(c, ROTATION_HWM, ROTATION_HWM);
+    end
+    for (int k = 0; k < PHYS; k++)
+      for (int s = 0; s < 4; s++)
+        set_slot(k, 1, s, -1);
+  endtask
+
+  task automatic test_rotation();
+    int increment;
+    int phases;
+    phases = 8;
+    void'($value$plusargs("phases=%d", phases));
+
+    // table B on every partition from a PHY reset with the switch pending
+    for (int c = 0; c < CLIENTS; c++) begin
+      increment = stimulus_random.range(16'h8000, 16'hA000);
+      reg_write(client_address(c, 3), 32'(increment));
+      sb.client_increment(c, 1, increment);
+      reg_write(client_address(c, 1), {17'h0, 7'(ROTATION_HWM), 1'b0, 7'(ROTATION_HWM)});
+      sb.client_level(c, ROTATION_HWM, ROTATION_HWM);
+      rotation_deletes[c] = 0;
+    end
+    for (int k = 0; k < PHYS; k++)
+      request_switch(k);
+    for (int k = 0; k < PHYS; k++)
+      start_phy_reset(k, 16);
+    wait (phy_reset_busy == '0);
+    #(400.0);
+    for (int k = 0; k < PHYS; k++)
+      if (sb.switches_seen[k] != 1)
+        sb.fail($sformatf("PHY %0d did not restart on table B", k));
+
+    for (int phase = 0; phase < phases; phase++)
+      rotation_phase(phase);
+
+    for (int c = 0; c < CLIENTS; c++)
+      reg_expect(client_address(c, 7), 32'(rotation_deletes[c]), $sformatf("client %0d DELETE over the phases", c));
+    for (int l = 0; l < LANES; l++) begin
+      reg_expect(lane_discard_address(l), 32'(sb.lane_discards[l]), $sformatf("LANE_DISCARD[%0d]", l));
+      reg_expect(lane_header_address(l), 32'(sb.lane_header_errors[l]), $sformatf("LANE_HDRERR[%0d]", l));
+    end
+  endtask
+
   // Distinct random values in every client and partition register, then read back
   task automatic test_read_back();
     bit [31:0] client_values[CLIENTS][4];
@@ -1708,6 +1911,7 @@ module fra_tb;
     case (test_name)
       "workload": timeout_us = 30.0 + measure_us;
       "switch": timeout_us = 150.0;
+      "rotation": timeout_us = 200.0;
       default: timeout_us = 60.0;
     endcase
     $display("BENCH START test %s seed %0d core period %0.5f ns", test_name, seed, core_period);
@@ -1726,6 +1930,7 @@ module fra_tb;
       "resets": test_resets();
       "minimum_resets": test_minimum_resets();
       "read_back": test_read_back();
+      "rotation": test_rotation();
       default: sb.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
