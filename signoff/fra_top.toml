@@ -323,3 +323,24 @@ from = ["scan_in", "u_phy*.scan_out", "u_reg_if.hold_wdata"]
 to = ["u_phy*.scan_in", "scan_out"]
 modes = ["func"]
 reason = "scan chain ports and links carry data only in shift mode, where every flop runs on scan_clk; in functional mode scan_en holds every scan input unused"
+
+# The root muxes leave each clock defined at its pin in the other mode,
+# where case analysis stops it at the mux; these entries hold those
+# definitions to the same figures as the clock's own mode.
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 0.94118
+uncertainty_ns = [0.008, 0.02824]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["shift"]
+period_ns = 4.0
+uncertainty_ns = [0.008, 0.12]
