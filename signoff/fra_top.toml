@@ -24,252 +24,61 @@ lef = "build/flow/fra_phy/abstract/fra_phy.lef"
 gds = "build/flow/fra_phy/results/asap7/fra_phy/base/6_final.gds"
 lib = { slow = "build/flow/fra_phy/abstract/fra_phy_slow.lib", typical = "build/flow/fra_phy/abstract/fra_phy_typical.lib", fast = "build/flow/fra_phy/abstract/fra_phy_fast.lib" }
 
-# Bumps on M9 every 50 um on each rail, VSS half a step from VDD, each pad
-# as five points on its strap (flow/scripts/bumps_top.tcl prints them)
+# Bumps on M9 every 50 um on each rail, VSS half a step from VDD, each
+# feeding the strap under its centre at one point
+# (flow/scripts/bumps_top.tcl prints them)
 [power]
 sources.VDD = [
-    ["M9", 8.680, 6.100],
-    ["M9", 8.680, 9.300],
-    ["M9", 8.680, 12.500],
-    ["M9", 8.680, 15.700],
-    ["M9", 8.680, 18.900],
-    ["M9", 8.680, 56.100],
-    ["M9", 8.680, 59.300],
-    ["M9", 8.680, 62.500],
-    ["M9", 8.680, 65.700],
-    ["M9", 8.680, 68.900],
-    ["M9", 8.680, 106.100],
-    ["M9", 8.680, 109.300],
-    ["M9", 8.680, 112.500],
-    ["M9", 8.680, 115.700],
-    ["M9", 8.680, 118.900],
-    ["M9", 58.680, 6.100],
-    ["M9", 58.680, 9.300],
-    ["M9", 58.680, 12.500],
-    ["M9", 58.680, 15.700],
-    ["M9", 58.680, 18.900],
-    ["M9", 58.680, 56.100],
-    ["M9", 58.680, 59.300],
-    ["M9", 58.680, 62.500],
-    ["M9", 58.680, 65.700],
-    ["M9", 58.680, 68.900],
-    ["M9", 58.680, 106.100],
-    ["M9", 58.680, 109.300],
-    ["M9", 58.680, 112.500],
-    ["M9", 58.680, 115.700],
-    ["M9", 58.680, 118.900],
-    ["M9", 108.680, 6.100],
-    ["M9", 108.680, 9.300],
-    ["M9", 108.680, 12.500],
-    ["M9", 108.680, 15.700],
-    ["M9", 108.680, 18.900],
-    ["M9", 108.680, 56.100],
-    ["M9", 108.680, 59.300],
-    ["M9", 108.680, 62.500],
-    ["M9", 108.680, 65.700],
-    ["M9", 108.680, 68.900],
-    ["M9", 108.680, 106.100],
-    ["M9", 108.680, 109.300],
-    ["M9", 108.680, 112.500],
-    ["M9", 108.680, 115.700],
-    ["M9", 108.680, 118.900],
-    ["M9", 158.680, 6.100],
-    ["M9", 158.680, 9.300],
-    ["M9", 158.680, 12.500],
-    ["M9", 158.680, 15.700],
-    ["M9", 158.680, 18.900],
-    ["M9", 158.680, 56.100],
-    ["M9", 158.680, 59.300],
-    ["M9", 158.680, 62.500],
-    ["M9", 158.680, 65.700],
-    ["M9", 158.680, 68.900],
-    ["M9", 158.680, 106.100],
-    ["M9", 158.680, 109.300],
-    ["M9", 158.680, 112.500],
-    ["M9", 158.680, 115.700],
-    ["M9", 158.680, 118.900],
-    ["M9", 208.680, 6.100],
-    ["M9", 208.680, 9.300],
-    ["M9", 208.680, 12.500],
-    ["M9", 208.680, 15.700],
-    ["M9", 208.680, 18.900],
-    ["M9", 208.680, 56.100],
-    ["M9", 208.680, 59.300],
-    ["M9", 208.680, 62.500],
-    ["M9", 208.680, 65.700],
-    ["M9", 208.680, 68.900],
-    ["M9", 208.680, 106.100],
-    ["M9", 208.680, 109.300],
-    ["M9", 208.680, 112.500],
-    ["M9", 208.680, 115.700],
-    ["M9", 208.680, 118.900],
-    ["M9", 258.680, 6.100],
-    ["M9", 258.680, 9.300],
-    ["M9", 258.680, 12.500],
-    ["M9", 258.680, 15.700],
-    ["M9", 258.680, 18.900],
-    ["M9", 258.680, 56.100],
-    ["M9", 258.680, 59.300],
-    ["M9", 258.680, 62.500],
-    ["M9", 258.680, 65.700],
-    ["M9", 258.680, 68.900],
-    ["M9", 258.680, 106.100],
-    ["M9", 258.680, 109.300],
-    ["M9", 258.680, 112.500],
-    ["M9", 258.680, 115.700],
-    ["M9", 258.680, 118.900],
-    ["M9", 308.680, 6.100],
-    ["M9", 308.680, 9.300],
-    ["M9", 308.680, 12.500],
-    ["M9", 308.680, 15.700],
-    ["M9", 308.680, 18.900],
-    ["M9", 308.680, 56.100],
-    ["M9", 308.680, 59.300],
-    ["M9", 308.680, 62.500],
-    ["M9", 308.680, 65.700],
-    ["M9", 308.680, 68.900],
-    ["M9", 308.680, 106.100],
-    ["M9", 308.680, 109.300],
-    ["M9", 308.680, 112.500],
-    ["M9", 308.680, 115.700],
-    ["M9", 308.680, 118.900],
-    ["M9", 358.680, 6.100],
-    ["M9", 358.680, 9.300],
-    ["M9", 358.680, 12.500],
-    ["M9", 358.680, 15.700],
-    ["M9", 358.680, 18.900],
-    ["M9", 358.680, 56.100],
-    ["M9", 358.680, 59.300],
-    ["M9", 358.680, 62.500],
-    ["M9", 358.680, 65.700],
-    ["M9", 358.680, 68.900],
-    ["M9", 358.680, 106.100],
-    ["M9", 358.680, 109.300],
-    ["M9", 358.680, 112.500],
-    ["M9", 358.680, 115.700],
-    ["M9", 358.680, 118.900],
+    ["M9", 9.080, 12.500],
+    ["M9", 9.080, 62.500],
+    ["M9", 9.080, 112.500],
+    ["M9", 57.080, 12.500],
+    ["M9", 57.080, 62.500],
+    ["M9", 57.080, 112.500],
+    ["M9", 111.080, 12.500],
+    ["M9", 111.080, 62.500],
+    ["M9", 111.080, 112.500],
+    ["M9", 159.080, 12.500],
+    ["M9", 159.080, 62.500],
+    ["M9", 159.080, 112.500],
+    ["M9", 207.080, 12.500],
+    ["M9", 207.080, 62.500],
+    ["M9", 207.080, 112.500],
+    ["M9", 261.080, 12.500],
+    ["M9", 261.080, 62.500],
+    ["M9", 261.080, 112.500],
+    ["M9", 309.080, 12.500],
+    ["M9", 309.080, 62.500],
+    ["M9", 309.080, 112.500],
+    ["M9", 357.080, 12.500],
+    ["M9", 357.080, 62.500],
+    ["M9", 357.080, 112.500],
 ]
 sources.VSS = [
-    ["M9", 31.080, 31.100],
-    ["M9", 31.080, 34.300],
-    ["M9", 31.080, 37.500],
-    ["M9", 31.080, 40.700],
-    ["M9", 31.080, 43.900],
-    ["M9", 31.080, 81.100],
-    ["M9", 31.080, 84.300],
-    ["M9", 31.080, 87.500],
-    ["M9", 31.080, 90.700],
-    ["M9", 31.080, 93.900],
-    ["M9", 31.080, 131.100],
-    ["M9", 31.080, 134.300],
-    ["M9", 31.080, 137.500],
-    ["M9", 31.080, 140.700],
-    ["M9", 31.080, 143.900],
-    ["M9", 81.080, 31.100],
-    ["M9", 81.080, 34.300],
-    ["M9", 81.080, 37.500],
-    ["M9", 81.080, 40.700],
-    ["M9", 81.080, 43.900],
-    ["M9", 81.080, 81.100],
-    ["M9", 81.080, 84.300],
-    ["M9", 81.080, 87.500],
-    ["M9", 81.080, 90.700],
-    ["M9", 81.080, 93.900],
-    ["M9", 81.080, 131.100],
-    ["M9", 81.080, 134.300],
-    ["M9", 81.080, 137.500],
-    ["M9", 81.080, 140.700],
-    ["M9", 81.080, 143.900],
-    ["M9", 131.080, 31.100],
-    ["M9", 131.080, 34.300],
-    ["M9", 131.080, 37.500],
-    ["M9", 131.080, 40.700],
-    ["M9", 131.080, 43.900],
-    ["M9", 131.080, 81.100],
-    ["M9", 131.080, 84.300],
-    ["M9", 131.080, 87.500],
-    ["M9", 131.080, 90.700],
-    ["M9", 131.080, 93.900],
-    ["M9", 131.080, 131.100],
-    ["M9", 131.080, 134.300],
-    ["M9", 131.080, 137.500],
-    ["M9", 131.080, 140.700],
-    ["M9", 131.080, 143.900],
-    ["M9", 181.080, 31.100],
-    ["M9", 181.080, 34.300],
-    ["M9", 181.080, 37.500],
-    ["M9", 181.080, 40.700],
-    ["M9", 181.080, 43.900],
-    ["M9", 181.080, 81.100],
-    ["M9", 181.080, 84.300],
-    ["M9", 181.080, 87.500],
-    ["M9", 181.080, 90.700],
-    ["M9", 181.080, 93.900],
-    ["M9", 181.080, 131.100],
-    ["M9", 181.080, 134.300],
-    ["M9", 181.080, 137.500],
-    ["M9", 181.080, 140.700],
-    ["M9", 181.080, 143.900],
-    ["M9", 231.080, 31.100],
-    ["M9", 231.080, 34.300],
-    ["M9", 231.080, 37.500],
-    ["M9", 231.080, 40.700],
-    ["M9", 231.080, 43.900],
-    ["M9", 231.080, 81.100],
-    ["M9", 231.080, 84.300],
-    ["M9", 231.080, 87.500],
-    ["M9", 231.080, 90.700],
-    ["M9", 231.080, 93.900],
-    ["M9", 231.080, 131.100],
-    ["M9", 231.080, 134.300],
-    ["M9", 231.080, 137.500],
-    ["M9", 231.080, 140.700],
-    ["M9", 231.080, 143.900],
-    ["M9", 281.080, 31.100],
-    ["M9", 281.080, 34.300],
-    ["M9", 281.080, 37.500],
-    ["M9", 281.080, 40.700],
-    ["M9", 281.080, 43.900],
-    ["M9", 281.080, 81.100],
-    ["M9", 281.080, 84.300],
-    ["M9", 281.080, 87.500],
-    ["M9", 281.080, 90.700],
-    ["M9", 281.080, 93.900],
-    ["M9", 281.080, 131.100],
-    ["M9", 281.080, 134.300],
-    ["M9", 281.080, 137.500],
-    ["M9", 281.080, 140.700],
-    ["M9", 281.080, 143.900],
-    ["M9", 331.080, 31.100],
-    ["M9", 331.080, 34.300],
-    ["M9", 331.080, 37.500],
-    ["M9", 331.080, 40.700],
-    ["M9", 331.080, 43.900],
-    ["M9", 331.080, 81.100],
-    ["M9", 331.080, 84.300],
-    ["M9", 331.080, 87.500],
-    ["M9", 331.080, 90.700],
-    ["M9", 331.080, 93.900],
-    ["M9", 331.080, 131.100],
-    ["M9", 331.080, 134.300],
-    ["M9", 331.080, 137.500],
-    ["M9", 331.080, 140.700],
-    ["M9", 331.080, 143.900],
-    ["M9", 381.080, 31.100],
-    ["M9", 381.080, 34.300],
-    ["M9", 381.080, 37.500],
-    ["M9", 381.080, 40.700],
-    ["M9", 381.080, 43.900],
-    ["M9", 381.080, 81.100],
-    ["M9", 381.080, 84.300],
-    ["M9", 381.080, 87.500],
-    ["M9", 381.080, 90.700],
-    ["M9", 381.080, 93.900],
-    ["M9", 381.080, 131.100],
-    ["M9", 381.080, 134.300],
-    ["M9", 381.080, 137.500],
-    ["M9", 381.080, 140.700],
-    ["M9", 381.080, 143.900],
+    ["M9", 30.080, 37.500],
+    ["M9", 30.080, 87.500],
+    ["M9", 30.080, 137.500],
+    ["M9", 78.080, 37.500],
+    ["M9", 78.080, 87.500],
+    ["M9", 78.080, 137.500],
+    ["M9", 132.080, 37.500],
+    ["M9", 132.080, 87.500],
+    ["M9", 132.080, 137.500],
+    ["M9", 180.080, 37.500],
+    ["M9", 180.080, 87.500],
+    ["M9", 180.080, 137.500],
+    ["M9", 228.080, 37.500],
+    ["M9", 228.080, 87.500],
+    ["M9", 228.080, 137.500],
+    ["M9", 282.080, 37.500],
+    ["M9", 282.080, 87.500],
+    ["M9", 282.080, 137.500],
+    ["M9", 330.080, 37.500],
+    ["M9", 330.080, 87.500],
+    ["M9", 330.080, 137.500],
+    ["M9", 378.080, 37.500],
+    ["M9", 378.080, 87.500],
+    ["M9", 378.080, 137.500],
 ]
 
 [[inserted]]

@@ -1,8 +1,8 @@
 # SUPPLY BUMPS
 # The chip's bumps sit on a 50 um grid on each rail, VSS offset by half a
 # step in both directions from VDD. A bump lands on the M9 strap of its net
-# that lies under it, and its 16 um pad is taken as five feed points along
-# that strap. The lines printed are the [power] sources of the sign-off
+# that lies nearest its centre under its 16 um pad, and feeds that strap at
+# one point. The lines printed are the [power] sources of the sign-off
 # configuration.
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -37,11 +37,8 @@ foreach {net shift} {VDD 0.0 VSS 25.0} {
         }
         lassign $strap strap_x low high
         for {set y [expr {$pitch / 2 - 12.5 + $shift}]} {$y < $high} {set y [expr {$y + $pitch}]} {
-            for {set step -2} {$step <= 2} {incr step} {
-                set point_y [expr {$y + $step * $pad / 5}]
-                if {$point_y > $low + 0.5 && $point_y < $high - 0.5} {
-                    lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
-                }
+            if {$y > $low + 0.5 && $y < $high - 0.5} {
+                lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
             }
         }
     }

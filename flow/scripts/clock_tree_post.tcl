@@ -36,9 +36,10 @@ proc driver_arrival {net} {
 # Each bank gets a clock buffer of its own beside its pins. A bank's two
 # clock pins load 50 fF, which would slow a shared leaf. The buffer is
 # driven from the net, above the nearest register that no clock gate drives,
-# whose edge comes about 90 ps before that register's, so that the bank
-# takes its edge some 40 ps ahead of the registers that write it. That
-# eases the 50 ps hold at its inputs and stays well within the skew limit.
+# whose edge comes about 40 ps before that register's. The estimates here
+# price the buffer's 50 fF and its wire low, so on extracted parasitics the
+# bank then takes its edge some 40 ps ahead of the registers that write it.
+# That eases the 50 ps hold at its inputs and stays within the skew limit.
 global bank_clock_pins
 if {[info exists bank_clock_pins]} {
     set block [ord::get_db_block]
@@ -72,7 +73,7 @@ if {[info exists bank_clock_pins]} {
                 set distance $gap
             }
         }
-        set target [expr {[driver_arrival [lindex $best 0]] - 90.0}]
+        set target [expr {[driver_arrival [lindex $best 0]] - 40.0}]
         set source [lindex $best 0]
         foreach candidate $best {
             if {abs([driver_arrival $candidate] - $target) < abs([driver_arrival $source] - $target)} {
