@@ -15,7 +15,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_clock_tree -max_skew 40 -rounds 3 -extract_args [list -ext_model_file $rules]
-repair_routed_timing -rounds 2 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+repair_routed_timing -rounds 4 -hold_margin 10 \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter 30]
 
