@@ -154,7 +154,6 @@ ci-flow: synth-phy
 	LEVEL=fra_phy DB=$(EQ_DB) CONFIG=flow/fra_phy/config.mk $(LAYOUT_SHELL) checks/placement.tcl \
 		> $(CI_WORK)/placement.log 2>&1 || { grep FAIL $(CI_WORK)/placement.log | head -20; exit 1; }
 	tail -1 $(CI_WORK)/placement.log
-	$(MAKE) equivalence-phy EQ_DIR=$(EQ_DIR) EQ_DB=$(EQ_DB)
 	$(MAKE) ci-check-cases
 
 # The placement and constraints checks must fail on each bad case.

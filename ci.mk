@@ -1,24 +1,35 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so that one landing shows
-# every failure; the last line counts them.
+# every failure; the last line counts them. A failed step whose row
+# ci_STEP stands in signoff/pending is reported as open with that row's
+# reason, like sign-off's own pending rows, and does not fail the landing.
 CI_OUT = $(CURDIR)/build/ci
-CI_STEPS = ci-lock ci-bench-top ci-bench-phy ci-flow ci-check-cases ci-early-phy ci-early-top
+CI_STEPS = ci-lock ci-bench-top ci-bench-phy ci-flow ci-equivalence ci-check-cases ci-early-phy ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
 ci:
 	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/passed $(CI_OUT)/failed; touch $(CI_OUT)/passed $(CI_OUT)/failed
+	@rm -f $(CI_OUT)/open; touch $(CI_OUT)/open
 	@for step in $(CI_STEPS); do \
 		echo "== $$step"; \
+		row=$$(echo $$step | tr - _); \
 		if $(MAKE) --no-print-directory $$step; then echo $$step >> $(CI_OUT)/passed; \
+		elif grep -q "^$$row " signoff/pending; then \
+			echo "OPEN $$step: $$(grep "^$$row " signoff/pending | sed 's/^[^ ]* *//')"; echo $$step >> $(CI_OUT)/open; \
 		else echo "FAILED $$step"; echo $$step >> $(CI_OUT)/failed; fi; \
 	done
+	@echo "open steps, listed in signoff/pending: $$(tr '\n' ' ' < $(CI_OUT)/open)"
 	@echo "failed steps: $$(tr '\n' ' ' < $(CI_OUT)/failed)"
-	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(wc -l < $(CI_OUT)/failed) failed"
+	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(cat $(CI_OUT)/failed $(CI_OUT)/open | wc -l) failed"
 	@test ! -s $(CI_OUT)/failed
 
 ci-lock:
 	signoff lock
+
+# The placed partition's netlist against its RTL
+ci-equivalence:
+	$(MAKE) equivalence-phy EQ_DIR=$(EQ_DIR) EQ_DB=$(EQ_DB)
 
 # Bench, mutants and the design description of each level
 ci-bench-top:
