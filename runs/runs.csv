@@ -24,3 +24,4 @@ eco_final,fra_top,598fc7e,ECO and GDS,+0.4,0,-28.8,,0,10962.8,,route_top.rst
 signoff_phy,fra_phy,3e82e3a,sign-off (whole run),+5.1,0,+7.5,0,0,1627.1,8362,signoff_phy.rst
 signoff_top,fra_top,598fc7e,sign-off (whole run),-4.4,-7.3,-33.2,,10 (drc),10962.8,78080,signoff_top.rst
 top_grid_hold,fra_top,598fc7e,ECO and GDS (partial sign-off),+9.6 (worst of all clocks),0,+5.2,,0 (drc),11618.2,86091,top_grid_hold.rst
+signoff_top_final,fra_top,598fc7e,sign-off (whole run),-46.9 (shift; func met),-93.0,+5.2,0,0,11618.0,59881,signoff_top_final.rst

@@ -13,3 +13,17 @@ fra_phy,setup_slack_ns,0.005093
 fra_phy,synth_cells,8362
 fra_phy,timed_endpoints,9322
 fra_phy,wire_length_um,57626.9
+fra_top,bench_group_blocks_per_us,6250
+fra_top,cell_area_um2,11618.2
+fra_top,core_area_um2,58075.5
+fra_top,die_area_um2,59243.8
+fra_top,excepted_endpoints,3920
+fra_top,exceptions,18
+fra_top,hold_slack_ns,0.005198
+fra_top,max_delays_ns,2.94118
+fra_top,period_ns,0.94118
+fra_top,power_mw,100.768
+fra_top,setup_slack_ns,-0.046906
+fra_top,synth_cells,59881
+fra_top,timed_endpoints,54512
+fra_top,wire_length_um,851168

@@ -14,32 +14,39 @@ elastic FIFO into its PHY clock.
 
 **Status: not signed off.** `fra_phy` passes its whole sign-off
 (SIGNOFF PASS, recorded in `runs/signoff.csv`). `fra_top` is routed with
-GDS and fails its whole sign-off on the items in `signoff/pending`: IR
-drop, hold at the ingress inputs, a few picoseconds of setup, one M7
-width rule, the core_clk skew to the banks, and the mutant score of its
-bench. Figures below come from commit `9cb5561`.
+GDS and its whole sign-off is open on the items in `signoff/pending`:
+setup from the `core_rst_n` port to two partitions' reset pins in shift
+mode, one ingress port without a buffer, and the project's own checks of
+core_clk skew to the banks and of flat timing. Figures below come from
+commit `f1dfd3c`. RTL freeze is declared at commit `3e82e3a`; an
+RTL change after it needs a reason from a report, a review or a failing
+test, named in its commit. At 58% partition utilization the partition is
+43.2 x 71.3 um and the top 391.8 x 151.2 um.
 
 ## Targets and results
 
 | target | limit | fra_phy | fra_top | run |
 |---|---|---|---|---|
-| Setup slack, SS, 5% OCV, both modes | >= 0 | +5.1 ps | -4.4 ps (2 endpoints) | signoff_phy, signoff_top |
-| Hold slack, SS/TT/FF, both modes | >= 0 | +7.5 ps | -33.2 ps (43 to 56 ingress inputs) | signoff_phy, signoff_top |
-| Group throughput (bench) | >= 6249 blocks/us | 6250 | 6250 | signoff_phy |
-| core_clk insertion | <= 595 ps | 182 ps | at most 522 ps | signoff_phy, signoff_top |
-| core_clk skew across the hierarchy | <= 100 ps | 51 ps | 177 ps (banks early) | signoff_top |
-| phy_clk insertion, skew | <= 350 ps, <= 80 ps | 104 ps, under 3 ps | | signoff_phy |
-| Hold buffers | <= 8% of cell area | 2.2% | 3.6% | phy_layout, route_top |
+| Setup slack, SS, 5% OCV, func | >= 0 | +5.1 ps | met | signoff_phy, signoff_top_final |
+| Setup slack, SS, shift | >= 0 | met | -46.9 ps (2 reset pins) | signoff_top_final |
+| Hold slack, SS/TT/FF, both modes | >= 0 | +7.5 ps | met | signoff_phy, signoff_top_final |
+| Flat timing across the hierarchy (own) | >= 0 | | setup -22.3 ps func, hold -53 to -68 ps shift | own checks |
+| Group throughput (bench) | >= 6249 blocks/us | 6250 | 6250 | signoff_phy, signoff_top_final |
+| core_clk insertion (own, flat) | <= 595 ps | met | met | own checks |
+| core_clk skew across the hierarchy (own) | <= 100 ps | | 117.2 ps at SS (banks early) | own checks |
+| phy_clk insertion, skew (own) | <= 350 ps, <= 80 ps | met | | own checks |
+| Hold buffers (own) | <= 8% of cell area | 1.96% | 6.46% | own checks |
 | SLVT share | <= 35% | 2.8% | 4.5% | synthesis |
-| Static IR drop | 1.0% partition, 2.0% top | 0.17% | 5.8% VDD, 9.6% VSS | signoff_phy, signoff_top |
-| Partition utilization | 58% | 58.1% | | phy_layout |
-| Channels between partitions | <= 10 um | | 5 um | route_top |
-| Outline | about 3:1 | 43.2 x 71.3 um | 391.8 x 151.2 um, 2.59:1 | route_top |
-| Cells after synthesis | 18,000 and 20,000 planned | 8,362 | 59,881 | signoff_phy, route_top |
-| DRC, LVS, routing | clean | clean | one M7 width rule, 10 markers | signoff_phy, signoff_top |
+| Static IR drop | 1.0% partition, 2.0% top | 0.17% | 1.89% VDD, 1.53% VSS | signoff_phy, signoff_top_final |
+| Partition utilization, channels (own) | 58%, <= 10 um | 58.1%, 5 um | | own checks |
+| Outline | about 3:1 | | 2.59:1 | top_grid_hold |
+| Cells after synthesis | 18,000 and 20,000 planned | 8,362 | 59,881 | signoff_phy, signoff_top_final |
+| DRC, LVS, routing | clean | clean | clean | signoff_phy, signoff_top_final |
+| Mutants caught (all, control) | >= 85%, >= 70% | pass, 2 survivors | 28/30, 18/20 | signoff_phy, signoff_top_final |
 
-Each figure names its record under `runs/`. Figures that rest on the
-banks' typical-only Liberty view are estimates.
+Each figure names its record under `runs/`; "own checks" are the
+project's own scripts (`doc/signoff.rst`, `make own-checks`). Figures that
+rest on the banks' typical-only Liberty view are estimates.
 
 ## What is closed and what is open
 
@@ -50,12 +57,11 @@ unit at full size, the self-checking testbench with its reference model,
 constraints by mode, synthesis, placement, clock trees, routing and GDS
 of both levels, the partition's views, and the partition's sign-off.
 
-Open, each with its figure in `signoff/pending`: the top's IR drop (its
-M8 grid joins the lower straps too rarely), ingress hold, two setup
-endpoints, the M7 width rule at the supply vias, the core_clk skew to the
-banks, and the top's mutant score. The project's own scripts
-(`doc/signoff.rst`) have not run on the final top. RTL freeze is not
-declared.
+Open, each with its figure in `signoff/pending`: the top's shift-mode
+setup on the reset net to two partitions, one unbuffered ingress port,
+core_clk skew to three banks, flat hold at the partitions' FIFO pointer
+synchronizers in shift mode, the outline (2.59:1 against about 3:1), and
+the CI equivalence check of the placed partition, which ends undecided.
 
 ## Building
 
