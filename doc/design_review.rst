@@ -121,7 +121,9 @@ covers it. Runs are named by their testbench plusargs.
      - Port budgets count from the mean clock arrival at the port
        registers, as the constraints set them, so insertion delay does
        not enter the budget. The integration notes state the reference.
-     - port budgets in sign-off timing after the clock tree
+       The routed top still needed hold repair at about 50 ingress
+       inputs (33 ps before repair, met after).
+     - port budgets and hold in the top's whole sign-off
    * - S3
      - With the core side alone in reset, ``phy_data`` had no defined
        value. Holding the last block repeats client data, and clearing it
@@ -211,5 +213,7 @@ covers it. Runs are named by their testbench plusargs.
        offers about 656 M6 tracks and 290 M4 tracks where a bank blocks
        M1 to M4.
      - moderate
-     - Open: the strip height follows the top's global route.
-     - global route of ``fra_top``
+     - The first route at 2.79:1 overflowed in the middle columns
+       where every lane's bus meets. The strip grew until they routed,
+       and the outline is 2.59:1, against the plan's 3:1.
+     - the top's routing record; the outline stays open
