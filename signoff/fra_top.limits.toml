@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000                       # twice the planned 20,000
+cells = 120000                      # twice the 60,000 of trial synthesis
 
 [limits]
 ir_drop_pct = 2.0                   # the top's share of 3%
@@ -83,3 +83,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_group_blocks_per_us"
 min = 6249.0                        # 8 x 781.25 MHz less 100 ppm
+
+[[goal]]
+figure = "die_area_um2"
+max = 59500.0                       # outline at RTL freeze, 391.8 x 151.2 um
