@@ -201,11 +201,12 @@ buffer, so ``ing_ready`` falls at most two cycles after the lane's write
 stage stops.
 
 Lane L carries only clients whose ``lane`` field is L. A block is queued
-only if its client is enabled and its ``lane`` is L in the cycle of its
-queue write. Any other block is accepted and discarded, and
-``LANE_DISCARD[L]`` counts it, whatever its header. A block with header
-``2'b00`` or ``2'b11`` for a client of the lane is replaced by ERROR and
-``LANE_HDRERR[L]`` counts it. That ERROR is queued with its boundary flag
+only if its client is enabled with ``lane`` L both when the block leaves
+the skid buffer and in the cycle of its queue write. Any other block is
+accepted and discarded, and ``LANE_DISCARD[L]`` counts it, whatever its
+header. A block with header ``2'b00`` or ``2'b11`` for a client of the
+lane is replaced by ERROR, and ``LANE_HDRERR[L]`` counts it when that
+ERROR is written to the queue. The ERROR is queued with its boundary flag
 clear and the end flag equal to the client's current state, so it leaves
 the client inside or between packets as it was.
 
@@ -226,9 +227,13 @@ unit drops the block if it is
   lane L queued, for any client, where that block was for the same
   client.
 
-The check uses a registered flag, ``avail > hwm``, that is up to two
-cycles old, so up to two more deletable blocks than the rule alone allows
-can be queued above ``hwm``. The sizing rule below counts them.
+The check is made when the block leaves the lane's skid buffer, a cycle
+before its queue write at the earliest. It uses a registered flag,
+``avail > hwm``, that does not yet count the lane's last two queue writes
+or the client's last two sent blocks. Up to two more deletable blocks
+than the rule alone allows can therefore be queued above ``hwm``, which
+the sizing rule below counts, and a deletable block can be dropped
+although ``avail`` has just fallen to ``hwm`` or below.
 
 Data, start, terminate and every other block are never dropped. A lone
 ordered set is never dropped, because the first copy of a run is always
@@ -354,10 +359,12 @@ table, then writes ``CAL_CTRL`` with the request bit. The request is
 pending until the next overhead frame starts. The OVERHEAD block of index
 0 that follows is the first to show the new table, with ``cr`` 0, and
 every slot after it uses the new table and its increments. A request
-while one is pending changes nothing, and writing 0 to the request bit
-has no effect. The switch of each partition is separate. The tables,
-``CAL_CTRL`` with a pending request, and ``OH_ID`` are reset only by the
-core reset, and are kept through a PHY reset.
+while one is pending changes nothing, except in the cycle in which the
+pending switch takes effect, where the request stays pending for the
+following frame. Writing 0 to the request bit has no effect. The switch
+of each partition is separate. The tables, ``CAL_CTRL`` with a pending
+request, and ``OH_ID`` are reset only by the core reset, and are kept
+through a PHY reset.
 
 A client's queue region must not change while it is enabled, so it is
 sized for the larger of its two rates.
@@ -393,7 +400,7 @@ An OVERHEAD block has header ``2'b10`` and this payload:
    * - ``[63:48]``
      - CRC-16 in index 7, 0 in the others
 
-Each OVERHEAD block carries the ``OH_ID`` value of the cycle in which its
+Each OVERHEAD block carries ``OH_ID`` as it stood in the cycle before its
 slot starts, and the CRC covers the blocks as sent.
 
 The CRC-16 uses the polynomial ``x^16 + x^12 + x^5 + 1``, starts at
@@ -441,8 +448,7 @@ intervenes.
 Addresses are of 32-bit words. An address that is not mapped reads 0,
 ignores writes, and is acknowledged. Bits not named read 0 and ignore
 writes. Counters are 16 bits, stop at 0xFFFF, and are cleared by any
-write. A write that clears a counter in the same core cycle as an event
-leaves it at 0 and the event is not counted.
+write.
 
 .. list-table::
    :header-rows: 1
@@ -529,10 +535,13 @@ leaves it at 0 and the event is not counted.
 
 All registers reset to 0 on ``core_rst_n``. The top forwards an access
 in a partition's window (0x1000 + 0x100K to 0x103F + 0x100K) to that
-partition only while its ``part_ready`` is high. Otherwise the top
-answers the access itself: a read gives 0 and a write is ignored. While
-PHY K is in reset its calendar can therefore be neither read nor
-written. After reset every client is
+partition only while its ``part_ready`` is high, as the top's registered
+copy shows it when the access is decoded. Otherwise the top answers the
+access itself: a read gives 0 and a write is ignored. An access that the
+top has forwarded completes in the partition even if a PHY reset begins
+meanwhile, because the partition's registers are on its core side. Once
+``part_ready`` is low, the calendar of partition K can be neither read
+nor written. After reset every client is
 disabled and every slot has no client, so the PHY outputs carry OVERHEAD
 and IDLE blocks.
 
@@ -545,44 +554,371 @@ discards its queued blocks, which are lost.
 Requests on one address or resource
 -----------------------------------
 
+The tables below give the outcome wherever two requests can meet on one
+register, table, queue, bank, FIFO entry or crossing. A register write
+takes effect at the end of one core cycle, called its write cycle below.
+For a top register it is the cycle in which the top's decode register
+holds the access, and for a partition register the cycle in which the
+partition's input register holds it. The enable bit of ``CLIENT_CFG``
+follows one cycle later. The request is acknowledged on ``reg_clk`` some
+cycles after its write cycle.
+
+The test column names the bench run by its plusargs, and the task or
+check of the testbench that reaches the case. We counted the cycles in
+which each case occurs in every run with a monitor bound to the RTL, so a
+run is named only where the case really occurs in it. Where the
+scoreboard accepts more than one outcome, the column says so. A case
+marked "not covered by the bench" occurs in no run, and its outcome rests on the RTL
+alone.
+
+Register port and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 40 30
 
    * - case
      - outcome
-   * - Two register requests
-     - Never overlap; the handshake orders them.
-   * - A write to a counter and an event in the same core cycle
+     - test
+   * - A write and a read of one address in one cycle
+     - Cannot occur. A request starts only after the previous one is
+       acknowledged and ``reg_req`` has been low, so the handshake orders
+       every two requests.
+     - every run (``reg_access``, and the port checks for a one-cycle
+       ``reg_ack``, no ``reg_ack`` without a request and the 40-cycle
+       bound)
+   * - A write, then a read of the same address, back to back
+     - The read returns the written value, because a write is carried out
+       before it is acknowledged.
+     - ``test=directed``, ``directed_registers`` (``SCRATCH``,
+       ``CLIENT_LEVEL``, ``INC_A``, ``INC_B``, ``CLIENT_CFG``, ``OH_ID``,
+       ``CAL_A``, ``CAL_B``)
+   * - A counter cleared in the cycle of one of its events
      - The counter is 0 and the event is lost.
-   * - A write to a calendar slot and the start of that slot
-     - A slot started before the partition acknowledges the write uses the
-       old value; any slot started later uses the new one.
-   * - A switch request and the start of an overhead frame in one cycle
+     - lane counters: ``test=directed``, ``directed_counters``, and
+       ``test=switch`` (``LANE_DISCARD[7]``), each clearing against an
+       event in every cycle, with a check that accepts the event counted
+       or lost. Client counters: not covered by the bench
+   * - A counter read in the cycle of one of its events
+     - The read gives the count before the event. Software cannot place a
+       read on a cycle, so the order is free.
+     - ``test=switch`` (``LANE_DISCARD[7]`` read at its limit while events
+       continue)
+   * - An event for a counter at 0xFFFF
+     - The counter stays at 0xFFFF.
+     - ``test=switch`` (``LANE_DISCARD[7]`` at its limit)
+   * - ``CLIENT_STATUS`` read while the queue moves
+     - The value of the cycle in which the top decodes the read. The
+       order is free.
+     - ``test=directed``, ``directed_counters`` (checks only ``avail`` <=
+       words in use <= ``size``)
+
+Calendars, switch and overhead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
+   * - A slot of the active table written as that slot starts
+     - A slot that starts in or before the write cycle uses the old value,
+       a later one the new value.
+     - ``test=rotation``, ``rotation_phase`` (table B slots named while
+       the clients have queued blocks); ``test=directed``, ``set_slot`` in
+       ``directed_counters``. The scoreboard accepts either value for a
+       slot that starts while the request is in progress
+   * - Either table written in the cycle in which a switch takes effect
+     - That cycle's slot is OVERHEAD index 0, which reads no table. The
+       first slot of the new table starts a cycle later at the earliest,
+       so it sees the write. A write to the old table is seen by no slot
+       until the next switch.
+     - not covered by the bench
+   * - The standby table written while a switch is pending
+     - The new table's slots use the written value.
+     - not covered by the bench
+   * - A switch request in the cycle in which an overhead frame starts
      - The request waits for the following frame.
+     - not covered by the bench
    * - A switch request while one is pending
      - No effect.
-   * - ``CLIENT_CFG``, ``CLIENT_LEVEL`` or an increment written while a
-       demand for the client is in its credit step
-     - The step uses the value before the write.
-   * - Two partitions demand one client or one bank in one cycle
-     - The lower partition index is served, see Conflicts.
-   * - A block queued and a slot of the same client in one cycle
-     - The slot sees the queue without that block.
-   * - A register read of ``CLIENT_STATUS`` while the queue moves
-     - The value of some cycle during the request; the order is free.
-   * - ``CLIENT_CFG`` enable or disable while a block of the client is in
-       its lane
-     - The enable in the cycle of the queue write decides; a discarded
-       block counts in ``LANE_DISCARD``.
-   * - ``hwm`` written during a deletion check
-     - The check uses the value before the write.
-   * - A client disabled while its blocks are read (cycles 4 to 8)
-     - Those blocks are sent.
-   * - ``OH_ID`` written within an overhead frame
-     - Each OVERHEAD block carries the value when its slot starts, and
-       the CRC covers the blocks as sent.
+     - ``test=switch`` (a second request to partition 0; ``CAL_CTRL``
+       reads 0x2 before and 0x1 after the switch)
+   * - A switch request in the cycle in which a pending switch takes
+       effect
+     - The switch takes place and the request stays pending, so the
+       tables switch again at the following frame.
+     - not covered by the bench
+   * - ``phy_rst_nK`` with a switch pending
+     - The restart's OVERHEAD index 0 shows the new table.
+     - ``test=switch`` (PHY 7, ``CAL_CTRL`` and ``switches_seen``);
+       ``test=rotation`` (every partition)
+   * - ``core_rst_n`` with a switch pending
+     - The request is lost and table A is active.
+     - not covered by the bench
+   * - ``OH_ID`` written near an overhead slot
+     - An OVERHEAD block carries ``OH_ID`` as it stood in the cycle before
+       its slot starts, and its CRC covers the block as sent.
+     - not covered by the bench at the slot. ``OH_ID`` is written while
+       the partitions run in ``test=workload``, ``test=switch`` and
+       others, and the scoreboard accepts the old or the new value near
+       the write
+
+Client changes
+~~~~~~~~~~~~~~
+
+A client moves to another PHY only through a disable, since ``lane``,
+``base`` and ``size`` change only while it is disabled. Software first
+takes the client out of the old partition's calendar, then disables it,
+writes the new region with the enable bit, and names it in the new
+partition's calendar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
+   * - A client moved to another slot of its partition under traffic
+     - As for a slot written as it starts. The client's blocks keep their
+       order.
+     - ``test=directed``, ``directed_slot_write``
+   * - A client moved to another PHY while its queue is empty and its lane
+       idle
+     - The client starts on its new lane and bank with an empty queue and
+       a credit of 0.
+     - ``test=rotation``, ``rotation_phase`` (every client over every
+       lane, bank and partition)
+   * - A client moved to another PHY under traffic
+     - The disable has the outcomes below. Blocks of the client offered on
+       the old lane afterwards are discarded and counted in that lane's
+       ``LANE_DISCARD``. While the old partition's calendar still names
+       the client, its demands go to the new bank under the conflict rule.
+       They are served whenever they win, so blocks of the client can
+       leave on the old PHY.
+     - not covered by the bench
+   * - ``INC_A`` or ``INC_B`` of the active table written while the
+       client steps
+     - Credit steps in or before the write cycle use the old increment,
+       later steps the new one.
+     - not covered by the bench
+   * - A rate change through a calendar switch under traffic
+     - Each demand carries its slot's table, so demands from slots before
+       the switch use the old table's increment and later ones the new.
+     - ``test=switch``
+   * - ``hwm`` written while the client's blocks pass the deletion check
+     - Checks in the write cycle and the cycle after it use the old
+       ``hwm``.
+     - not covered by the bench
+   * - ``start_level`` written while a start block waits at the head
+     - Credit steps in or before the write cycle use the old value.
+     - not covered by the bench
+   * - ``CLIENT_CFG`` written to an enabled client with a new ``lane``,
+       ``base`` or ``size``
+     - Only the enable bit takes effect.
+     - not covered by the bench
+   * - A client enabled or disabled while a block of it is in its lane
+     - The block is queued only if the client is enabled with that lane
+       both when the block leaves the skid buffer and in its write cycle.
+       Otherwise it is discarded and counted in ``LANE_DISCARD`` of the
+       lane, and not in ``LANE_HDRERR`` even if its header was invalid.
+     - not covered by the bench
+   * - A client disabled with blocks queued
+     - The queued blocks are lost without a count, and the credit returns
+       to 0.
+     - not covered by the bench
+   * - A client disabled while its blocks are read
+     - A block whose credit step took place before the disable is sent. A
+       demand whose credit step comes after it gets IDLE. A demand that
+       passed the conflict check while the client was enabled still took
+       part in it.
+     - not covered by the bench
+
+Ingress and deletion
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
+   * - Blocks of one client on two lanes, in one cycle or not
+     - Only the client's own lane can queue it. A block on any other lane
+       is discarded and counted in that lane's ``LANE_DISCARD``, and
+       changes nothing of the client.
+     - ``test=directed``, ``directed_counters`` (client 23 of lane 6 sent
+       on lane 5); ``test=rotation``, ``rotation_phase`` (a client of the
+       next lane in each phase). Both check ``LANE_DISCARD`` exactly. Two
+       lanes in one cycle are not covered by the bench
+   * - A block of a disabled client
+     - Discarded and counted in ``LANE_DISCARD`` of the lane.
+     - ``test=directed``, ``directed_counters`` (client 21);
+       ``test=resets`` (blocks offered in and just after the core reset)
+   * - A block with an invalid header for a client of the lane
+     - Queued as ERROR, which ``LANE_HDRERR`` counts when it is written.
+     - ``test=directed``, ``directed_counters``; ``test=rotation``
+   * - A deletable block while ``avail`` equals ``hwm``
+     - Queued, since the rule is ``avail > hwm``.
+     - occurs in every run with traffic but ``test=rotation``, and the
+       scoreboard there accepts a drop or a keep.
+       ``directed_deletion`` and ``test=rotation``, which check
+       ``DELETE`` exactly, never reach ``avail`` = ``hwm``
+   * - A deletable block checked while queue writes or reads of the
+       client are not yet counted in the flag
+     - The flag decides. The block can be dropped although the client's
+       last two sends took ``avail`` to ``hwm`` or below, and kept
+       although the lane's last two writes took it above ``hwm``.
+     - both occur in ``test=resets`` and ``test=minimum_resets``, drops
+       also in ``test=conflict``, ``test=directed`` and ``test=switch``.
+       The scoreboard accepts either outcome
+   * - A deletable block behind a held write stage
+     - Checked when it leaves the skid buffer after the hold, with that
+       cycle's flag.
+     - ``test=directed``, ``test=resets``; the scoreboard accepts either
+       outcome
+   * - A repeated sequence ordered set whose first copy is still in the
+       write stage
+     - Compared with the write stage, and dropped above ``hwm``.
+     - ``test=workload``, ``test=switch``, ``test=resets``; the scoreboard
+       accepts either outcome
+   * - A repeated sequence ordered set whose first copy is queued
+     - Compared with the lane's copy of its last queued block, and dropped
+       above ``hwm``.
+     - ``test=directed``, ``directed_deletion``; ``test=rotation``,
+       ``rotation_deletion_step``. Both check ``DELETE`` and
+       ``CLIENT_STATUS`` exactly
+   * - A sequence ordered set equal to the lane's last queued block, which
+       was for another client
+     - Queued.
+     - ``test=directed``, ``directed_deletion``
+   * - A full queue with a read in flight
+     - The write stage holds the block until the read samples its word,
+       and ``STALL`` counts each held cycle.
+     - ``test=directed``, ``directed_burst_beyond`` (``STALL`` against the
+       held cycles)
+
+Slots, banks and the FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
+   * - A block queued in the cycle of a credit step of the same client
+     - The step sees the queue without the block, so an empty queue gives
+       IDLE, or ERROR inside a packet. The block can be taken from the
+       next cycle.
+     - every run with traffic. The scoreboard accepts an IDLE for a block
+       queued less than 20 ns before the slot
+   * - A block queued and a block sent by one client in one cycle
+     - Both take place, and ``avail`` stays as it was.
+     - every run with traffic
+   * - A bank read and a bank write in one cycle
+     - Both take place, on different words. A word is released only at the
+       edge at which its read samples the macro, so the two never meet on
+       one word.
+     - every run with traffic; RTL assertion ``no_read_write_collision``
+   * - Partitions that demand clients of different banks in one cycle
+     - Each demand is served.
+     - every run with traffic on several PHYs (``test=workload``)
+   * - Two partitions that demand one client in one cycle
+     - The bank's own partition is served, see Conflicts.
+     - ``test=conflict`` (client 20 on partitions 4 and 5, ``CONFLICT[4]``
+       above 0 and ``CONFLICT[5]`` 0)
+   * - Two partitions that demand two clients of one bank in one cycle
+     - The bank's own partition is served.
+     - ``test=conflict`` (partitions 2 and 3 on bank 2, ``CONFLICT[3]``
+       above 0 and ``CONFLICT[2]`` 0)
+   * - Two partitions that demand one bank, neither of them its own
+     - The lower index is served.
+     - not covered by the bench
+   * - A demand for a disabled client on a bank that another partition
+       demands
+     - The disabled client's demand takes no part, and the other demand
+       is served.
+     - ``test=conflict`` (partition 1 names disabled client 10 of bank 2;
+       ``CONFLICT[1]`` and ``CONFLICT[2]`` stay 0)
+   * - An own block and a top block into the FIFO in one cycle
+     - Both are written, to different entries.
+     - every run; RTL assertion ``writes_apart``
    * - An access to partition K while its ``part_ready`` is low
-     - The top answers: a read gives 0 and a write is ignored.
+     - The top answers. A read gives 0 and a write is ignored.
+     - ``test=resets`` (PHY 3: ``PART_STATUS``, ``CAL_A`` read and write)
+   * - An access that the top forwards to partition K as a PHY reset
+       begins
+     - Completes normally in the partition.
+     - not covered by the bench
+
+Resets against transfers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - outcome
+     - test
+   * - ``reg_rst_n`` during a request, in any cycle of the
+       ``reg_clk`` to ``core_clk`` handshake
+     - See Resets. The request is carried out or not, and no acknowledge
+       follows once the reset has taken effect.
+     - ``test=minimum_resets`` (a reset in each ``reg_clk`` cycle of a
+       ``SCRATCH`` write, which then reads the old or the new value);
+       ``test=resets``
+   * - A request raised while the register port is still in reset
+     - Waits until the port is out of reset, then completes.
+     - ``test=minimum_resets``, ``test=resets``
+   * - A request held high through ``reg_rst_n``
+     - Carried out after the reset and acknowledged, so a write may be
+       carried out twice.
+     - not covered by the bench, which lowers ``reg_req`` at the reset
+   * - ``core_rst_n`` during a register write, in any cycle of the
+       handshake
+     - The write is cleared by the reset, or carried out after it against
+       the reset state.
+     - ``test=minimum_resets`` (a reset in each ``core_clk`` cycle of a
+       ``SCRATCH`` write, which then reads 0 or the value);
+       ``test=resets`` (a write offered during the reset)
+   * - ``core_rst_n`` during a register read
+     - Returns the value before the reset, or the value after it.
+     - not covered by the bench
+   * - ``core_rst_n`` during an access to a partition register
+     - A write is lost, whether it was carried out before the reset or
+       answered by the top after it, since ``part_ready`` is then low. A
+       read gives the value before the reset or 0.
+     - not covered by the bench
+   * - ``core_rst_n`` during a FIFO pointer crossing
+     - See Resets. LOCAL_FAULT, then OVERHEAD index 0 with no entry from
+       before the reset.
+     - ``test=resets`` (core alone and all resets), ``test=minimum_resets``
+       (in each cycle of a register transfer)
+   * - ``phy_rst_nK`` during a FIFO pointer crossing, with demands open
+     - See Resets. The blocks of the open demands are lost, and no other
+       partition is disturbed.
+     - ``test=resets`` (each PHY alone under traffic),
+       ``test=minimum_resets`` (PHYs 0 and 6 under traffic). Without
+       open demands also ``test=switch`` (PHY 7) and ``test=rotation``
+       (every PHY)
+   * - A block offered to a lane during ``core_rst_n``
+     - Waits while ``ing_ready`` is low, is accepted after the reset and
+       discarded, since the reset disabled its client.
+     - ``test=resets`` (``LANE_DISCARD`` of lane 0, and of lane 2 for a
+       block offered in the first cycle after the reset)
+   * - All resets together
+     - Every domain restarts from its reset state, and each PHY output
+       resumes at OVERHEAD index 0.
+     - every run begins so (``reset_all``); ``test=resets`` and
+       ``test=minimum_resets`` repeat it under traffic
 
 Partition ports
 ---------------
@@ -711,12 +1047,18 @@ within that window may be lost. A reset of one domain alone does this:
   lost, the configuration returns to its reset values, and every PHY
   output sends LOCAL_FAULT until the core side writes OVERHEAD index 0
   again. The FIFO is flushed, and no entry written before the reset is
-  sent after the PHY side has seen it. A register request in progress
-  completes after the reset, against the reset state. A read whose
-  acknowledge meets the start of the reset may return 0.
+  sent after the PHY side has seen it. A register request whose
+  acknowledge the register port has not yet seen when the reset takes
+  effect is carried out after the reset, against the reset state, and
+  the top answers it if it is in a partition's window, since
+  ``part_ready`` is then low. A write in progress is therefore either
+  cleared by the reset or carried out after it, and a read returns the
+  value before the reset or the value after it.
 * ``reg_rst_n``: ``reg_ack`` stays low. A request in progress may or may
   not have taken effect. The core logic is not disturbed, and the first
-  request after the reset completes normally.
+  request after the reset completes normally. A request that the
+  requester holds through the reset starts again when the reset ends and
+  is carried out, so a write may be carried out twice.
 * ``phy_rst_nK``: ``phy_dataK`` sends LOCAL_FAULT. Partition K empties
   its FIFO on both sides, lowers ``part_ready``, waits for the answers to
   its open demands and discards them, and then starts again at OVERHEAD
