@@ -44,13 +44,38 @@ CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$
 comma = ,
 empty =
 space = $(empty) $(empty)
+EQ_CASE = tests/cases/equivalence_swap_gate.tcl
+EQ_CASE_DIR = $(EQ_DIR)-case
 
+# The job takes the reference's open values as don't care, so every finding
+# that leaves a value open must stand in equivalence_phy_open.txt.
 equivalence-phy:
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	DB=$(EQ_DB) NETLIST=$(EQ_DIR)/in/placed.v $(LAYOUT_SHELL) flow/scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	tools/remove_port.py $(EQ_DIR)/in/placed.v $(EQ_DIR)/in/net.v fra_phy scan_out
 	$(SYNTHESIS) ref --top fra_phy $(addprefix --lib ,$(CELL_LIBS)) -G DEPTH=$(PHY_DEPTH) --remove-port scan_out \
-		-o $(EQ_DIR)/in/ref.v $(PHY_SOURCES) > $(EQ_DIR)/reference.log 2>&1
+		--findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/in/ref.v $(PHY_SOURCES) > $(EQ_DIR)/reference.log 2>&1
+	grep -v '^#' tools/equivalence_phy_open.txt > $(EQ_DIR)/open_accepted.txt
+	if grep -E '^(x|z|undriven|full_case|parallel_case) |^warning .* can pass the end' $(EQ_DIR)/findings.txt \
+		| grep -vxE -f $(EQ_DIR)/open_accepted.txt; then \
+		echo "values left open beyond tools/equivalence_phy_open.txt"; exit 1; \
+	fi
 	cp -r $(PHY_SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(strip $(CELL_LIBS)))|" tools/equivalence_phy.yaml > $(EQ_DIR)/job.yaml
+	sed -e "s|@LIBRARIES@|$(subst $(space),$(comma) ,$(strip $(CELL_LIBS)))|" -e "s|@THREADS@|$(THREADS)|" \
+		tools/equivalence_phy.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > equivalence.log 2>&1; status=$$?; tail -1 equivalence.log; exit $$status
+
+# The same job on a copy of the placed netlist with one gate changed. Only
+# exit 1, not equivalent, passes the case: a refused or undecided run does
+# not show that the check sees the change.
+.PHONY: equivalence-phy-case
+equivalence-phy-case:
+	rm -rf $(EQ_CASE_DIR) && mkdir -p $(EQ_CASE_DIR)/in
+	DB=$(EQ_DB) EDIT=$(EQ_CASE) NETLIST=$(EQ_CASE_DIR)/in/placed.v $(LAYOUT_SHELL) tools/equivalence_edit.tcl \
+		> $(EQ_CASE_DIR)/netlist.log 2>&1 || { tail -5 $(EQ_CASE_DIR)/netlist.log; exit 1; }
+	grep "^changed" $(EQ_CASE_DIR)/netlist.log
+	tools/remove_port.py $(EQ_CASE_DIR)/in/placed.v $(EQ_CASE_DIR)/in/net.v fra_phy scan_out
+	cp -r $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/ref.v.boxes $(EQ_DIR)/in/stages $(EQ_CASE_DIR)/in/
+	cp $(EQ_DIR)/job.yaml $(EQ_CASE_DIR)/job.yaml
+	cd $(EQ_CASE_DIR) && eqcheck --config job.yaml > equivalence.log 2>&1; status=$$?; tail -1 equivalence.log; \
+		if [ $$status -ne 1 ]; then echo "$(EQ_CASE) ended with exit $$status, not 1"; exit 1; fi
