@@ -27,9 +27,11 @@ ci:
 ci-lock:
 	signoff lock
 
-# The placed partition's netlist against its RTL
+# The placed partition's netlist against its RTL, then a copy with one gate
+# changed, which the check must find
 ci-equivalence:
 	$(MAKE) equivalence-phy EQ_DIR=$(EQ_DIR) EQ_DB=$(EQ_DB)
+	$(MAKE) equivalence-phy-case EQ_DIR=$(EQ_DIR) EQ_DB=$(EQ_DB)
 
 # Bench, mutants and the design description of each level
 ci-bench-top:
