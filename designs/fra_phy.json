@@ -22,11 +22,6 @@
       "port": "phy_clk",
       "period_ns": 1.27987,
       "target_ns": 1.27987
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": null,
-      "target_ns": 10.0
     }
   ],
   "reset": {

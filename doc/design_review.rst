@@ -6,7 +6,9 @@ started, by working concrete cases through it (R1 to R10). A second
 reading of the plan added S1 to S3. The revised plan, with the conflict
 check in a stage of its own (P1), and the interface specification were
 then read by a reviewer who had only the requirements and those two
-documents, which gave V1 to V10. Each row gives the failing case, its
+documents, which gave V1 to V10. The floorplan revised at RTL freeze for
+the 3:1 outline, with its reset distribution and shift-mode clocking, was
+read the same way, which gave F1 to F6. Each row gives the failing case, its
 severity, the fix now in the plan or the specification, and the run that
 covers it. Runs are named by their testbench plusargs.
 
@@ -193,7 +195,9 @@ covers it. Runs are named by their testbench plusargs.
        ``OH_ID`` within a frame.
      - moderate
      - Rows added to the Interface specification.
-     - ``test=directed``
+     - ``test=directed`` reaches these writes, but not in the critical
+       cycle; the Interface specification lists that as not covered by
+       the bench
    * - V8
      - An invalid header between packets queued ERROR with its end flag
        clear, so the client counted underruns for ever once quiet.
@@ -217,3 +221,52 @@ covers it. Runs are named by their testbench plusargs.
        where every lane's bus meets. The strip grew until they routed,
        and the outline is 2.59:1, against the plan's 3:1.
      - the top's routing record; the outline stays open
+   * - F1
+     - Each partition's ``scan_clk`` pin fed by its own chain from the
+       ``scan_clk`` port shares nothing with the path to its ``core_clk``
+       pin but the port: about 430 ps unshared at SS, so 5% derates alone
+       put the pins 43 ps apart in shift, against a 25 ps window, and one
+       chain cannot match a mostly-wire path at SS and FF.
+     - serious
+     - The top drives each partition's ``scan_clk`` pin from its
+       ``core_clk`` branch (one line in ``fra_top``), the two pins stand
+       together, and the partition's window is 10 ps.
+     - flat timing in shift at SS, TT and FF (own checks)
+   * - F2
+     - The partition's core at 58% leaves 1.24 times the synthesized area
+       for scan twins, the tree, repair and hold buffers, and ``DEPTH`` 24
+       was chosen as the depth nearest the size estimate.
+     - serious
+     - No change. The partition is laid out at the specification's 58%,
+       and its routed cells and hold buffers fit (layout record).
+       ``DEPTH`` stays as frozen with the RTL; it lies inside the accepted
+       range, and a change now would reopen the outline and every run.
+     - the partition's sign-off
+   * - F3
+     - The 20 ps hold margin at the partition's core-side ports against
+       10 ps of skew plus 5% derates on the partition's 220 ps tree and
+       the 6 ps by which flat timing is worse gives 38 ps at SS.
+     - minor
+     - No change to the margin. Flat timing of both levels, with derates,
+       measures these ports directly.
+     - flat timing in func at SS, TT and FF (own checks)
+   * - F4
+     - The shift reset split of 5.5 ns and 2.5 ns is not 75% and 25% of
+       the 8.0 ns left after the 2.0 ns budget.
+     - minor
+     - The plan now says the split is of the scan period, with the 2.0 ns
+       taken from the top's share.
+     - the constraints of both levels
+   * - F5
+     - The floorplan text credited a transport register that the 9-cycle
+       pipeline does not have.
+     - minor
+     - Text corrected; the pipeline has none, and the bound of 10 leaves
+       room for one.
+     - placement timing of ``fra_top``
+   * - F6
+     - The partition's pin table gave no edge to ``core_rst_n`` and
+       ``scan_clk``, on which the reset tree and the shift clocking rely.
+     - minor
+     - Both are in the table, at the north centre beside ``core_clk``.
+     - the floorplan check in CI

@@ -185,8 +185,8 @@ refill.
      - 16.07 ns, 12.6 PHY cycles
 
 The refilled entry is readable at PHY edge 13, or 14 with a 10-cycle
-pipeline, so the depth must be at least 14. We plan 16, within the
-accepted 12 to 24. A depth that is not a power of two steps its pointers
+pipeline, so the depth must be at least 14. The plan took 16, within the
+accepted 12 to 24, and trial synthesis moved it to 24 (see Floorplan). A depth that is not a power of two steps its pointers
 through ``2 * DEPTH`` codes taken evenly about the middle of the next
 larger reflected Gray code, so that the wrap changes one bit too.
 
@@ -254,6 +254,42 @@ a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 The Interface specification gives what each reset alone does and its
 minimum length.
 
+``core_rst_n`` enters at the north centre and reaches the top's own
+synchronizer and the ``core_rst_n`` pin of every partition, up to 270 um
+away. Its net is built as a tree before the clock tree, by script: a
+buffer beside the pin, a drop to the middle of the strip's south edge,
+and a chain of buffers east and west along that edge with one above each
+partition pin. Repair leaves these nets alone. Each ``phy_rst_nK`` enters
+on the south edge directly below partition K and needs no tree.
+
+The bound on a reset path replaces the clock's requirement, since the
+pin is asynchronous. Every first synchronizer stage must see the pin's
+change within one ``core_clk`` period (941 ps), counted from the clock's
+edge at the pin, with clock latency ignored at both ends. The period is
+split like the partition's core-side ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - func
+     - shift
+   * - top port to a partition's ``core_rst_n`` pin
+     - 706 ps (75%)
+     - 5.5 ns
+   * - partition pin to its synchronizer's first stage
+     - 235 ps (25%)
+     - 2.5 ns
+   * - top port to the top's own synchronizers
+     - 941 ps
+     - 8.0 ns
+
+In shift the test controller drives the resets like the scan inputs, on
+``scan_clk`` with the scan ports' budget of 2.0 ns, and holds them between
+patterns. The 10 ns scan period is split as in func, 75% to the top's net
+and 25% to the partition, and the 2.0 ns comes out of the top's share. Hold is not checked on reset paths in either mode; the
+synchronizers take it.
+
 Scan
 ----
 
@@ -310,10 +346,45 @@ levels moved from the plan's 8 x 18,000 and 20,000 to the figures below.
 The top's size comes from its per-client state: 32 clients with their
 table rows, credits, pointers, counts and three 16-bit counters each, and
 the flag flops beside the banks. The partition is therefore smaller and
-the strip taller than planned. At 58% the partition is 43.2 x 71.3 um,
-1.7 times as high as wide, so that the row stays wide and the outline near
-3:1 while the strip holds the top's cells. The runs record gives the
-outline of each layout.
+the strip taller than planned.
+
+The outline is fixed at RTL freeze within 59,500 um2 for the top and
+3,100 um2 for a partition, and its aspect is about 3:1, since that is the
+slot that the chip keeps for the block. We hold the partition's area and
+make it wider, so that the row sets the width and the strip takes the
+height that 3:1 leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at freeze
+     - now
+   * - partition die
+     - 43.2 x 71.3 um
+     - 47.1 x 65.3 um (core 44.9 x 63.2 um at 58%)
+   * - row width, 8 partitions, 7 channels of 5 um, 5.4 um margins
+     - 391.8 um
+     - 422.5 um
+   * - die
+     - 391.8 x 151.2 um, 2.59:1
+     - 422.5 x 140.4 um, 3.01:1, 59,319 um2
+   * - strip above the row
+     - 73.4 um
+     - 68.6 um, 28,800 um2 of core
+   * - banks (8.36 x 28 um)
+     - one per column, pin edge west
+     - unchanged
+
+The strip keeps its area, so the top's cells, counted with scan twins and
+70% for the tree and repair, fill it at about 60% as before. Each column
+is 52.1 um wide instead of 48.2, so the bank and a lane's deletion unit
+and crossbar select leave more room beside each other, and the crossbar
+buses cross 422 um of strip instead of 392. The read address and read
+data each cross at most about 420 um in their cycle. The 9-cycle pipeline
+has no transport register, and the 10-cycle bound leaves room for one. The middle columns, where
+every lane's demand and crossbar bus meet, are the congestion risk; the
+height lost there is 4.8 um of 73.4.
 
 Partitions route M1 to M5 and have their power pins on M5. The top
 routes M1 to M7 with a third of the M7 tracks held back for the chip's
@@ -342,9 +413,12 @@ Pins
      - south, below partition K
      - ``phy_dataK``, ``pcs_readyK``, ``phy_clkK``, ``phy_rst_nK``
    * - fra_phy
+     - north, west end
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - fra_phy
      - north
-     - ``dmd_``, ``blk_``, ``cfg_``, ``part_ready``, ``core_clk``, test
-       and scan
+     - ``cfg_``, then ``scan_clk``, ``core_clk`` and ``core_rst_n`` side
+       by side at the centre, then ``dmd_``, ``part_ready`` and ``blk_``
    * - fra_phy
      - south
      - ``phy_data``, ``pcs_ready``, ``phy_clk``, ``phy_rst_n``
@@ -364,10 +438,28 @@ feeds that partition's ``core_clk`` pin, so that they sit within about
 10 ps of the partition's port registers.
 
 Each ``phy_clkK`` enters at the south edge below partition K and feeds
-that partition alone, within 350 ps of insertion and 80 ps of skew. In
-shift mode ``scan_clk`` reaches each partition's PHY mux with a delay
-chosen to match the core path, so that the domain boundaries need few
-hold buffers.
+that partition alone, within 350 ps of insertion and 80 ps of skew.
+
+The banks hang on the register tree through a clock buffer each, beside
+their pins. Their arrival is set on extracted parasitics after routing,
+within 30 ps ahead of the registers of their own column, so that the bank
+inputs need little hold repair and the skew across the hierarchy stays
+under 100 ps. Extraction in the flow uses the same via resistances as
+sign-off, because without them the router's figures put the leaves up to
+170 ps early.
+
+In shift mode the partition's core side takes ``scan_clk`` through the
+top's root mux and the ``core_clk`` tree, and its PHY side through its own
+``scan_clk`` pin and PHY mux. The FIFO pointers and flush flags cross
+between the two sides, so both pins must see the same edge. The top
+therefore drives each partition's ``scan_clk`` pin from the muxed core
+clock, on the same branch as its ``core_clk`` pin, and the two pins stand
+side by side. A separate path from the ``scan_clk`` port would leave some
+400 ps unshared at SS, whose 5% derate alone is 40 ps. The partition is
+timed in shift with either pin up to 10 ps after the other, so that its
+own hold repair covers what the branch leaves. In functional mode the
+``scan_clk`` pin then carries ``core_clk``, which the PHY mux does not
+pass.
 
 Port budgets
 ------------
@@ -391,6 +483,8 @@ Port delays count from the mean clock arrival at the level's registers.
      - 2.0 ns each way
    * - partition core-side ports
      - 25% of the period inside the partition, 235 ps
+   * - resets
+     - see Resets
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads
 10 fF. The partition's core-side ports are flop to flop with only buffers

@@ -20,9 +20,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fra_phy"
-lef = "build/flow/fra_phy/abstract/fra_phy.lef"
+lef = "build/views/fra_phy/fra_phy.lef"
 gds = "build/flow/fra_phy/results/asap7/fra_phy/base/6_final.gds"
-lib = { slow = "build/flow/fra_phy/abstract/fra_phy_slow.lib", typical = "build/flow/fra_phy/abstract/fra_phy_typical.lib", fast = "build/flow/fra_phy/abstract/fra_phy_fast.lib" }
+lib = { slow = "build/views/fra_phy/fra_phy_slow.lib", typical = "build/views/fra_phy/fra_phy_typical.lib", fast = "build/views/fra_phy/fra_phy_fast.lib" }
 
 # Bumps on M9 every 50 um on each rail, VSS half a step from VDD, each
 # feeding the strap under its centre at one point
@@ -53,6 +53,9 @@ sources.VDD = [
     ["M9", 357.080, 12.500],
     ["M9", 357.080, 62.500],
     ["M9", 357.080, 112.500],
+    ["M9", 411.080, 12.500],
+    ["M9", 411.080, 62.500],
+    ["M9", 411.080, 112.500],
 ]
 sources.VSS = [
     ["M9", 30.080, 37.500],
@@ -153,3 +156,11 @@ name = ["reg_clk"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.12]
+
+# In shift each partition's PHY side takes scan_clk through its own mux,
+# which its timing view shows as a clock at its phy_clk pin.
+[[timing.clock]]
+name = ["scan_clk_phy*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]

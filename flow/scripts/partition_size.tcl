@@ -3,12 +3,12 @@
 # utilization. Each register is counted at the area of its scan twin, and the
 # clock tree and repair buffers are allowed 10% on top, as in the
 # architecture's floorplan estimate.
-# The height is 1.7 times the width, so that the row of eight partitions
-# and the top's strip, at 60% with the top's cells and banks, make an
-# outline of 3:1 with channels of 5 um.
+# The core is 1.41 times as high as it is wide, about 47 x 65 um, so that
+# the row of eight partitions with channels of 5 um and the top's strip
+# above it make an outline of 3:1 within the area fixed at RTL freeze.
 set utilization 0.58
 set growth 1.10
-set height_to_width 1.7
+set height_to_width 1.41
 set margin 1.08
 
 set db [ord::get_db]

@@ -1,13 +1,11 @@
 # TOP OUTLINE
 # The width is set by the row of eight partitions with their channels, and
-# the height by the specification's 3:1 outline. The strip above the row
-# holds the top's cells and banks, and routes over the partitions on M6 and
-# M7 only. It is sized so that its cells, counted with scan twins and 70%
-# for the tree, repair and hold buffers, fill 60% of it; the outline then
-# leaves 3:1. At 40% of growth (2.79:1) the cells reached 72% of the rows
-# after the tree, global routing overflowed by 0.4% in the middle columns,
-# where every lane's crossbar bus and demand meet, and detailed routing
-# stopped at 69,000 violations.
+# the height by the specification's 3:1 outline, rounded down to whole rows
+# so that the die stays within the area fixed at RTL freeze. The strip
+# above the row holds the top's cells and banks, and routes over the
+# partitions on M6 and M7 only. Its cells, counted with scan twins and 70%
+# for the tree, repair and hold buffers, should fill about 60% of it; where
+# they would need more, the die grows taller and the report says so.
 set channel 5.0
 set side_margin 5.4
 set south_margin 5.4
@@ -15,6 +13,7 @@ set core_margin 1.08
 set aspect 3.0
 set utilization 0.60
 set growth 1.70
+set area_limit 59500.0
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -44,9 +43,13 @@ foreach inst [$block getInsts] {
     }
 }
 set needed [expr {($cell_area * $growth / $utilization + $macro_area) / ($die_width - 2 * $core_margin)}]
-set strip_height [expr {max($die_width / $aspect - $south_margin - $partition_height - $core_margin, $needed)}]
-set die_height [expr {0.54 * ceil(($strip_height + $south_margin + $partition_height + $core_margin) / 0.54)}]
+set die_height [expr {0.54 * floor(min($die_width / $aspect, $area_limit / $die_width) / 0.54)}]
 set strip_height [expr {$die_height - $south_margin - $partition_height - $core_margin}]
+if {$strip_height < $needed} {
+    puts [format "top: the strip needs %.1f um, more than the %.1f um that the outline leaves" $needed $strip_height]
+    set die_height [expr {0.54 * ceil(($needed + $south_margin + $partition_height + $core_margin) / 0.54)}]
+    set strip_height [expr {$die_height - $south_margin - $partition_height - $core_margin}]
+}
 set strip_area [expr {$strip_height * ($die_width - 2 * $core_margin)}]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
