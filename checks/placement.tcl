@@ -26,7 +26,7 @@ set targets {
         utilization {50.0 58.0}
         layers {M2 M5}
         supply_pins M5
-        north {core_clk core_rst_n scan_clk test_mode scan_en scan_in* scan_out* dmd_* blk_* cfg_* part_ready}
+        north {core_clk core_rst_n test_mode scan_en scan_in* scan_out* dmd_* blk_* cfg_* part_ready}
         south {phy_clk phy_rst_n phy_data* pcs_ready}
         chains {0 core_clk 1 phy_clk}
     }

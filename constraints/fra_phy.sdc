@@ -11,8 +11,9 @@ set core_period 941.18
 set phy_period 1279.87
 set scan_period 10000.0
 
-# The top's clock mux drives scan_clk down the core_clk pin in shift, so
-# there the clock has both pins as sources and core_clk is not defined.
+# The top's clock mux drives scan_clk down the core_clk pin in test mode,
+# and the PHY mux takes it from there, so scan_clk has that one source and
+# core_clk is not defined in shift.
 if {$sdc_mode ne "shift"} {
     create_clock -name core_clk -period $core_period [get_ports core_clk]
     set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
@@ -21,18 +22,21 @@ if {$sdc_mode ne "shift"} {
 create_clock -name phy_clk -period $phy_period [get_ports phy_clk]
 set_clock_uncertainty -setup 38.40 [get_clocks phy_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks phy_clk]
-if {$sdc_mode eq "func"} {
-    create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
-} else {
-    create_clock -name scan_clk -period $scan_period -add [get_ports {scan_clk core_clk}]
+if {$sdc_mode ne "func"} {
+    create_clock -name scan_clk -period $scan_period -add [get_ports core_clk]
 }
-set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
+if {$sdc_mode ne "func"} {
+    set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+    set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
+}
 
 if {$sdc_mode eq "both"} {
     # The clock muxes pass either the functional clocks or scan_clk, never
     # both, so no register launches on one group and captures on the other.
     set_clock_groups -logically_exclusive -group {core_clk phy_clk} -group scan_clk
+    # core_clk reaches the PHY mux's test input too, which carries it only
+    # in test mode, where it is scan_clk.
+    set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins u_phy_clock_mux.u_mux/B1]
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -40,7 +44,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Clocks per side of the partition in this mode. In shift only the scan
-# ports carry a budget, as in the specification's limits.
+# ports carry a budget, as in the specification's limits, so the flow times
+# the other ports on their functional clocks alone. On scan_clk they would
+# ask for hold buffers that no mode needs.
 switch $sdc_mode {
     func {
         set core_clocks core_clk
@@ -53,8 +59,8 @@ switch $sdc_mode {
         set reset_clocks {scan_clk scan_clk}
     }
     default {
-        set core_clocks {core_clk scan_clk}
-        set phy_clocks {phy_clk scan_clk}
+        set core_clocks core_clk
+        set phy_clocks phy_clk
         set reset_clocks {core_clk phy_clk}
     }
 }
@@ -152,15 +158,21 @@ if {$sdc_mode eq "both"} {
 }
 
 # RESETS
-# Both resets are asynchronous at the pins and enter through synchronizers.
-# The input delays give the paths a start, and the bound below replaces the
-# clock's requirement.
-set outside [at_mean_arrival [lindex $reset_clocks 0]]
-set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
-set outside [at_mean_arrival [lindex $reset_clocks 1]]
-set_input_delay {*}$outside 0.0 [get_ports phy_rst_n]
-# Each synchronizer's first stage within one core_clk period of the pin
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n phy_rst_n}]
+# Both resets are asynchronous at the pins and enter through synchronizers,
+# so a bound replaces the clock's requirement. It counts from the clock's
+# edge at the pin, with latency ignored at both ends. The partition keeps a
+# quarter of the core_clk period from its pin to each synchronizer's first
+# stage and the top's net the rest. In shift the test controller drives the
+# resets on scan_clk, and the partition keeps a quarter of the scan period.
+if {$sdc_mode eq "shift"} {
+    set reset_share [expr {0.25 * $scan_period}]
+} else {
+    set reset_share [expr {0.25 * $core_period}]
+}
+set_input_delay -clock [lindex $reset_clocks 0] 0.0 [get_ports core_rst_n]
+set_input_delay -clock [lindex $reset_clocks 1] 0.0 [get_ports phy_rst_n]
+# Pin to first synchronizer stage, the partition's share
+set_max_delay -ignore_clock_latency $reset_share -from [get_ports {core_rst_n phy_rst_n}]
 # Reset synchronizers take the hold side
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n}]
 

@@ -13,10 +13,7 @@ set reg_period 4000.0
 set scan_period 10000.0
 set lanes {0 1 2 3 4 5 6 7}
 
-# The top's root muxes pass scan_clk in shift. Each partition's PHY side
-# then runs on scan_clk through a mux of its own, which the partition's
-# timing view does not show, so in shift the view takes scan_clk at its
-# phy_clk pin.
+# The top's root muxes pass scan_clk in shift.
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
@@ -29,18 +26,32 @@ if {$sdc_mode ne "shift"} {
     set_clock_uncertainty -setup 38.40 [get_clocks phy_clk*]
     set_clock_uncertainty -hold 8.0 [get_clocks phy_clk*]
 }
-if {$sdc_mode eq "func"} {
-    create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
-} else {
-    create_clock -name scan_clk -period $scan_period -add [get_ports {scan_clk phy_clk*}]
-}
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
+
+# In test mode each partition's PHY side takes scan_clk from its core_clk
+# pin, through a mux inside the partition that its timing view does not
+# show. The view times that side from its phy_clk pin, so scan_clk is
+# carried there from the core_clk pin. Created once the tree stands, since
+# the tree builder stops on a second clock at a pin.
+set scan_phy_clocks {}
+if {$sdc_mode ne "func" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach lane $lanes {
+        # The partition's PHY mux in shift, as seen at its phy_clk pin
+        create_generated_clock -name scan_clk_phy$lane -source [get_pins u_phy$lane/core_clk] \
+            -master_clock scan_clk -divide_by 1 -add [get_pins u_phy$lane/phy_clk]
+        lappend scan_phy_clocks scan_clk_phy$lane
+    }
+    set_clock_uncertainty -setup 300.0 [get_clocks $scan_phy_clocks]
+    set_clock_uncertainty -hold 8.0 [get_clocks $scan_phy_clocks]
+}
 
 if {$sdc_mode eq "both"} {
     # The clock muxes pass either the functional clocks or scan_clk, never
     # both, so no register launches on one group and captures on the other.
-    set_clock_groups -logically_exclusive -group [get_clocks {core_clk reg_clk phy_clk*}] -group [get_clocks scan_clk]
+    set_clock_groups -logically_exclusive -group [get_clocks {core_clk reg_clk phy_clk*}] \
+        -group [get_clocks [concat scan_clk $scan_phy_clocks]]
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -172,23 +183,36 @@ if {$sdc_mode eq "both"} {
 }
 
 # RESETS
-# The resets are asynchronous at the pins and enter through synchronizers.
-# The input delays give the paths a start, and the bound below replaces the
-# clock's requirement.
-set core_reset_clock [expr {$sdc_mode eq "shift" ? "scan_clk" : "core_clk"}]
-set reg_reset_clock [expr {$sdc_mode eq "shift" ? "scan_clk" : "reg_clk"}]
-set outside [at_mean_arrival $core_reset_clock]
-set_input_delay {*}$outside 0.0 [get_ports core_rst_n]
-set outside [at_mean_arrival $reg_reset_clock]
-set_input_delay {*}$outside 0.0 [get_ports reg_rst_n]
-foreach lane $lanes {
-    set outside [at_mean_arrival [expr {$sdc_mode eq "shift" ? "scan_clk" : "phy_clk$lane"}]]
-    set_input_delay {*}$outside 0.0 [get_ports phy_rst_n$lane]
+# The resets are asynchronous at the pins and enter through synchronizers,
+# so a bound replaces the clock's requirement. It counts from the clock's
+# edge at the pin, with latency ignored at both ends. Each synchronizer's
+# first stage sees a change within one core_clk period, of which the net to
+# a partition pin takes three quarters and the partition the rest. In shift
+# the test controller drives the resets on scan_clk with the scan ports'
+# 2.0 ns, and the rest of the scan period is split the same way.
+if {$sdc_mode eq "shift"} {
+    set reset_delay 2000.0
+    set reset_period $scan_period
+} else {
+    set reset_delay 0.0
+    set reset_period $core_period
 }
-# Each synchronizer's first stage within one core_clk period of the pin
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n reg_rst_n phy_rst_n*}]
+set reset_bound [expr {$reset_period - $reset_delay}]
+set partition_reset_bound [expr {0.75 * $reset_period - $reset_delay}]
+set reset_ports [get_ports {core_rst_n reg_rst_n phy_rst_n*}]
+set partition_reset_pins [get_pins {u_phy*/core_rst_n u_phy*/phy_rst_n}]
+
+set_input_delay -clock [expr {$sdc_mode eq "shift" ? "scan_clk" : "core_clk"}] $reset_delay [get_ports core_rst_n]
+set_input_delay -clock [expr {$sdc_mode eq "shift" ? "scan_clk" : "reg_clk"}] $reset_delay [get_ports reg_rst_n]
+foreach lane $lanes {
+    set_input_delay -clock [expr {$sdc_mode eq "shift" ? "scan_clk" : "phy_clk$lane"}] $reset_delay [get_ports phy_rst_n$lane]
+}
+# The top's own synchronizers within the whole period
+set_max_delay -ignore_clock_latency $reset_bound -from $reset_ports
+# Partition pins within the top's share
+set_max_delay -ignore_clock_latency $partition_reset_bound -from $reset_ports -to $partition_reset_pins
 # Reset synchronizers take the hold side
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n phy_rst_n*}]
+set_false_path -hold -from $reset_ports
 
 # REG_CLK AND CORE_CLK CROSSINGS
 # The request is synchronized into core_clk, and the acknowledge back into

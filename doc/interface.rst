@@ -934,11 +934,12 @@ The partition ``fra_phy`` is placed eight times as ``u_phy0`` to
      - width
      - clock
      - function
-   * - ``core_clk``, ``phy_clk``, ``scan_clk``
+   * - ``core_clk``, ``phy_clk``
      - in
      - 1
      -
-     - clocks; ``core_clk`` is the top's clock after its scan mux
+     - clocks; ``core_clk`` is the top's clock after its scan mux, and in
+       test mode it clocks the PHY side too
    * - ``core_rst_n``, ``phy_rst_n``
      - in
      - 1

@@ -6,7 +6,7 @@
 # register tree of the root net, and the banks are joined to its leaves
 # after the tree is built, because the tree builder would put them on a
 # macro tree of their own.
-global bank_clock_pins scan_clock_pins
+global bank_clock_pins
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -80,17 +80,6 @@ foreach inst [$block getInsts] {
         lappend bank_clock_pins [list $iterm [[$iterm getNet] getName]]
         $iterm disconnect
     }
-}
-
-# SCAN CLOCK PINS
-# The partitions' scan_clk pins are taken off the scan_clk net here and fed
-# after the tree by delay chains of their own, timed to the core_clk pins.
-global scan_clock_pins
-set scan_clock_pins {}
-dict for {lane partition} $partitions {
-    set iterm [$partition findITerm scan_clk]
-    lappend scan_clock_pins $iterm
-    $iterm disconnect
 }
 
 # BRANCHES

@@ -17,7 +17,7 @@ proc pin_group {edge from to patterns} {
 }
 
 # NORTH, WEST TO EAST
-pin_group top 0.02 0.08 {scan_clk test_mode scan_en scan_in* scan_out*}
+pin_group top 0.02 0.08 {test_mode scan_en scan_in* scan_out*}
 pin_group top 0.08 0.45 {cfg_valid cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}
 pin_group top 0.47 0.51 {core_clk core_rst_n}
 pin_group top 0.52 0.58 {dmd_valid dmd_client* dmd_table part_ready}

@@ -41,6 +41,10 @@ proc clock_ports {iterm} {
                     if {[regexp {^ICG} [[$inst getMaster] getName]] && [[$input getMTerm] getName] ne "CLK"} {
                         continue
                     }
+                    # A clock mux is followed from its functional input only.
+                    if {[string match *clock_mux* [$inst getName]] && [[$input getMTerm] getName] ne "A1"} {
+                        continue
+                    }
                     lappend pending [$input getNet]
                 }
             }

@@ -4,7 +4,6 @@ module fra_phy #(
 ) (
   input  logic        core_clk,
   input  logic        phy_clk,
-  input  logic        scan_clk,
   input  logic        core_rst_n,
   input  logic        phy_rst_n,
   input  logic        test_mode,
@@ -80,9 +79,12 @@ module fra_phy #(
   logic [65:0]           read_data;
 
   // CLOCKS AND RESETS
+  // In test mode the top drives scan_clk down core_clk, and the PHY side
+  // takes it from the same pin, so that both sides of every crossing see
+  // one edge in shift.
   fra_clock_mux u_phy_clock_mux (
     .clk_func    (phy_clk),
-    .clk_scan    (scan_clk),
+    .clk_scan    (core_clk),
     .select_scan (test_mode),
     .clk_out     (phy_clock)
   );

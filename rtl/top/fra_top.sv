@@ -355,7 +355,6 @@ module fra_top (
   fra_phy u_phy0 (
     .core_clk   (core_clock),
     .phy_clk    (phy_clock[0]),
-    .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .phy_rst_n  (phy_reset_n[0]),
     .test_mode  (test_mode),
@@ -382,7 +381,6 @@ module fra_top (
   fra_phy u_phy1 (
     .core_clk   (core_clock),
     .phy_clk    (phy_clock[1]),
-    .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .phy_rst_n  (phy_reset_n[1]),
     .test_mode  (test_mode),
@@ -409,7 +407,6 @@ module fra_top (
   fra_phy u_phy2 (
     .core_clk   (core_clock),
     .phy_clk    (phy_clock[2]),
-    .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .phy_rst_n  (phy_reset_n[2]),
     .test_mode  (test_mode),
@@ -436,7 +433,6 @@ module fra_top (
   fra_phy u_phy3 (
     .core_clk   (core_clock),
     .phy_clk    (phy_clock[3]),
-    .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .phy_rst_n  (phy_reset_n[3]),
     .test_mode  (test_mode),
@@ -463,7 +459,6 @@ module fra_top (
   fra_phy u_phy4 (
     .core_clk   (core_clock),
     .phy_clk    (phy_clock[4]),
-    .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .phy_rst_n  (phy_reset_n[4]),
     .test_mode  (test_mode),
@@ -490,7 +485,6 @@ module fra_top (
   fra_phy u_phy5 (
     .core_clk   (core_clock),
     .phy_clk    (phy_clock[5]),
-    .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .phy_rst_n  (phy_reset_n[5]),
     .test_mode  (test_mode),
@@ -517,7 +511,6 @@ module fra_top (
   fra_phy u_phy6 (
     .core_clk   (core_clock),
     .phy_clk    (phy_clock[6]),
-    .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .phy_rst_n  (phy_reset_n[6]),
     .test_mode  (test_mode),
@@ -544,7 +537,6 @@ module fra_top (
   fra_phy u_phy7 (
     .core_clk   (core_clock),
     .phy_clk    (phy_clock[7]),
-    .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .phy_rst_n  (phy_reset_n[7]),
     .test_mode  (test_mode),
