@@ -6,7 +6,7 @@ export CORNERS = slow fast
 
 # The partition enters as its abstract, one timing view per corner, and the
 # banks with their kit views, which are typical only.
-PARTITION_VIEWS = $(FRA_ROOT)/build/flow/fra_phy/abstract
+PARTITION_VIEWS = $(FRA_ROOT)/build/views/fra_phy
 BANK_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PARTITION_VIEWS)/fra_phy.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS) $(PARTITION_VIEWS)/fra_phy_slow.lib
@@ -50,7 +50,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FRA_ROOT)/flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_DETAIL_PLACE_TCL = $(FRA_ROOT)/flow/scripts/place_repair.tcl
+# The core reset's buffer tree is placed before setup repair and the clock
+# tree, and repair leaves it alone.
+export POST_DETAIL_PLACE_TCL = $(FRA_ROOT)/flow/scripts/reset_tree_top.tcl
 
 # CLOCK TREE
 # The constraints are read again after the tree, so that port budgets count
