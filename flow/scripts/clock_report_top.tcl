@@ -13,6 +13,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 } elseif {[info exists ::env(ROUTED)]} {
+    source $::env(FRA_ROOT)/flow/scripts/via_resistance.tcl
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 } else {
     estimate_parasitics -placement

@@ -96,76 +96,18 @@ if {[info exists bank_clock_pins]} {
     detailed_placement
 }
 
-# SCAN CLOCK TO THE PARTITIONS
-# In shift, each partition's core side takes scan_clk through the top's
-# root mux and the core_clk tree, and its PHY side through its own scan_clk
-# pin. The partition is timed with both pins on one edge, so each scan_clk
-# pin gets a chain of buffers from the scan_clk port, repeaters spread along
-# the way to the partition and then small buffers near its pin until it
-# arrives with the core_clk pin, at the slow corner.
-global scan_clock_pins
-set repeater_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# SCAN ORDER AND CONSTRAINTS
+# The chains are ordered by leaf, so that neighbours on a chain share their
+# clock path and need no hold buffers for its derates. Port delays from
+# before the tree are then cleared, because a second read of the
+# constraints replaces only the edge that each command names, and a minimum
+# delay without the tree's reference pin would stay and ask for thousands of
+# hold buffers at the ingress inputs.
+source $::env(FRA_ROOT)/flow/scripts/scan_order.tcl
 
-proc clock_arrival {iterm} {
-    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-
-proc add_delay_buffer {iterm master index x y} {
-    set block [ord::get_db_block]
-    set name "[[$iterm getInst] getName]_scan_clock_$index"
-    set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$iterm getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-}
-
-if {[info exists scan_clock_pins]} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set port [$block findBTerm scan_clk]
-    set root [$port getNet]
-    set start [[lindex [$port getBPins] 0] getBBox]
-    set start_x [$start xCenter]
-    set start_y [expr {[$start yMin] - round(3.0 * $dbu)}]
-    set step [expr {round(80.0 * $dbu)}]
-    foreach iterm $scan_clock_pins {
-        $iterm connect $root
-        set end [$iterm getBBox]
-        set end_x [$end xCenter]
-        set end_y [expr {[$end yMax] + round(2.0 * $dbu)}]
-        set across [expr {abs($end_x - $start_x)}]
-        set length [expr {$across + abs($start_y - $end_y)}]
-        set count [expr {max(2, round(double($length) / $step))}]
-        for {set i 1} {$i <= $count} {incr i} {
-            set along [expr {double($length) * $i / $count}]
-            if {$along <= $across} {
-                set x [expr {round($start_x + ($end_x > $start_x ? 1 : -1) * $along)}]
-                set y $start_y
-            } else {
-                set x $end_x
-                set y [expr {round($start_y - ($along - $across))}]
-            }
-            add_delay_buffer $iterm $repeater_master $i $x $y
-        }
-        set core [[$iterm getInst] findITerm core_clk]
-        estimate_parasitics -placement
-        set added $count
-        while {[clock_arrival $core] - [clock_arrival $iterm] > 22.0 && $added < $count + 20} {
-            incr added
-            add_delay_buffer $iterm $delay_master $added $end_x [expr {$end_y + round(0.54 * ($added - $count) * $dbu)}]
-            estimate_parasitics -placement
-        }
-        puts [format "scan clock: %s through %d buffers, %.1f ps after its core_clk pin" \
-            [[$iterm getInst] getName] $added [expr {[clock_arrival $iterm] - [clock_arrival $core]}]]
-    }
-    global_connect
-    detailed_placement
+foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
 }
 
 set ::clock_tree_built 1

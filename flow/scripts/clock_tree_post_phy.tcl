@@ -4,7 +4,7 @@
 # edge that each command names, and a minimum delay without the tree's
 # reference pin would stay. The constraints are read again so that port
 # budgets count from the tree, and timing is repaired against them.
-source $::env(FRA_ROOT)/flow/scripts/scan_order_phy.tcl
+source $::env(FRA_ROOT)/flow/scripts/scan_order.tcl
 
 foreach clock [all_clocks] {
     unset_input_delay -clock $clock [all_inputs]

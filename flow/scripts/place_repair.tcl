@@ -5,6 +5,9 @@
 if {[info exists ::env(DONT_USE_CELLS)]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+source $::env(FRA_ROOT)/flow/scripts/port_buffers.tcl
+keep_port_buffers
+
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement

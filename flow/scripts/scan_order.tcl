@@ -1,5 +1,5 @@
 # SCAN ORDER BY CLOCK LEAF
-# Each chain is ordered again once the tree stands. The flops of one leaf
+# Each chain is ordered again once the tree stands, at both levels. The flops of one leaf
 # follow each other, so that their links see no skew, and the leaves come in
 # falling order of clock arrival, so that a link between two leaves never
 # captures later than it launches by more than a few ps. Inside a group of
@@ -47,6 +47,9 @@ proc next_link {net output} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 return [list flop $iterm]
+            }
+            if {[[$inst getMaster] isBlock]} {
+                return [list block $iterm]
             }
             if {[is_buffer $inst]} {
                 set out [[$inst findITerm Y] getNet]
@@ -117,9 +120,13 @@ set chain 0
 while {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set output "scan_out\[$chain\]"
 
-    # Present chain
+    # Present chain; a partition's chain is ordered in the partition.
     set flops {}
     lassign [next_link [$input getNet] $output] kind link
+    if {$kind eq "block"} {
+        incr chain
+        continue
+    }
     set head [$link getNet]
     while {$kind eq "flop"} {
         set flop [$link getInst]
@@ -203,8 +210,13 @@ while {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     if {$driver eq ""} {
         set driver $tail
     }
+    # The port buffer is kept from repair, which also bars reconnecting it.
+    set inst [$driver getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $driver disconnect
     $driver connect $previous
+    $inst setDoNotTouch $kept
     puts "scan: chain $chain ordered again, [llength $order] flops on [dict size $leaves] leaves"
     incr chain
 }
