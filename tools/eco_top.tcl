@@ -13,6 +13,7 @@ read_sdc $::env(FRA_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+source $::env(FRA_ROOT)/flow/scripts/via_resistance.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_clock_tree -max_skew 40 -rounds 3 -extract_args [list -ext_model_file $rules]
 repair_routed_timing -rounds 4 -hold_margin 10 \
@@ -28,3 +29,5 @@ extract_parasitics -ext_model_file $rules
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+source $::env(FRA_ROOT)/flow/scripts/port_buffers.tcl
+check_port_buffers {core_clk reg_clk scan_clk phy_clk0 phy_clk1 phy_clk2 phy_clk3 phy_clk4 phy_clk5 phy_clk6 phy_clk7}
