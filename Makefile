@@ -9,8 +9,9 @@ TOP_BOX_LIBS = $(wildcard $(PHY_ABSTRACT)/fra_phy_slow.lib)
 include tools/tools.mk
 include ci.mk
 include model/model.mk
+include picture.mk
 
-.PHONY: synth-phy synth-top place-phy abstract-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top picture-top signoff grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
+.PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top signoff grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -19,7 +20,7 @@ synth-top: $(TOP_SYNTH_DIR)/fra_top.v
 # LAYOUT
 # The flow starts from the synthesized netlist, so its own synthesis step is
 # skipped by giving it the netlist and constraints under its own names.
-PHY_ABSTRACT = build/flow/fra_phy/abstract
+PHY_ABSTRACT = $(PHY_VIEWS_DIR)
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_TOOL_VARS)
 PHY_WORK = $(FRA_ROOT)/build/flow/fra_phy
 PHY_RESULTS = $(PHY_WORK)/results/asap7/fra_phy/base
@@ -77,7 +78,7 @@ finish-phy: $(PHY_RESULTS)/1_2_yosys.v
 # From a clean checkout to the partition's GDS, DEF and views
 phy-gds: synth-phy
 	$(MAKE) finish-phy
-	$(MAKE) abstract-phy
+	$(MAKE) views-phy
 
 # The top's routing, then its ECO on the routed database, written to the
 # eco variant, where fill, the final database, DEF and GDS follow. The GDS
@@ -122,14 +123,11 @@ hold-phy:
 hold-top:
 	LEVEL=fra_top DB=$(TOP_RESULTS)/$(STAGE).odb $(LAYOUT_SHELL) flow/scripts/hold_report.tcl
 
-# The partition's views for the top, from its final database
-PHY_ABSTRACT_STAGE ?= 6_final
-abstract-phy:
-	for corner in slow typical fast; do \
-		CORNER=$$corner STAGE=$(PHY_ABSTRACT_STAGE) RESULTS=$(PHY_RESULTS) ABSTRACT_DIR=$(PHY_ABSTRACT) \
-		$(LAYOUT_SHELL) flow/scripts/write_abstract.tcl > $(PHY_WORK)/abstract_$$corner.log 2>&1 || exit 1; \
-	done
-	ls $(PHY_ABSTRACT)
+# The hand-off views of both levels, of which the partition's LEF and
+# Liberty are read by the top's flow and sign-off, and the hold-buffer
+# report by cause
+include views.mk
+include hold.mk
 
 # CI
 # The partition through global placement, its constraints in every mode,
@@ -186,11 +184,6 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# A small picture of the top's final layout for the runs record
-picture-top:
-	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PHY_ABSTRACT)/fra_phy.lef" \
-	DEF=$(TOP_ECO)/6_final.def WIDTH=600 IMAGE=runs/fra_top_final.png openroad -no_init -exit flow/scripts/picture.tcl
-
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, then the
 # sign-off command on each level and the project's own checks. Each step
@@ -205,4 +198,4 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 clean-flow:
-	rm -rf build/flow
+	rm -rf build/flow build/views
