@@ -60,7 +60,7 @@
     "seconds": 40,
     "instance": "dut.u_phy0",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +phy_clocks=8",
       "+test=directed",
       "+test=conflict",
       "+test=fill",

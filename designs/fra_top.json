@@ -143,7 +143,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +phy_clocks=8",
       "+test=directed",
       "+test=conflict",
       "+test=fill",

@@ -1881,7 +1881,8 @@ module fra_tb;
     end
 
     // PHY clocks within 100 ppm, alternately fast and slow. PHYs share one clock per group, since
-    // every distinct clock edge costs the simulator a full evaluation; +phy_clocks=8 gives each its own.
+    // every distinct clock edge costs the simulator a full evaluation; +phy_clocks=8 gives each its own,
+    // spread as below.
     case (test_name)
       "switch": phy_clocks = 1;
       default: phy_clocks = 2;
@@ -1908,6 +1909,40 @@ module fra_tb;
       phy_reset_release_only[k] = 0;
       phy_reset_length[k] = 16;
     end
+
+    // Eight clocks take distinct frequencies on an even ladder from -100 to +100 ppm and phases in
+    // distinct eighths of a period, each dealt out in a random order. A generator of their own leaves
+    // the stimulus as it is with shared clocks.
+    if (phy_clocks >= PHYS) begin
+      fra_random clock_random;
+      int frequency_step[PHYS];
+      int phase_step[PHYS];
+      clock_random = new(64'(seed) * 64'd7919 + 64'd8);
+      for (int k = 0; k < PHYS; k++) begin
+        frequency_step[k] = k;
+        phase_step[k] = k;
+      end
+      for (int k = PHYS - 1; k > 0; k--) begin
+        int j;
+        int swap;
+        j = clock_random.range(0, k);
+        swap = frequency_step[k];
+        frequency_step[k] = frequency_step[j];
+        frequency_step[j] = swap;
+        j = clock_random.range(0, k);
+        swap = phase_step[k];
+        phase_step[k] = phase_step[j];
+        phase_step[j] = swap;
+      end
+      for (int k = 0; k < PHYS; k++) begin
+        phy_period[k] = 1.28 * (1.0 + (-100.0 + 200.0 * frequency_step[k] / (PHYS - 1)) * 1.0e-6);
+        phy_phase[k] = (160.0 * phase_step[k] + clock_random.range(0, 159)) / 1000.0;
+      end
+    end
+    for (int k = 0; k < PHYS; k++)
+      $display("BENCH NOTE PHY %0d clock: period %0.6f ns (%0.1f ppm), first edge %0.3f ns", k, phy_period[k],
+               (phy_period[k] / 1.28 - 1.0) * 1.0e6, phy_phase[k] + phy_period[k] / 2.0);
+
     case (test_name)
       "workload": timeout_us = 30.0 + measure_us;
       "switch": timeout_us = 150.0;
