@@ -81,7 +81,12 @@ if {$unannotated > 0} {
 
 set ::clock_tree_built 1
 suppress_message STA 1010
-read_sdc [need $::env(FRA_ROOT)/constraints/fra_top_$mode.sdc]
+# The constraints of the layouts' commit, where they are not the present ones
+set constraints $::env(FRA_ROOT)/constraints
+if {[info exists ::env(CONSTRAINTS)] && $::env(CONSTRAINTS) ne ""} {
+    set constraints $::env(CONSTRAINTS)
+}
+read_sdc [need $constraints/fra_top_$mode.sdc]
 
 # PARTITION CROSSINGS
 # The FIFO crossings between core_clk and each PHY clock lie inside the

@@ -1,7 +1,9 @@
-# THRESHOLD SHARE, UTILIZATION AND CHANNELS
-# SLVT cells may be 35% of a level's cells. The partition is filled to 58%
-# within a point, and the partitions stand in a row with channels of 10 um
-# at most between them.
+# OUTLINE, THRESHOLD SHARE, UTILIZATION AND CHANNELS
+# The die may take 3,100 um2 for a partition and 59,500 um2 for the top,
+# and the top's outline is held to 2.9:1 to 3.1:1 for the chip's slot of
+# about 3:1. SLVT cells may be 35% of a level's cells. The partition is
+# filled to 58% within a point, and the partitions stand in a row with
+# channels of 10 um at most between them.
 set level $::env(LEVEL)
 set failures 0
 proc fail {message} {
@@ -37,6 +39,24 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} {
     global dbu
     expr {double($value) / $dbu}
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+set area_limit [dict get {fra_phy 3100.0 fra_top 59500.0} $level]
+puts [format "%s: die %.3f x %.3f um, %.1f um2 against %.0f um2, aspect %.3f:1" $level $die_width $die_height \
+    $die_area $area_limit [expr {$die_width / $die_height}]]
+if {$die_area > $area_limit} {
+    fail [format "%s die area %.1f um2 is over %.0f um2" $level $die_area $area_limit]
+}
+if {$level eq "fra_top"} {
+    set aspect [expr {$die_width / $die_height}]
+    if {$aspect < 2.9 || $aspect > 3.1} {
+        fail [format "%s aspect %.3f:1 is outside 2.9:1 to 3.1:1" $level $aspect]
+    }
 }
 
 # CELLS
