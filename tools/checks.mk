@@ -24,6 +24,8 @@ PHY_LAYOUT ?= $(PHY_RESULTS)/6_final.odb
 TOP_LAYOUT ?= $(TOP_ECO)/6_final.odb
 PHY_REPORT ?= $(SIGNOFF_OUT)/fra_phy/report.json
 TOP_REPORT ?= $(SIGNOFF_OUT)/fra_top/report.json
+# The constraints of the layouts' commit, where older layouts are checked
+OWN_CONSTRAINTS ?= $(FRA_ROOT)/constraints
 OWN_CHECKS = own-flat-timing own-clock-tree own-clock-slew own-hold-budget own-floorplan own-ir own-reset own-scan
 OWN_CORNERS = SS:slow TT:typical FF:fast
 OWN_MODES = func shift
@@ -42,7 +44,7 @@ own-flat-timing:
 	for entry in $(OWN_CORNERS); do \
 		name=$${entry%%:*}; \
 		for mode in $(OWN_MODES); do \
-			CORNER=$${entry##*:} MODE=$$mode TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+			CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=$${entry##*:} MODE=$$mode TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
 			TOP_SPEF=$(TOP_PARASITICS)/$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
 			$(LAYOUT_SHELL) checks/own_flat_timing.tcl > $(OWN_DIR)/flat_timing_$${name}_$$mode.log 2>&1 || status=1; \
 			grep -E "^(PASS|FAIL)|worst" $(OWN_DIR)/flat_timing_$${name}_$$mode.log; \
@@ -50,16 +52,17 @@ own-flat-timing:
 	done; \
 	exit $$status
 
-# Clock insertion and skew at each corner, in functional mode
+# Clock insertion and skew at each corner, in functional mode: core_clk
+# across the hierarchy, each phy_clkK at its partition's flops
 own-clock-tree:
 	mkdir -p $(OWN_DIR)
 	status=0; \
 	for entry in $(OWN_CORNERS); do \
 		name=$${entry%%:*}; \
-		CORNER=$${entry##*:} MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+		CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=$${entry##*:} MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
 		TOP_SPEF=$(TOP_PARASITICS)/$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
 		$(LAYOUT_SHELL) checks/own_clock_tree.tcl > $(OWN_DIR)/clock_tree_$$name.log 2>&1 || status=1; \
-		grep -E "^(PASS|FAIL|core_clk|phy_clk)" $(OWN_DIR)/clock_tree_$$name.log; \
+		grep -E "^(PASS|FAIL|clock|core_clk|phy_clk|reg_clk)" $(OWN_DIR)/clock_tree_$$name.log; \
 	done; \
 	exit $$status
 
@@ -71,7 +74,7 @@ own-clock-slew:
 	for entry in $(OWN_CORNERS); do \
 		name=$${entry%%:*}; \
 		for mode in $(OWN_MODES); do \
-			CORNER=$${entry##*:} MODE=$$mode TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+			CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=$${entry##*:} MODE=$$mode TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
 			TOP_SPEF=$(TOP_PARASITICS)/$$name.spef PHY_SPEF=$(PHY_PARASITICS)/$$name.spef EDIT=$(EDIT) \
 			$(LAYOUT_SHELL) checks/own_clock_slew.tcl > $(OWN_DIR)/clock_slew_$${name}_$$mode.log 2>&1 || status=1; \
 			grep -E "^(PASS|FAIL|core_clk|phy_clk|reg_clk|scan_clk)|constraints set no" $(OWN_DIR)/clock_slew_$${name}_$$mode.log; \
@@ -90,7 +93,8 @@ own-hold-budget:
 	done; \
 	exit $$status
 
-# Threshold share, partition utilization and channels
+# Die area and the top's aspect, threshold share, partition utilization
+# and channels
 own-floorplan:
 	mkdir -p $(OWN_DIR)
 	status=0; \
@@ -147,13 +151,16 @@ expect_failure = if $(1) > $(OWN_DIR)/case.log 2>&1; then echo "$(2) passed the 
 	grep -m1 "$(3)" $(OWN_DIR)/case.log | sed "s|^|$(2): |" | grep . || { echo "$(2) failed otherwise"; exit 1; }
 
 own-check-cases: $(CELL_MODELS)
-	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+	$(call expect_failure,CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
 		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_flat_timing_late.tcl \
 		$(LAYOUT_SHELL) checks/own_flat_timing.tcl,own_flat_timing_late.tcl,FAIL: setup at slow in func)
-	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+	$(call expect_failure,CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
 		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_tree_late.tcl \
 		$(LAYOUT_SHELL) checks/own_clock_tree.tcl,own_clock_tree_late.tcl,FAIL: core_clk insertion)
-	$(call expect_failure,CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+	$(call expect_failure,CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_tree_phy_leaf.tcl \
+		$(LAYOUT_SHELL) checks/own_clock_tree.tcl,own_clock_tree_phy_leaf.tcl,FAIL: phy_clk3 skew)
+	$(call expect_failure,CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
 		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_slew_tight.tcl \
 		$(LAYOUT_SHELL) checks/own_clock_slew.tcl,own_clock_slew_tight.tcl,FAIL: core_clk has)
 	$(call expect_failure,LEVEL=fra_phy DB=$(PHY_LAYOUT) EDIT=$(CASES)/own_hold_every_cell.tcl \
@@ -162,6 +169,14 @@ own-check-cases: $(CELL_MODELS)
 		$(LAYOUT_SHELL) checks/own_floorplan_targets.tcl,own_floorplan_slvt.tcl,FAIL: SLVT cells are)
 	$(call expect_failure,LEVEL=fra_top DB=$(TOP_LAYOUT) EDIT=$(CASES)/own_floorplan_wide_channel.tcl \
 		$(LAYOUT_SHELL) checks/own_floorplan_targets.tcl,own_floorplan_wide_channel.tcl,FAIL: channel of)
+	$(call expect_failure,LEVEL=fra_phy DB=$(PHY_LAYOUT) EDIT=$(CASES)/own_floorplan_sparse.tcl \
+		$(LAYOUT_SHELL) checks/own_floorplan_targets.tcl,own_floorplan_sparse.tcl,FAIL: partition utilization)
+	$(call expect_failure,LEVEL=fra_phy DB=$(PHY_LAYOUT) EDIT=$(CASES)/own_floorplan_tall.tcl \
+		$(LAYOUT_SHELL) checks/own_floorplan_targets.tcl,own_floorplan_tall.tcl,FAIL: fra_phy die area)
+	$(call expect_failure,LEVEL=fra_top DB=$(TOP_LAYOUT) EDIT=$(CASES)/own_floorplan_tall.tcl \
+		$(LAYOUT_SHELL) checks/own_floorplan_targets.tcl,own_floorplan_tall.tcl,FAIL: fra_top die area)
+	$(call expect_failure,LEVEL=fra_top DB=$(TOP_LAYOUT) EDIT=$(CASES)/own_floorplan_wide.tcl \
+		$(LAYOUT_SHELL) checks/own_floorplan_targets.tcl,own_floorplan_wide.tcl,FAIL: fra_top aspect)
 	$(call expect_failure,PHY_REPORT=$(CASES)/own_ir_partition.json TOP_REPORT=$(CASES)/own_ir_top.json \
 		tclsh checks/own_ir_sum.tcl,own_ir_partition.json,FAIL: the drop on VDD)
 	$(call expect_failure,$(SIMULATE) --top own_reset_tb $(FRA_ROOT)/checks/own_reset_tb.sv $(TOP_FINAL_NETLIST) \
