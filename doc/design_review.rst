@@ -49,7 +49,7 @@ covers it. Runs are named by their testbench plusargs.
      - serious
      - Depth from 14 to 24, 16 planned. A depth that is not a power of
        two uses codes centred in the next larger reflected Gray code.
-     - ``test=workload``; workload underrun count 0
+     - ``test=workload,phy_clocks=8``; workload underrun count 0
    * - R4
      - A client at 9,999 blocks per 10,000 slots, or with a queue running
        dry, gets an idle in the middle of a frame, and the far end takes

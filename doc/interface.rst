@@ -663,7 +663,7 @@ Calendars, switch and overhead
      - An OVERHEAD block carries ``OH_ID`` as it stood in the cycle before
        its slot starts, and its CRC covers the block as sent.
      - not covered by the bench at the slot. ``OH_ID`` is written while
-       the partitions run in ``test=workload``, ``test=switch`` and
+       the partitions run in ``test=workload,phy_clocks=8``, ``test=switch`` and
        others, and the scoreboard accepts the old or the new value near
        the write
 
@@ -785,7 +785,7 @@ Ingress and deletion
    * - A repeated sequence ordered set whose first copy is still in the
        write stage
      - Compared with the write stage, and dropped above ``hwm``.
-     - ``test=workload``, ``test=switch``, ``test=resets``; the scoreboard
+     - ``test=workload,phy_clocks=8``, ``test=switch``, ``test=resets``; the scoreboard
        accepts either outcome
    * - A repeated sequence ordered set whose first copy is queued
      - Compared with the lane's copy of its last queued block, and dropped
@@ -829,7 +829,7 @@ Slots, banks and the FIFO
      - every run with traffic; RTL assertion ``no_read_write_collision``
    * - Partitions that demand clients of different banks in one cycle
      - Each demand is served.
-     - every run with traffic on several PHYs (``test=workload``)
+     - every run with traffic on several PHYs (``test=workload,phy_clocks=8``)
    * - Two partitions that demand one client in one cycle
      - The bank's own partition is served, see Conflicts.
      - ``test=conflict`` (client 20 on partitions 4 and 5, ``CONFLICT[4]``
