@@ -27,8 +27,24 @@ PHY_RESULTS = $(PHY_WORK)/results/asap7/fra_phy/base
 PHY_FLOW = $(FLOW) DESIGN_CONFIG=$(FRA_ROOT)/flow/fra_phy/config.mk WORK_HOME=$(PHY_WORK) \
 	-o $(PHY_RESULTS)/1_2_yosys.v -o $(PHY_RESULTS)/1_2_yosys.sdc
 
-# A new netlist or constraint starts the flow again.
-$(PHY_RESULTS)/1_2_yosys.v: $(PHY_SYNTH_DIR)/fra_phy.v constraints/fra_phy.sdc
+# A stamp holds the checksum of a level's flow inputs: the netlist, the
+# constraints, the settings and the scripts. It is written again only when
+# that content changes, so the flow starts again for a real change and not
+# for a new date.
+FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/*.tcl)) tools/tools.mk
+PHY_FLOW_INPUTS = $(PHY_SYNTH_DIR)/fra_phy.v $(sort $(wildcard constraints/fra_phy*.sdc)) \
+	flow/fra_phy/config.mk $(FLOW_SCRIPTS)
+define content_stamp
+	mkdir -p $(@D)
+	cat $^ | sha256sum > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+endef
+
+$(PHY_WORK)/inputs.sha: $(PHY_FLOW_INPUTS)
+	$(content_stamp)
+
+$(PHY_RESULTS)/1_2_yosys.v: $(PHY_WORK)/inputs.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/[1-6]_*
 	cp $(PHY_SYNTH_DIR)/fra_phy.v $@
@@ -45,7 +61,14 @@ TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(FRA_ROOT)/flow/fra_top/config.mk WORK_HOME=$(
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_VIEWS = slow {$(PHY_ABSTRACT)/fra_phy_slow.lib $(MACRO_LIBS)} fast {$(PHY_ABSTRACT)/fra_phy_fast.lib $(MACRO_LIBS)}
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH_DIR)/fra_top.v constraints/fra_top.sdc
+TOP_FLOW_INPUTS = $(TOP_SYNTH_DIR)/fra_top.v $(sort $(wildcard constraints/fra_top*.sdc)) \
+	flow/fra_top/config.mk $(FLOW_SCRIPTS) \
+	$(addprefix $(PHY_ABSTRACT)/,fra_phy.lef fra_phy_slow.lib fra_phy_fast.lib)
+
+$(TOP_WORK)/inputs.sha: $(TOP_FLOW_INPUTS)
+	$(content_stamp)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_WORK)/inputs.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/[1-6]_*
 	rm -rf $(TOP_WORK)/results/asap7/fra_top/eco
