@@ -15,6 +15,9 @@ if {[info exists ::env(SPEF)]} {
 } elseif {[info exists ::env(ROUTED)]} {
     source $::env(FRA_ROOT)/flow/scripts/via_resistance.tcl
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    # Extraction reaches the timer through SPEF.
+    write_spef [file join [pwd] build clock_report.spef]
+    read_spef [file join [pwd] build clock_report.spef]
 } else {
     estimate_parasitics -placement
 }

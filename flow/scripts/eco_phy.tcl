@@ -17,6 +17,9 @@ read_sdc $::env(FRA_SDC_FILE)
 source $::env(FRA_ROOT)/flow/scripts/via_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction reaches the timer through SPEF.
+write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+read_spef $::env(RESULTS_DIR)/5_3_eco.spef
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
@@ -80,6 +83,9 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < 0)} {incr round} {
 
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # Extraction reaches the timer through SPEF.
+    write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+    read_spef $::env(RESULTS_DIR)/5_3_eco.spef
     set setup [worst_slack -max]
     set hold [worst_slack -min]
     puts [format "eco: after round %d setup %.1f ps, hold %.1f ps" $round $setup $hold]
