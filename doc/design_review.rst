@@ -228,9 +228,10 @@ covers it. Runs are named by their testbench plusargs.
        put the pins 43 ps apart in shift, against a 25 ps window, and one
        chain cannot match a mostly-wire path at SS and FF.
      - serious
-     - The top drives each partition's ``scan_clk`` pin from its
-       ``core_clk`` branch (one line in ``fra_top``), the two pins stand
-       together, and the partition's window is 10 ps.
+     - In test mode the partition's PHY mux takes its ``core_clk`` pin,
+       which the top drives with ``scan_clk``, and the partition's
+       ``scan_clk`` pin is gone. Both sides of every crossing then share
+       one pin, and the partition's own timing sees the split.
      - flat timing in shift at SS, TT and FF (own checks)
    * - F2
      - The partition's core at 58% leaves 1.24 times the synthesized area

@@ -231,9 +231,10 @@ Clocks and modes
 
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (``test_mode`` = 1, ``scan_en`` = 1). A ``fra_clock_mux`` at each clock
-root selects ``scan_clk`` in shift, at the top's ``core_clk`` and
-``reg_clk`` roots and at each partition's ``phy_clk`` root. The
-partition's ``core_clk`` pin receives the top's muxed clock.
+root selects the test clock in shift: ``scan_clk`` at the top's
+``core_clk`` and ``reg_clk`` roots, and the partition's own ``core_clk``
+pin, which receives the top's muxed clock, at each partition's
+``phy_clk`` root.
 
 Setup is timed at SS (0.63 V, 100 C) with 5% on-chip variation, and hold
 at SS, TT and FF.
@@ -417,8 +418,8 @@ Pins
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
    * - fra_phy
      - north
-     - ``cfg_``, then ``scan_clk``, ``core_clk`` and ``core_rst_n`` side
-       by side at the centre, then ``dmd_``, ``part_ready`` and ``blk_``
+     - ``cfg_``, then ``core_clk`` and ``core_rst_n`` at the centre, then
+       ``dmd_``, ``part_ready`` and ``blk_``
    * - fra_phy
      - south
      - ``phy_data``, ``pcs_ready``, ``phy_clk``, ``phy_rst_n``
@@ -448,18 +449,17 @@ under 100 ps. Extraction in the flow uses the same via resistances as
 sign-off, because without them the router's figures put the leaves up to
 170 ps early.
 
-In shift mode the partition's core side takes ``scan_clk`` through the
-top's root mux and the ``core_clk`` tree, and its PHY side through its own
-``scan_clk`` pin and PHY mux. The FIFO pointers and flush flags cross
-between the two sides, so both pins must see the same edge. The top
-therefore drives each partition's ``scan_clk`` pin from the muxed core
-clock, on the same branch as its ``core_clk`` pin, and the two pins stand
-side by side. A separate path from the ``scan_clk`` port would leave some
-400 ps unshared at SS, whose 5% derate alone is 40 ps. The partition is
-timed in shift with either pin up to 10 ps after the other, so that its
-own hold repair covers what the branch leaves. In functional mode the
-``scan_clk`` pin then carries ``core_clk``, which the PHY mux does not
-pass.
+In shift mode both sides of a partition run on ``scan_clk``, and the
+FIFO pointers and flush flags cross between them, so both must see the
+same edge. The top's root mux drives ``scan_clk`` down each partition's
+``core_clk`` pin in test mode, and the partition's PHY mux takes its test
+clock from that pin, so the split lies inside the partition and its own
+timing covers it. A separate path from the ``scan_clk`` port would leave
+some 400 ps unshared at SS, whose 5% derates alone are 40 ps. The
+partition therefore has no ``scan_clk`` pin. At the top, the partition's
+timing view shows its PHY side at its ``phy_clk`` pin, so in shift the
+constraints carry ``scan_clk`` there from the ``core_clk`` pin as a
+generated clock.
 
 Port budgets
 ------------
