@@ -20,7 +20,7 @@ synth-top: $(TOP_SYNTH_DIR)/fra_top.v
 # LAYOUT
 # The flow starts from the synthesized netlist, so its own synthesis step is
 # skipped by giving it the netlist and constraints under its own names.
-PHY_ABSTRACT = $(PHY_VIEWS_DIR)
+PHY_ABSTRACT = build/views/fra_phy
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile $(FLOW_TOOL_VARS)
 PHY_WORK = $(FRA_ROOT)/build/flow/fra_phy
 PHY_RESULTS = $(PHY_WORK)/results/asap7/fra_phy/base
