@@ -1,41 +1,217 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Dearborn-FRA. The ports and
-registers are in the Interface specification, and the floorplan, clocks
-and budgets in the design plan.
+Dearborn-FRA reaches the chip as one hard block, ``fra_top``, with its
+eight ``fra_phy`` partitions and eight banks inside it. These notes are for
+the chip team that places it. The ports and registers are in the Interface
+specification, and the floorplan, clocks and budgets in the design plan.
 
-Hand-off views
---------------
+The outline changed to 3:1 after the last complete layouts, and both levels
+are being rebuilt. Measured figures therefore come from two places, named
+in each table:
 
-``make handoff`` builds, for ``fra_phy`` and ``fra_top``, the GDS, the
-LEF abstract, Liberty views at SS, TT and FF, the final netlist, SPEF and
-the SDC of each mode. The top's LEF carries power pins on M8 and M9 and
-blockages for the signal routing up to M7.
+* c3b9239: the final layouts of commit ``c3b9239`` (top 391.8 x 151.2 um,
+  partition 43.2 x 71.3 um), with sign-off's parasitics, as measured by
+  ``make own-checks`` at commit ``705afea``.
+* rebuild: the layouts of the new outline at commit ``bfe00cb``. At the
+  time of writing the partition has a final database and views, and the top
+  has reached its floorplan.
+
+A figure that neither has is marked "to be measured". The block is not
+signed off, and figures that rest on the banks' typical-only Liberty view
+are estimates.
+
+Outline and keep-outs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die, rebuild
+     - area, rebuild
+     - aspect
+     - die, c3b9239
+     - goal
+   * - ``fra_top``
+     - 422.928 x 140.400 um
+     - 59,379 um2
+     - 3.01:1
+     - 391.824 x 151.200 um, 2.59:1
+     - 59,500 um2, about 3:1
+   * - ``fra_phy``
+     - 47.088 x 65.340 um
+     - 3,077 um2
+     - 0.72:1
+     - 43.200 x 71.280 um
+     - 3,100 um2
+
+Each core is inset 1.08 um from its die. Inside the top, the partitions
+stand in one row 5.4 um from the south, west and east edges, with 5 um
+channels between them, and the banks stand in the strip above, one at the
+east end of each column. Rows stop 2.5 um from every macro, so the channels
+hold no cells, and the top's supply straps keep 2.0 um from each bank,
+where the bank's own straps take over.
+
+The top's LEF abstract is one obstruction over the whole outline on every
+layer from M1 to M9, with the pins on top of it. The chip places no cell
+and runs no wire over the block, and reaches every signal pin from outside
+the outline.
+
+Pins
+----
+
+Every signal pin of both levels is on M5 and stands on the north or south
+edge. A top pin is 0.024 um wide and 0.084 um deep. The pin placer packs
+each group from the west end of its region, three tracks apart in the
+partition and two in the top. The positions below are the pin centres of
+the rebuild, in um from the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - pins
+     - count
+     - x, rebuild
+   * - ``fra_top``
+     - north, west end
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[20:0]``,
+       ``scan_out[20:0]``
+     - 45
+     - 17.6 to 21.9
+   * - ``fra_top``
+     - north, above column L
+     - ``ing_valid[L]``, ``ing_client`` and ``ing_data`` of lane L,
+       ``ing_ready[L]``
+     - 73 a lane
+     - lane 0 at 38.7 to 45.6, lane 1 at 87.5, 2 at 129.9, 3 at 171.9,
+       4 at 252.2, 5 at 300.6, 6 at 346.8, 7 at 399.0, each 6.9 um long
+   * - ``fra_top``
+     - north centre
+     - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, the
+       register port
+     - 87
+     - 216.1 to 224.3
+   * - ``fra_top``
+     - south, below partition K
+     - ``phy_dataK[65:0]``, ``phy_clkK``, ``phy_rst_nK``, ``pcs_readyK``
+     - 69 a lane
+     - lane 0 at 24.4 to 31.0, then every 52.1 um (lane 7 at 389.1 to
+       395.6)
+   * - ``fra_phy``
+     - north, west end
+     - ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 6
+     - 3.0 to 3.8
+   * - ``fra_phy``
+     - north
+     - ``cfg_*``, then ``core_clk`` (22.19) and ``core_rst_n`` (22.33),
+       then ``dmd_*``, ``part_ready`` and ``blk_*``
+     - 152
+     - 10.8 to 37.6
+   * - ``fra_phy``
+     - south
+     - ``phy_data[32:0]``, then ``phy_clk`` (22.19), ``phy_rst_n`` and
+       ``pcs_ready``, then ``phy_data[65:33]``
+     - 69
+     - 13.1 to 37.5
+
+The rebuilt partition has no ``scan_clk`` pin. In test mode its PHY side
+takes ``scan_clk`` from its ``core_clk`` pin, which the top drives with
+``scan_clk`` through its root mux. The layouts of c3b9239 still had that
+pin.
 
 Clocks
 ------
 
-* ``core_clk`` must come from the chip PLL tree at 1.0625 GHz. Its
-  insertion inside the block is at most 595 ps to any flop or macro pin.
-* ``phy_clkK`` comes from the SerDes of PHY K at 781.25 MHz, +/-100 ppm.
-  The eight PHY clocks and ``core_clk`` are asynchronous to each other.
-* ``reg_clk`` (250 MHz) and ``scan_clk`` (100 MHz) are asynchronous to
-  all other clocks.
+The eight PHY clocks, ``core_clk``, ``reg_clk`` and ``scan_clk`` are
+asynchronous to each other. Port budgets count from the mean arrival of the
+clock at the top's own registers on that clock, so the chip's registers on
+the other side of a port must be clocked at the pin's arrival plus that
+mean insertion. The top has no register on a PHY clock, so ``phy_dataK``
+and ``pcs_readyK`` count from the edge at the ``phy_clkK`` pin itself. The
+Liberty views carry these latencies in their arcs, and the resolved SDC
+names the reference register of each budget.
 
-Port timing is budgeted from the mean arrival of the clock at the block's
-own port registers, not from the clock pin. The switch core's launch and
-capture registers must be balanced to that arrival. The block's Liberty
-view gives the same timing against the clock pin, latency included. Ingress data may change from 0 ps
-and must be stable 420 ps after the edge, and ``ing_ready`` is valid
-400 ps before the next edge.
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - frequency
+     - budgets count from
+     - insertion, c3b9239, SS / TT / FF
+     - limit
+     - rebuild
+   * - ``core_clk``
+     - 1.0625 GHz
+     - mean arrival at the top's 12,375 ``core_clk`` registers: 476.0 /
+       341.1 / 264.3 ps
+     - partitions' flops at most 496.9 / 353.6 / 273.8 ps, skew over all
+       sinks 117.2 / 88.3 / 76.7 ps (banks 384.9 ps at the earliest at
+       SS)
+     - 595 ps at the partitions' flops, 100 ps skew
+     - to be measured
+   * - ``phy_clkK``
+     - 781.25 MHz, +/-100 ppm
+     - the ``phy_clkK`` pin
+     - 111.5 to 114.6 / 80.3 to 83.0 / 63.1 to 65.5 ps at partition K's
+       100 flops, skew at most 2.8 ps
+     - 350 ps, 80 ps skew
+     - to be measured
+   * - ``reg_clk``
+     - 250 MHz
+     - mean arrival at the top's 88 ``reg_clk`` registers: 149.5 / 105.2 /
+       80.1 ps
+     - 146.3 to 150.9 / 103.5 to 106.2 / 78.3 to 81.1 ps
+     - none
+     - to be measured
+   * - ``scan_clk``
+     - 100 MHz
+     - mean arrival at the registers in shift mode
+     - to be measured
+     - none
+     - to be measured
+
+Insertion is the propagated arrival at each sink without derates, from the
+flat design with both levels' extracted parasitics. The ``core_clk`` skew
+at SS is over its limit because the banks' clock pins arrive early, and
+this is an open item of the top's sign-off.
+
+Ingress data may change from 0 ps and must be stable 420 ps after the
+edge, and ``ing_ready`` is valid 400 ps before the next edge. The register
+port has 2.0 ns each way on ``reg_clk``, ``phy_dataK`` 450 ps and
+``pcs_readyK`` 510 ps on ``phy_clkK``, and the scan ports 2.0 ns each way
+on ``scan_clk``. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver
+and every output with 10 fF of load.
 
 Reset sequence
 --------------
 
-All resets are asynchronous at the pins, active low, and need their
-clocks running for their minimum length (16 cycles of the domain's
-clock). A typical start is:
+All resets are asynchronous at the pins and active low. Each level
+synchronizes each reset in every domain that uses it, and the logic is
+reset synchronously, so every reset needs its clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - the top's core logic and registers, and the core side of every
+       partition with its FIFO and calendars
+   * - ``reg_rst_n``
+     - 16 ``reg_clk`` cycles
+     - the register port front end
+   * - ``phy_rst_nK``
+     - 16 ``phy_clkK`` cycles
+     - the PHY side of partition K, and through it its core side and FIFO
+
+A reset takes effect within 4 cycles of its domain's clock after the pin
+falls. A typical start is:
 
 #. Hold all resets with all clocks running, release ``core_rst_n`` and
    ``reg_rst_n``, then release each ``phy_rst_nK`` when its SerDes clock
@@ -43,8 +219,12 @@ clock). A typical start is:
 #. Wait for ``PART_STATUS[K]`` bit 0 before relying on PHY K's output.
    Until then, and whenever its FIFO is empty, PHY K sends LOCAL_FAULT.
 
-Each reset can be applied alone. A PHY reset loses only what was on its
-way to that PHY.
+After a release, ``ing_ready`` rises within 8 ``core_clk`` cycles, the
+register port answers within 8 ``reg_clk`` cycles, and LOCAL_FAULT stops
+within 200 ns once the PCS takes blocks. Each reset can be applied alone,
+and a PHY reset loses only what was on its way to that PHY. In shift mode
+the test controller drives the resets like the scan inputs, on
+``scan_clk`` with 2.0 ns of budget, and holds them between patterns.
 
 Programming
 -----------
@@ -80,16 +260,204 @@ shows it.
 Scan
 ----
 
-``scan_in`` and ``scan_out`` are 21 chains, each in one functional clock
-domain. In shift mode, with ``test_mode`` and ``scan_en`` at 1, every flop
-shifts on ``scan_clk`` with 2.0 ns of input and output budget. The chain
-lengths are in the runs record of the last layout.
+Scan is muxed-D with full scan, with no lockup latches, since no chain
+crosses a functional clock domain. In shift mode (``test_mode`` and
+``scan_en`` at 1) every flop shifts on ``scan_clk`` through the root muxes.
+The chains run from ``scan_in[N]`` to ``scan_out[N]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - length, c3b9239
+     - rebuild
+   * - 0 to 3
+     - the top's ``core_clk`` flops
+     - 3,094, 3,094, 3,094, 3,093
+     - to be measured
+   * - 4
+     - the top's ``reg_clk`` flops
+     - 88
+     - to be measured
+   * - 5 + 2K
+     - ``core_clk`` flops of partition K
+     - 2,196
+     - to be measured
+   * - 6 + 2K
+     - PHY-side flops of partition K
+     - 100
+     - to be measured
+
+The 21 chains hold all 30,831 scan flops of c3b9239. Chain 3 returns its
+pattern inverted, because it passes an odd number of inverting stages
+(each ``SDFH`` drives ``QN`` only), and the others return it true. A full
+load of the longest chain takes 3,094 cycles, 30.9 us at 100 MHz. The scan
+check traces the chains and shifts a pattern through all of them on every
+final netlist, and its last table is the one to use.
 
 Power
 -----
 
-The top carries power on M8 and M9 and is to be fed at bumps on M9 every
-50 um on each rail. The static IR drop inside the block is budgeted at
-2.0% at the top and 1.0% in each partition, 3% in all. Each bank counts
-2.0 mW. A third of the M7 tracks over the block are left free for the
-chip's port-to-port routes.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply pins
+   * - ``fra_top``
+     - ``VDD`` and ``VSS`` on M9 straps 2.0 um wide across the whole
+       height, alternating 3.0 um apart (69 ``VDD`` and 70 ``VSS`` in the
+       rebuild, 64 and 65 in c3b9239)
+   * - ``fra_phy``
+     - ``VDD`` and ``VSS`` on M5 straps 0.12 um wide across the whole
+       height, one pair every 5.4 um (21 of each), which the top's M6 and
+       M8 straps cross
+
+The top is fed at bumps on M9 on a 50 um grid on each rail, with ``VSS``
+offset by 25 um in both directions from ``VDD``. Each bump lands on the M9
+strap of its net nearest its centre and feeds it at one point. The sign-off
+configuration of the top lists the points for the rebuilt outline, 27 on
+``VDD`` and 24 on ``VSS`` (``flow/scripts/bumps_top.tcl`` prints them
+from the final database). The chip must place its bumps at these points,
+or the drop figures below no longer hold.
+
+The static IR drop is budgeted at 1.0% inside a partition and 2.0% at the
+top, 3% in all, since a partition cell sees both. Each bank counts 2.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - partition, c3b9239
+     - top, c3b9239
+     - sum
+     - rebuild
+   * - ``VDD``
+     - 0.171%
+     - 1.894%
+     - 2.064%
+     - to be measured
+   * - ``VSS``
+     - 0.158%
+     - 1.533%
+     - 1.691%
+     - to be measured
+
+The top's figure of c3b9239 was taken with the 48 bumps of that outline,
+and its sign-off run gave 100.8 mW of power.
+
+M7 tracks for the chip
+----------------------
+
+The plan keeps a third of the M7 tracks over the block for the chip's
+port-to-port routes. The top routes M2 to M7, carries no supply strap on
+M7, and gives the global router only half of M7's capacity, against 85% on
+the other layers. That is a capacity margin, not a reservation of tracks:
+the detailed router may use any M7 track, and the via stacks from the M5
+straps to the M8 straps leave one-track pads on M7 above every M5 strap
+pair, 5.4 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c3b9239
+     - rebuild
+   * - M7 wire
+     - 68,233 um
+     - to be measured
+   * - upright M7 tracks (0.064 um pitch)
+     - 6,122
+     - about 6,600
+   * - tracks free of wire and via over the whole height
+     - 1,701, 27.8%
+     - to be measured
+
+The free tracks were counted on the final DEF, taking every M7 wire and
+every via with an M7 pad, including the supply stacks. Even where a third
+of the tracks are free, the abstract obstructs M7 over the whole outline,
+so the chip's router cannot use them. As handed off, the block keeps no M7
+track for the chip. Giving the chip its third needs routing blockages on
+the chosen tracks in the top's flow and an abstract that leaves them open,
+and neither exists yet.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both levels from their final databases
+into ``build/views/fra_phy`` and ``build/views/fra_top``, the partition
+first, and reads each back (pins of the LEF against every Liberty corner,
+the netlist against the SPEF and each mode's constraints, and the GDS's
+top cell and size against the LEF). ``VIEWS_PHY_DB``, ``VIEWS_TOP_DB`` and
+``VIEWS_DIR`` point it at other layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corners and modes
+   * - layout
+     - ``LEVEL.gds``
+     - the top's takes in the partition's GDS. The banks are empty cells, so
+       the chip merges the SRAM's own layout
+   * - abstract
+     - ``LEVEL.lef``
+     - pins and obstructions, as above
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - SS, TT and FF, functional mode
+   * - netlist
+     - ``LEVEL.v``
+     - without fill, tap and decap cells
+   * - parasitics
+     - ``LEVEL.spef``
+     - one file for every corner, since ASAP7 has one RC set
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - each mode, resolved on the extracted layout at SS, port budgets with
+       their reference registers
+
+The timing views are extracted from the functional constraints without
+port drivers and without derates, since the chip applies its own. Shift
+mode has no timing view, only its constraints. The top is signed off with
+5% OCV at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - banks
+   * - SS
+     - 0.63 V, 100 C
+     - typical view (0.70 V, 25 C), an estimate
+   * - TT
+     - 0.70 V, 25 C
+     - typical view
+   * - FF
+     - 0.77 V, 0 C
+     - typical view (0.70 V, 25 C), an estimate
+
+For the rebuild, the partition's views are made and the top's are not yet.
+
+What the integrator has to do
+-----------------------------
+
+* Place ``fra_top`` in its 422.9 x 140.4 um slot, with the PHY pins to the
+  south, and keep every cell and wire of the chip off its outline.
+* Reach the M5 pins on the north and south edges from outside the outline.
+* Place the supply bumps at the listed points on the M9 straps, and keep
+  the chip's own drop to those points out of the block's 3%.
+* Clock the chip's registers on ``core_clk`` and ``reg_clk`` ports at the
+  pin's arrival plus the mean insertion above, and the PCS registers from
+  the ``phy_clkK`` pin. Time the block with its Liberty views or resolved
+  constraints, with the chip's own derates.
+* Hold the resets for their minimum length with the clocks running, in the
+  order above.
+* Connect the 21 chains with ``test_mode`` and ``scan_en``, and expect each
+  chain's length and inversion from the last scan table.
+* Merge the real SRAM layout into the empty bank cells, and replace the
+  banks' typical-only timing by the SRAM's own corners.
+* Agree with us how the M7 tracks are to be kept before routing over the
+  block.

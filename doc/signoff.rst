@@ -6,9 +6,10 @@ times the top with the partition's Liberty view and judges each level's
 tree, hold and IR drop on its own. The targets that only show across the
 hierarchy, or that the command does not measure, are checked by our own
 scripts in ``checks/own_*``. ``make own-checks`` runs all of them, each to
-its end, and lists those that failed. Each script prints its figures,
-exits non-zero on a miss, and fails when an input is missing or a report
-cannot be read.
+its end, and lists those that failed. Each script prints its figures and a
+PASS or FAIL line, exits non-zero on a miss, and fails when an input is
+missing or a report cannot be read, so a miss or a missing view fails
+``make own-checks``.
 
 Inputs
 ------
@@ -29,9 +30,15 @@ them.
      - ``6_final.odb`` of each level's flow
    * - IR drop
      - ``build/signoff/LEVEL/report.json``
+   * - constraints
+     - ``constraints/``
 
 Each is a make variable (``PHY_FINAL_NETLIST``, ``TOP_PARASITICS``,
-``PHY_LAYOUT`` and so on). Before the levels are routed,
+``PHY_LAYOUT``, ``TOP_REPORT``, ``OWN_CONSTRAINTS`` and so on), and
+``OWN_DIR`` takes the logs elsewhere. Layouts of an older commit are
+checked with that commit's constraints, written out with ``git show`` into
+a folder that ``OWN_CONSTRAINTS`` names, because the constraints follow
+the netlist's pins. Before the levels are routed,
 ``make own-estimated-views`` writes netlists and placement-estimated
 parasitics from earlier stages (``PHY_STAGE``, ``TOP_STAGE``), and
 ``make own-checks OWN_VIEWS=estimated`` runs the checks on them. Such
@@ -46,46 +53,97 @@ Checks
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 18 22 18 26
 
    * - target
      - script
      - limit
+     - bad case
+     - last figure, c3b9239
    * - flat setup and hold
      - ``own_flat_timing.tcl``
      - no negative slack, in ``func`` and ``shift`` at SS, TT and FF
+     - ``own_flat_timing_late.tcl``
+     - FAIL: setup -22.3 ps at SS in func, -211.2 ps at SS in shift; hold
+       -53.0, -62.9 and -67.7 ps in shift at SS, TT and FF
    * - ``core_clk`` tree
      - ``own_clock_tree.tcl``
-     - insertion 595 ps, skew 100 ps, over every flop and bank clock pin of
-       both levels, at each corner
+     - insertion 595 ps at the partitions' flops, skew 100 ps over the
+       top's registers, the banks and the partitions' flops, at each corner
+     - ``own_clock_tree_late.tcl``
+     - FAIL: insertion 496.9, 353.6 and 273.8 ps, skew 117.2, 88.3 and
+       76.7 ps at SS, TT and FF
    * - ``phy_clkK`` trees
      - ``own_clock_tree.tcl``
-     - insertion 350 ps, skew 80 ps, at each corner
+     - insertion 350 ps and skew 80 ps at partition K's flops, at each
+       corner
+     - ``own_clock_tree_phy_leaf.tcl``
+     - PASS: insertion at most 114.6, 83.0 and 65.5 ps, skew at most 2.8,
+       2.5 and 2.3 ps
    * - clock-path slew
      - ``own_clock_slew.tcl``
      - the constraints' ``set_max_transition -clock_path``, at every tree
        pin in each mode at each corner
-   * - hold buffers
+     - ``own_clock_slew_tight.tcl``
+     - PASS with a note: the constraints set no such limit
+   * - hold buffers by cause
      - ``own_hold_budget.tcl``
      - 8% of the level's standard-cell area
+     - ``own_hold_every_cell.tcl``
+     - PASS: 1.96% in the partition, 6.46% at the top
+   * - die area
+     - ``own_floorplan_targets.tcl``
+     - 3,100 um2 for the partition, 59,500 um2 for the top
+     - ``own_floorplan_tall.tcl``
+     - PASS: 3,079.3 and 59,243.8 um2
+   * - outline aspect
+     - ``own_floorplan_targets.tcl``
+     - 2.9:1 to 3.1:1 at the top, from the database's die
+     - ``own_floorplan_wide.tcl``
+     - FAIL: 2.591:1 (391.824 x 151.200 um)
    * - SLVT share
      - ``own_floorplan_targets.tcl``
      - 35% of the level's cells
+     - ``own_floorplan_slvt.tcl``
+     - PASS: 0.8% in the partition, 7.6% at the top
    * - partition utilization
      - ``own_floorplan_targets.tcl``
      - 58%, within a point
+     - ``own_floorplan_sparse.tcl``
+     - PASS: 58.0%
    * - channels
      - ``own_floorplan_targets.tcl``
      - 10 um between neighbouring partitions
+     - ``own_floorplan_wide_channel.tcl``
+     - PASS: widest 5.04 um
    * - IR drop over both levels
      - ``own_ir_sum.tcl``
      - 3% on each rail
+     - ``own_ir_partition.json``, ``own_ir_top.json``
+     - PASS: 2.064% on ``VDD``, 1.691% on ``VSS``
    * - control outputs after reset
      - ``own_reset_tb.sv``
      - no unknown ``ing_ready``, ``reg_ack`` or ``phy_dataK[1:0]``
+     - ``own_reset_unknown_phy.v``
+     - PASS: ``ing_ready`` 11111111, ``reg_ack`` 0, every sync header 10
    * - scan shift
      - ``own_scan_chains.tcl``, ``own_scan_flush_tb.sv``
      - every flop on one chain, each chain's length and inversion as
        traced
+     - ``own_scan_stuck_phy.v``
+     - PASS: 21 chains hold all 30,831 scan flops, and every chain shifts
+
+The figures are those of ``make own-checks`` at commit ``705afea`` on the
+final layouts of commit ``c3b9239`` (top 391.8 x 151.2 um, partition
+43.2 x 71.3 um), with that commit's constraints and sign-off's parasitics.
+Three checks fail there: flat timing, the ``core_clk`` skew and the
+outline's aspect. The layouts of the new outline (top 422.9 x 140.4 um,
+partition 47.1 x 65.3 um) are still being built, so no check has run on
+their final views yet. The floorplan check alone was run on what exists of
+them at commit ``bfe00cb``: the top's floorplan database has a die of
+422.928 x 140.400 um, 59,379.1 um2 at 3.012:1, and the partition's final
+database has a die of 3,076.7 um2 filled to 58.1%, both within their
+limits. Every other figure of the new layouts is yet to be measured.
 
 Notes on each check:
 
@@ -93,22 +151,35 @@ Notes on each check:
   does. The FIFO crossings between ``core_clk`` and each PHY clock lie
   inside the partitions, where the top's constraints do not reach, so the
   check bounds them again as the partition's constraints do (one
-  ``core_clk`` period, no hold check). It also fails when a loaded net has no parasitics or a partition has no
-  timed register, so that a black box cannot pass. Tie cells and unloaded
-  outputs carry no parasitics and are left out.
+  ``core_clk`` period, no hold check). It also fails when a loaded net has
+  no parasitics or a partition has no timed register, so that a black box
+  cannot pass. Tie cells and unloaded outputs carry no parasitics and are
+  left out.
 * Clock insertion is the propagated arrival at each sink with the timing
-  derates removed, so it is the tree's own delay at that corner. Skew is
-  the spread of insertion over every sink of the clock, top and partitions
-  together. The banks' ``rclk`` and ``wclk`` pins count as sinks.
+  derates removed, so it is the tree's own delay at that corner. For
+  ``core_clk`` the check prints the top's registers, the banks' ``rclk``
+  and ``wclk`` pins and the partitions' flops as groups of their own, with
+  their least, mean and most arrival, holds the partitions' flops to the
+  insertion limit and takes the skew over all three groups together. Each
+  ``phy_clkK`` must reach the flops of exactly one partition and no top
+  register, and every partition must be reached by exactly one PHY clock.
+  ``reg_clk`` is printed for the port budgets, without a limit. At c3b9239
+  the top's registers alone spread over 49.7 ps at SS, and the skew of
+  117.2 ps comes from bank clock pins that arrive as early as 384.9 ps.
 * The clock-slew check records each ``set_max_transition -clock_path`` as
   the constraints are read and walks each such clock from its port through
   buffers, gates, muxes and the partitions' pins to the register and bank
   clock pins. Our constraints set no such limit today, and the check then
   passes with a note.
-* Hold buffers are classed by ``flow/scripts/hold_report.tcl`` (partition
-  ports, macro pins, shift-mode domain boundaries, other). The check holds
-  their total to the budget.
-* Taps count toward utilization but not toward the SLVT share. Fillers and
+* Hold buffers are classed by ``flow/scripts/hold_report.tcl``, the same
+  classification as ``make hold-report``: partition ports, macro pins,
+  shift-mode domain boundaries and other. The check prints the classes and
+  holds their total share of the level's standard-cell area to the budget.
+  At c3b9239 the partition's 392 buffers are 384 at partition ports and 8
+  other, and the top's 8,804 are 196 at partition ports, 785 at macro
+  pins, 334 at shift-mode boundaries and 7,489 other.
+* Die area and aspect are taken from the die of the final database. Taps
+  count toward utilization but not toward the SLVT share. Fillers and
   decaps count toward neither.
 * Each level's own IR-drop share (1.0% in a partition, 2.0% at the top)
   is judged by its sign-off run. A partition cell sees both drops, so our
@@ -130,7 +201,8 @@ Bad cases
 ---------
 
 ``make own-check-cases`` runs each check on a case in ``tests/cases`` and
-requires it to fail with the message that the case is made for.
+requires it to fail with the message that the case is made for. The
+failures below were seen on the layouts of c3b9239 at commit ``705afea``.
 
 .. list-table::
    :header-rows: 1
@@ -140,23 +212,38 @@ requires it to fail with the message that the case is made for.
      - failure seen
    * - ``own_flat_timing_late.tcl``
      - setup uncertainty of half the ``core_clk`` period
-     - setup at slow in func misses at 25,300 endpoints, against 3
-       without the case
+     - setup at SS in func misses at 26,365 endpoints, against 2 without
+       the case
    * - ``own_clock_tree_late.tcl``
      - ``core_clk`` 300 ps late at its port
-     - ``core_clk`` insertion 775 ps, against 475 ps
+     - insertion 796.9 ps at the partitions' flops, against 496.9 ps
+   * - ``own_clock_tree_phy_leaf.tcl``
+     - one leaf driver of ``phy_clk3`` given 300 ps of delay
+     - ``phy_clk3`` insertion 378.6 ps and skew 267.0 ps, against 114.5 ps
+       and 2.8 ps
    * - ``own_clock_slew_tight.tcl``
      - a 10 ps limit on ``core_clk`` paths
-     - 37,968 tree pins over the limit
+     - 35,694 clock pins over the limit at SS in func
    * - ``own_hold_every_cell.tcl``
      - every cell taken for a hold buffer
      - 100% of the partition's area
+   * - ``own_floorplan_tall.tcl``
+     - the die a quarter taller
+     - 3,849.1 um2 for the partition and 74,054.7 um2 for the top
+   * - ``own_floorplan_wide.tcl``
+     - the die a fifth wider and a fifth lower, at the same area
+     - 3.732:1 at the top. The top of c3b9239 misses the aspect without the
+       case too, so the case was also run on the new top's floorplan
+       database, where it gives 4.338:1 against 3.012:1
    * - ``own_floorplan_slvt.tcl``
      - every other cell swapped to SLVT
-     - SLVT cells 50.7% of the partition's cells
+     - SLVT cells 50.4% of the partition's cells
+   * - ``own_floorplan_sparse.tcl``
+     - every third logic cell of the partition removed
+     - utilization 38.8%
    * - ``own_floorplan_wide_channel.tcl``
      - the eastern partition moved 12 um east
-     - a channel of 17 um
+     - a channel of 16.99 um
    * - ``own_ir_partition.json``, ``own_ir_top.json``
      - 1.4% and 1.8% on ``VDD``
      - 3.2% over both levels
@@ -167,7 +254,3 @@ requires it to fail with the message that the case is made for.
      - a partition flop on a chain with its scan enable tied low
      - the partitions' core-side chains (5, 7 and so on to 19) do not
        shift
-
-These failures were seen on the routed partition with its extracted
-parasitics and on the top after its clock tree, with parasitics estimated
-from placement.
