@@ -95,6 +95,11 @@ read_sdc [need $constraints/fra_top_$mode.sdc]
 # with hold left to the synchronizers and the FIFO's valid flags. In shift
 # both sides run on scan_clk and are timed as one domain.
 if {$mode eq "func"} {
+    # Each partition's PHY mux passes core_clk only in test mode, as its own
+    # constraints say.
+    foreach pin [get_pins u_phy*/u_phy_clock_mux.u_mux/B1] {
+        set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] $pin
+    }
     set core_period [get_property [get_clocks core_clk] period]
     foreach clock [get_clocks phy_clk*] {
         # Core side to PHY side crossings

@@ -34,8 +34,11 @@ if {$sdc_mode eq "both"} {
     # The clock muxes pass either the functional clocks or scan_clk, never
     # both, so no register launches on one group and captures on the other.
     set_clock_groups -logically_exclusive -group {core_clk phy_clk} -group scan_clk
+}
+if {$sdc_mode ne "shift"} {
     # core_clk reaches the PHY mux's test input too, which carries it only
-    # in test mode, where it is scan_clk.
+    # in test mode, where it is scan_clk. The mux cell's arc stays open under
+    # case analysis, since its output is not constant.
     set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins u_phy_clock_mux.u_mux/B1]
 }
 

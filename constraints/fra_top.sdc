@@ -171,8 +171,11 @@ if {$sdc_mode eq "func"} {
     set_output_delay {*}$outside -max 2000.0 [get_ports scan_out*]
     set_output_delay {*}$outside -add_delay -min 0.0 [get_ports scan_out*]
 }
+# In shift the partitions take their test clock from core_clk, so the
+# phy_clk pins carry nothing either.
 if {$sdc_mode eq "shift"} {
-    bound_idle_ports scan_clk [concat $ingress_inputs $register_inputs [get_ports pcs_ready*]] [concat [get_ports ing_ready*] $register_outputs [get_ports phy_data*]]
+    bound_idle_ports scan_clk [concat $ingress_inputs $register_inputs [get_ports pcs_ready*] [get_ports phy_clk*]] \
+        [concat [get_ports ing_ready*] $register_outputs [get_ports phy_data*]]
 }
 
 if {$sdc_mode eq "both"} {
