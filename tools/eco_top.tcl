@@ -15,7 +15,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(FRA_ROOT)/flow/scripts/via_resistance.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_clock_tree -max_skew 40 -rounds 3 -extract_args [list -ext_model_file $rules]
+# The routed tree is judged by skew alone, since spent skew comes back as
+# hold buffers at thousands of chain links and ports.
+repair_clock_tree -max_skew 40 -useful_skew 0 -no_timing -judge_by skew -rounds 4 -more_rounds \
+    -extract_args [list -ext_model_file $rules]
+extract_parasitics -ext_model_file $rules -for_timing
+source $::env(FRA_ROOT)/flow/scripts/bank_clock_eco.tcl
 repair_routed_timing -rounds 4 -hold_margin 10 \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter 30]
@@ -25,7 +30,7 @@ write_db $::env(RESULTS_DIR)/5_2_route.odb
 file copy -force $routed/5_1_grt.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 
 # Report after the round
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file $rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
