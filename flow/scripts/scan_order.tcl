@@ -5,9 +5,12 @@
 # captures later than it launches by more than a few ps. Inside a group of
 # leaves of about equal arrival the order keeps the wires short.
 # The flow sources this file inside a procedure.
-global block dbu
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# The procedures below read these as globals; the caller may hold locals of
+# the same names.
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set block $::block
+set dbu $::dbu
 set arrival_bin 4e-12
 
 set_propagated_clock [all_clocks]
