@@ -26,7 +26,7 @@ PHY_REPORT ?= $(SIGNOFF_OUT)/fra_phy/report.json
 TOP_REPORT ?= $(SIGNOFF_OUT)/fra_top/report.json
 # The constraints of the layouts' commit, where older layouts are checked
 OWN_CONSTRAINTS ?= $(FRA_ROOT)/constraints
-OWN_CHECKS = own-flat-timing own-clock-tree own-clock-slew own-hold-budget own-floorplan own-ir own-reset own-scan
+OWN_CHECKS = own-flat-timing own-clock-tree own-clock-slew own-hold-budget own-floorplan own-m7 own-ir own-reset own-scan
 OWN_CORNERS = SS:slow TT:typical FF:fast
 OWN_MODES = func shift
 
@@ -35,7 +35,7 @@ CELL_MODELS = $(OWN_DIR)/cells.v
 BANK_MODEL = $(FRA_ROOT)/macros/fakeregfile_64x64.sv
 
 .PHONY: own-flat-timing own-clock-tree own-clock-slew own-hold-budget own-floorplan own-ir own-reset own-scan \
-	own-estimated-views own-check-cases
+	own-m7 own-estimated-views own-check-cases
 
 # Flat setup and hold in each mode at each corner
 own-flat-timing:
@@ -104,6 +104,13 @@ own-floorplan:
 		grep -E "^(PASS|FAIL|fra_|channel)" $(OWN_DIR)/floorplan_$${level%%:*}.log; \
 	done; \
 	exit $$status
+
+# The M7 stripes kept for the chip, on the top's final DEF
+TOP_FINAL_DEF ?= $(TOP_ECO)/6_final.def
+own-m7:
+	mkdir -p $(OWN_DIR)
+	DB=$(TOP_LAYOUT) STRIPES=$(OWN_DIR)/m7_stripes.txt $(LAYOUT_SHELL) checks/own_m7_stripes.tcl > $(OWN_DIR)/m7_stripes.log 2>&1
+	python3 checks/own_m7_stripes.py $(TOP_FINAL_DEF) $(OWN_DIR)/m7_stripes.txt
 
 own-ir:
 	PHY_REPORT=$(PHY_REPORT) TOP_REPORT=$(TOP_REPORT) tclsh checks/own_ir_sum.tcl
@@ -177,6 +184,7 @@ own-check-cases: $(CELL_MODELS)
 		$(LAYOUT_SHELL) checks/own_floorplan_targets.tcl,own_floorplan_tall.tcl,FAIL: fra_top die area)
 	$(call expect_failure,LEVEL=fra_top DB=$(TOP_LAYOUT) EDIT=$(CASES)/own_floorplan_wide.tcl \
 		$(LAYOUT_SHELL) checks/own_floorplan_targets.tcl,own_floorplan_wide.tcl,FAIL: fra_top aspect)
+	$(call expect_failure,python3 checks/own_m7_stripes.py $(CASES)/own_m7_stripes_wire.def,own_m7_stripes_wire.def,FAIL: 1 M7 wires)
 	$(call expect_failure,PHY_REPORT=$(CASES)/own_ir_partition.json TOP_REPORT=$(CASES)/own_ir_top.json \
 		tclsh checks/own_ir_sum.tcl,own_ir_partition.json,FAIL: the drop on VDD)
 	$(call expect_failure,$(SIMULATE) --top own_reset_tb $(FRA_ROOT)/checks/own_reset_tb.sv $(TOP_FINAL_NETLIST) \
