@@ -208,16 +208,21 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition first, then the
-# sign-off command on each level and the project's own checks. Each step
-# runs, and the run fails at the end if any of them failed.
+# Every level from its sources to GDS, the partition first, the hand-off
+# views, then the sign-off command on each level, the project's own checks
+# and the hold-buffer report by cause. Each step runs, and the run fails at
+# the end if any of them failed. SIGNOFF_ARGS passes options such as
+# --record to the sign-off command.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) phy-gds
 	$(MAKE) top-gds
 	failed=""; \
-	signoff run signoff/fra_phy.toml || failed="$$failed fra_phy"; \
-	signoff run signoff/fra_top.toml || failed="$$failed fra_top"; \
+	$(MAKE) views-top || failed="$$failed views"; \
+	signoff run signoff/fra_phy.toml $(SIGNOFF_ARGS) || failed="$$failed fra_phy"; \
+	signoff run signoff/fra_top.toml $(SIGNOFF_ARGS) || failed="$$failed fra_top"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) hold-report || failed="$$failed hold-report"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 clean-flow:
