@@ -9,7 +9,7 @@ PICTURE_CELL_LEFS ?= $(addprefix $(PICTURE_LEF_DIR)/,asap7_tech_1x_201209.lef \
 PICTURE_DIR ?= runs
 
 PICTURE_TOP_DEF ?= $(TOP_ECO)/6_final.def
-PICTURE_TOP_LEFS ?= $(PICTURE_CELL_LEFS) $(PICTURE_LEF_DIR)/fakeregfile_64x64.lef $(PHY_ABSTRACT)/fra_phy.lef
+PICTURE_TOP_LEFS ?= $(PICTURE_CELL_LEFS) $(PICTURE_LEF_DIR)/fakeregfile_64x64.lef $(abspath $(PHY_ABSTRACT))/fra_phy.lef
 PICTURE_PHY_DEF ?= $(PHY_RESULTS)/6_final.def
 PICTURE_PHY_LEFS ?= $(PICTURE_CELL_LEFS)
 
