@@ -116,6 +116,13 @@ Checks
      - 10 um between neighbouring partitions
      - ``own_floorplan_wide_channel.tcl``
      - PASS: widest 5.04 um
+   * - M7 tracks for the chip
+     - ``own_m7_stripes.tcl``, ``own_m7_stripes.py``
+     - a third of the top's width held on M7 by routing blockages, with no
+       M7 wire or via pad of the top inside them
+     - ``own_m7_stripes_wire.def``
+     - not run at c3b9239; the 3:1 layout keeps no stripes (FAIL), see
+       the M7 record in the runs
    * - IR drop over both levels
      - ``own_ir_sum.tcl``
      - 3% on each rail
