@@ -62,9 +62,11 @@ foreach bank [$block getInsts] {
     set added 0
     while {[pin_arrival [lindex $pins 0]] < $target - $tolerance && $added < $most_buffers} {
         incr added
+        # The buffer and its net take different names, which extraction
+        # and the netlist's readers need.
         set name "[string map {. _} [$bank getName]]_clock_delay_$added"
         set buffer [odb::dbInst_create $block $delay_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         set source [[lindex $pins 0] getNet]
         [$buffer findITerm A] connect $source
@@ -78,7 +80,7 @@ foreach bank [$block getInsts] {
         $buffer setPlacementStatus PLACED
         $buffer setDoNotTouch 1
         dict set changed [$source getName] 1
-        dict set changed $name 1
+        dict set changed ${name}_net 1
     }
     puts [format "bank clock: %s at %.1f ps, target %.1f (%d registers near), %d buffers added, now %.1f ps" \
         [$bank getName] $before $target $count $added [pin_arrival [lindex $pins 0]]]
