@@ -25,3 +25,7 @@ signoff_phy,fra_phy,3e82e3a,sign-off (whole run),+5.1,0,+7.5,0,0,1627.1,8362,sig
 signoff_top,fra_top,598fc7e,sign-off (whole run),-4.4,-7.3,-33.2,,10 (drc),10962.8,78080,signoff_top.rst
 top_grid_hold,fra_top,598fc7e,ECO and GDS (partial sign-off),+9.6 (worst of all clocks),0,+5.2,,0 (drc),11618.2,86091,top_grid_hold.rst
 signoff_top_final,fra_top,598fc7e,sign-off (whole run),-46.9 (shift; func met),-93.0,+5.2,0,0,11618.0,59881,signoff_top_final.rst
+outline_3to1,fra_phy,de23484,ECO and GDS (whole sign-off),+1.1 (flow),0,+2.5 (flow),0,0,1632.8,8357,closure_3to1.rst
+outline_3to1,fra_top,e0cfdbc,detailed placement,+31.6,0,+20.5 (ideal clock),,,10584.3,73712,closure_3to1.rst
+outline_3to1,fra_top,e0cfdbc,ECO and GDS (sign-off slack and electrical),+36.6,0,+4.4,2432 tiles (global route),0,11458.4,,closure_3to1.rst
+m7_stripes,fra_top,a178cf7,ECO and GDS (sign-off slack and electrical),-138.0,-7481,+5.7,,0,,,m7_reservation.rst
