@@ -51,9 +51,6 @@ proc next_link {net output} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 return [list flop $iterm]
             }
-            if {[[$inst getMaster] isBlock]} {
-                return [list block $iterm]
-            }
             if {[is_buffer $inst]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
@@ -63,6 +60,39 @@ proc next_link {net output} {
         }
     }
     error "scan: chain to $output is broken at net [$net getName]"
+}
+
+# Whether a scan input reaches a partition's scan input through buffers.
+# Only the chain's head is looked at: a flop's output that feeds a
+# partition's functional pin must never end a chain, or the rewiring of the
+# chain's tail would move that pin onto another flop.
+proc feeds_partition {net} {
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+                return 1
+            }
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend pending $out
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # Buffers and inverters left without loads once the old links are gone
@@ -123,13 +153,16 @@ set chain 0
 while {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     set output "scan_out\[$chain\]"
 
-    # Present chain; a partition's chain is ordered in the partition.
-    set flops {}
-    lassign [next_link [$input getNet] $output] kind link
-    if {$kind eq "block"} {
+    # A partition's chain runs from its own scan ports and is ordered in the
+    # partition, so it is left as it is.
+    if {[feeds_partition [$input getNet]]} {
         incr chain
         continue
     }
+
+    # Present chain
+    set flops {}
+    lassign [next_link [$input getNet] $output] kind link
     set head [$link getNet]
     while {$kind eq "flop"} {
         set flop [$link getInst]
