@@ -202,6 +202,28 @@ It takes about 3 s of the bench's 31 to 33 s. The two surviving mutants
 are listed in the README with the reasoning why no legal port stimulus
 shows them.
 
+A fault found by sign-off
+-------------------------
+
+The first release run failed the top's equivalence and RTL checks:
+
+.. code-block:: text
+
+   fail macros: 4 of 2096 macro inputs differ from the synthesised netlist:
+        u_phy5/blk_data[1], u_phy3/blk_data[1], u_phy2/cfg_wdata[11], u_phy2/cfg_wdata[27]
+
+Traced stage by stage, the inverter that drives ``u_phy5/blk_data[1]`` took
+its input from ``u_xbar.blk_data[331]`` after placement and from
+``u_demand.demand_client[33]`` after the clock-tree stage's scan order. The
+order script walked each chain from a flop's output through buffers and
+inverters and, since the partitions' chains were to be skipped, stopped at
+the first partition pin it met; behind some flops that was a functional
+pin, which it took for the chain's tail and rewired onto the last flop of
+the reordered chain. A partition's chain is now recognised at its scan
+input alone, and the walk never stops at a partition pin. The bench and
+the placement-stage checks could not see this: it arose after placement,
+in the top's layout alone.
+
 Not done here
 -------------
 
