@@ -6,20 +6,21 @@ eight ``fra_phy`` partitions and eight banks inside it. These notes are for
 the chip team that places it. The ports and registers are in the Interface
 specification, and the floorplan, clocks and budgets in the design plan.
 
-The outline changed to 3:1 after the last complete layouts, and both levels
-are being rebuilt. Measured figures therefore come from two places, named
-in each table:
+The figures below come from the release run: ``make signoff`` from a
+clean checkout of ``5e1a775``, the top rebuilt and signed off again at
+``a56c77d`` after the scan-order fix, with sign-off's parasitics and
+``make own-checks`` in the same checkout. The partition's sign-off passed
+at ``5e1a775``, and its rebuild at ``a56c77d`` gave the same DEF, LEF and
+Liberty. The rebuilt GDS file has another checksum than the one that the
+partition's sign-off read, so the top's sign-off found no run of the
+partition's own on it. It failed on that check and on the input delays of
+the idle ``phy_clkK`` pins in shift mode, with 27 checks passed. Two of our
+own checks fail as well (flat setup at SS and the M7 tracks, see Own
+sign-off checks), so the block is not signed off.
 
-* c3b9239: the final layouts of commit ``c3b9239`` (top 391.8 x 151.2 um,
-  partition 43.2 x 71.3 um), with sign-off's parasitics, as measured by
-  ``make own-checks`` at commit ``705afea``.
-* rebuild: the layouts of the new outline at commit ``bfe00cb``. At the
-  time of writing the partition has a final database and views, and the top
-  has reached its floorplan.
-
-A figure that neither has is marked "to be measured". The block is not
-signed off, and figures that rest on the banks' typical-only Liberty view
-are estimates.
+Some tables keep the figures of the older 2.59:1 layouts of ``c3b9239``
+(top 391.8 x 151.2 um, partition 43.2 x 71.3 um) for comparison. Figures
+that rest on the banks' typical-only Liberty view are estimates.
 
 Outline and keep-outs
 ---------------------
@@ -28,15 +29,15 @@ Outline and keep-outs
    :header-rows: 1
 
    * - level
-     - die, rebuild
-     - area, rebuild
+     - die, release
+     - area, release
      - aspect
      - die, c3b9239
      - goal
    * - ``fra_top``
      - 422.928 x 140.400 um
      - 59,379 um2
-     - 3.01:1
+     - 3.012:1
      - 391.824 x 151.200 um, 2.59:1
      - 59,500 um2, about 3:1
    * - ``fra_phy``
@@ -64,8 +65,9 @@ Pins
 Every signal pin of both levels is on M5 and stands on the north or south
 edge. A top pin is 0.024 um wide and 0.084 um deep. The pin placer packs
 each group from the west end of its region, three tracks apart in the
-partition and two in the top. The positions below are the pin centres of
-the rebuild, in um from the die's west edge.
+partition and two in the top. The positions below are the pin centres in
+the final DEF of each level of the release run, in um from the die's west
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +76,7 @@ the rebuild, in um from the die's west edge.
      - edge
      - pins
      - count
-     - x, rebuild
+     - x
    * - ``fra_top``
      - north, west end
      - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[20:0]``,
@@ -118,8 +120,8 @@ the rebuild, in um from the die's west edge.
      - 69
      - 13.1 to 37.5
 
-The rebuilt partition has no ``scan_clk`` pin. In test mode its PHY side
-takes ``scan_clk`` from its ``core_clk`` pin, which the top drives with
+The partition has no ``scan_clk`` pin. In test mode its PHY side takes
+``scan_clk`` from its ``core_clk`` pin, which the top drives with
 ``scan_clk`` through its root mux. The layouts of c3b9239 still had that
 pin.
 
@@ -141,43 +143,45 @@ names the reference register of each budget.
    * - clock pin
      - frequency
      - budgets count from
-     - insertion, c3b9239, SS / TT / FF
+     - insertion, release, SS / TT / FF
      - limit
-     - rebuild
+     - c3b9239
    * - ``core_clk``
      - 1.0625 GHz
-     - mean arrival at the top's 12,375 ``core_clk`` registers: 476.0 /
-       341.1 / 264.3 ps
-     - partitions' flops at most 496.9 / 353.6 / 273.8 ps, skew over all
-       sinks 117.2 / 88.3 / 76.7 ps (banks 384.9 ps at the earliest at
-       SS)
+     - mean arrival at the top's 12,375 ``core_clk`` registers: 492.4 /
+       353.7 / 275.1 ps
+     - partitions' flops at most 511.9 / 365.2 / 283.2 ps, skew over all
+       sinks 73.6 / 60.0 / 52.2 ps (banks 473.0 to 525.7 ps at SS)
      - 595 ps at the partitions' flops, 100 ps skew
-     - to be measured
+     - at most 496.9 / 353.6 / 273.8 ps, skew 117.2 / 88.3 / 76.7 ps
    * - ``phy_clkK``
      - 781.25 MHz, +/-100 ppm
      - the ``phy_clkK`` pin
-     - 111.5 to 114.6 / 80.3 to 83.0 / 63.1 to 65.5 ps at partition K's
-       100 flops, skew at most 2.8 ps
+     - 107.3 to 109.7 / 77.4 to 79.3 / 60.8 to 62.7 ps at partition K's
+       100 flops, skew at most 2.1 ps
      - 350 ps, 80 ps skew
-     - to be measured
+     - 111.5 to 114.6 / 80.3 to 83.0 / 63.1 to 65.5 ps, skew at most
+       2.8 ps
    * - ``reg_clk``
      - 250 MHz
-     - mean arrival at the top's 88 ``reg_clk`` registers: 149.5 / 105.2 /
-       80.1 ps
-     - 146.3 to 150.9 / 103.5 to 106.2 / 78.3 to 81.1 ps
+     - mean arrival at the top's 88 ``reg_clk`` registers: 161.1 / 112.3 /
+       84.1 ps
+     - 159.9 to 162.4 / 111.1 to 113.6 / 82.8 to 85.7 ps
      - none
-     - to be measured
+     - 146.3 to 150.9 / 103.5 to 106.2 / 78.3 to 81.1 ps
    * - ``scan_clk``
      - 100 MHz
      - mean arrival at the registers in shift mode
-     - to be measured
+     - not measured, since the clock-tree check times the functional mode
+       only
      - none
-     - to be measured
+     - not measured
 
 Insertion is the propagated arrival at each sink without derates, from the
-flat design with both levels' extracted parasitics. The ``core_clk`` skew
-at SS is over its limit because the banks' clock pins arrive early, and
-this is an open item of the top's sign-off.
+flat design with both levels' extracted parasitics. In the release run
+every tree is within its limits at each corner. The ``core_clk`` skew of
+c3b9239 was over its limit at SS because the banks' clock pins arrived
+early.
 
 Ingress data may change from 0 ps and must be stable 420 ps after the
 edge, and ``ing_ready`` is valid 400 ps before the next edge. The register
@@ -270,27 +274,28 @@ The chains run from ``scan_in[N]`` to ``scan_out[N]``.
 
    * - chains
      - flops
-     - length, c3b9239
-     - rebuild
+     - length, release
+     - c3b9239
    * - 0 to 3
      - the top's ``core_clk`` flops
      - 3,094, 3,094, 3,094, 3,093
-     - to be measured
+     - the same
    * - 4
      - the top's ``reg_clk`` flops
      - 88
-     - to be measured
+     - 88
    * - 5 + 2K
      - ``core_clk`` flops of partition K
      - 2,196
-     - to be measured
+     - 2,196
    * - 6 + 2K
      - PHY-side flops of partition K
      - 100
-     - to be measured
+     - 100
 
-The 21 chains hold all 30,831 scan flops of c3b9239. Chain 3 returns its
-pattern inverted, because it passes an odd number of inverting stages
+In the release run the 21 chains hold all 30,831 scan flops, and the
+flush through all of them passed on the final netlists. Chain 3 returns
+its pattern inverted, because it passes an odd number of inverting stages
 (each ``SDFH`` drives ``QN`` only), and the others return it true. A full
 load of the longest chain takes 3,094 cycles, 30.9 us at 100 MHz. The scan
 check traces the chains and shifts a pattern through all of them on every
@@ -307,7 +312,7 @@ Power
    * - ``fra_top``
      - ``VDD`` and ``VSS`` on M9 straps 2.0 um wide across the whole
        height, alternating 3.0 um apart (69 ``VDD`` and 70 ``VSS`` in the
-       rebuild, 64 and 65 in c3b9239)
+       release run, 64 and 65 in c3b9239)
    * - ``fra_phy``
      - ``VDD`` and ``VSS`` on M5 straps 0.12 um wide across the whole
        height, one pair every 5.4 um (21 of each), which the top's M6 and
@@ -316,7 +321,7 @@ Power
 The top is fed at bumps on M9 on a 50 um grid on each rail, with ``VSS``
 offset by 25 um in both directions from ``VDD``. Each bump lands on the M9
 strap of its net nearest its centre and feeds it at one point. The sign-off
-configuration of the top lists the points for the rebuilt outline, 27 on
+configuration of the top lists the points for the 3:1 outline, 27 on
 ``VDD`` and 24 on ``VSS`` (``flow/scripts/bumps_top.tcl`` prints them
 from the final database). The chip must place its bumps at these points,
 or the drop figures below no longer hold.
@@ -328,58 +333,71 @@ top, 3% in all, since a partition cell sees both. Each bank counts 2.0 mW.
    :header-rows: 1
 
    * - rail
-     - partition, c3b9239
-     - top, c3b9239
-     - sum
-     - rebuild
+     - partition, release
+     - top, release
+     - sum, release
+     - partition, top and sum, c3b9239
    * - ``VDD``
-     - 0.171%
-     - 1.894%
-     - 2.064%
-     - to be measured
+     - 0.129%
+     - 1.224%
+     - 1.352%
+     - 0.171%, 1.894%, 2.064%
    * - ``VSS``
-     - 0.158%
-     - 1.533%
-     - 1.691%
-     - to be measured
+     - 0.129%
+     - 1.990%
+     - 2.119%
+     - 0.158%, 1.533%, 1.691%
 
-The top's figure of c3b9239 was taken with the 48 bumps of that outline,
-and its sign-off run gave 100.8 mW of power.
+The release figures are those of the two levels' sign-off reports. The
+partition's drop is taken over its 21 pin shapes on each rail, and the
+top's at the 27 ``VDD`` and 24 ``VSS`` bump points, with 82.6 mW of power
+in the sign-off workload. The top's ``VSS`` drop is within 0.01 point of
+its 2.0% share, with the worst point at bank 7. The top's power and drop
+are estimates, because the partitions and banks count only the power that
+their Liberty views and the bank figure give. The figures of c3b9239 were
+taken with the 48 bumps of that outline and 100.8 mW.
 
 M7 tracks for the chip
 ----------------------
 
 The plan keeps a third of the M7 tracks over the block for the chip's
 port-to-port routes. The top routes M2 to M7, carries no supply strap on
-M7, and gives the global router only half of M7's capacity, against 85% on
-the other layers. That is a capacity margin, not a reservation of tracks:
-the detailed router may use any M7 track, and the via stacks from the M5
-straps to the M8 straps leave one-track pads on M7 above every M5 strap
-pair, 5.4 um apart.
+M7, and keeps M7 open to its router, with half of M7's global routing
+capacity held back against 85% on the other layers. That is a capacity
+margin, not a reservation of tracks: the detailed router may use any M7
+track, and the via stacks from the M5 straps to the M8 straps leave
+one-track pads on M7 above every M5 strap pair, 5.4 um apart.
+
+We tried routing blockages on 36% of M7 over the full height, set after
+the supply grid and before global routing. The top then missed setup by
+138 ps at SS, on long nets that had too few vertical tracks above M5, and
+the blockages were taken out again (runs record "M7 tracks for the chip").
+As handed off, the block keeps no M7 track for the chip, and this item
+stays open.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - c3b9239
-     - rebuild
+     - release
    * - M7 wire
      - 68,233 um
-     - to be measured
+     - 80,385 um
    * - upright M7 tracks (0.064 um pitch)
      - 6,122
-     - about 6,600
+     - 6,608
    * - tracks free of wire and via over the whole height
      - 1,701, 27.8%
-     - to be measured
+     - 1,840, 27.8%
 
-The free tracks were counted on the final DEF, taking every M7 wire and
-every via with an M7 pad, including the supply stacks. Even where a third
-of the tracks are free, the abstract obstructs M7 over the whole outline,
-so the chip's router cannot use them. As handed off, the block keeps no M7
-track for the chip. Giving the chip its third needs routing blockages on
-the chosen tracks in the top's flow and an abstract that leaves them open,
-and neither exists yet.
+The free tracks were counted on the top's final DEF, taking every M7 wire
+and patch and every via with an M7 pad, including the supply stacks, and
+calling a track used where any of them overlaps its 0.032 um width. They
+form 547 runs of at most 80 tracks (5.1 um), nearly all in the western
+150 um and the eastern 123 um, and none lies between x = 200 and 300 um.
+The abstract obstructs M7 over the whole outline, so the chip's router
+cannot use them.
 
 Hand-off views
 --------------
@@ -439,7 +457,11 @@ mode has no timing view, only its constraints. The top is signed off with
      - 0.77 V, 0 C
      - typical view (0.70 V, 25 C), an estimate
 
-For the rebuild, the partition's views are made and the top's are not yet.
+In the release run both levels' views were made at ``a56c77d`` in
+``build/views``, with every file of the table above, and each read back
+clean. The partition's LEF and Liberty agree on 227 pins and the top's on
+1,268, and the top's GDS holds 314 cells under ``fra_top``, 422.928 by
+140.4 um.
 
 What the integrator has to do
 -----------------------------

@@ -59,27 +59,27 @@ Checks
      - script
      - limit
      - bad case
-     - last figure, c3b9239
+     - last figure
    * - flat setup and hold
      - ``own_flat_timing.tcl``
      - no negative slack, in ``func`` and ``shift`` at SS, TT and FF
      - ``own_flat_timing_late.tcl``
-     - FAIL: setup -22.3 ps at SS in func, -211.2 ps at SS in shift; hold
-       -53.0, -62.9 and -67.7 ps in shift at SS, TT and FF
+     - FAIL: setup -14.2 ps at one endpoint at SS in func, every other
+       mode and corner met, hold at least 1.9 ps
    * - ``core_clk`` tree
      - ``own_clock_tree.tcl``
      - insertion 595 ps at the partitions' flops, skew 100 ps over the
        top's registers, the banks and the partitions' flops, at each corner
      - ``own_clock_tree_late.tcl``
-     - FAIL: insertion 496.9, 353.6 and 273.8 ps, skew 117.2, 88.3 and
-       76.7 ps at SS, TT and FF
+     - PASS: insertion 511.9, 365.2 and 283.2 ps, skew 73.6, 60.0 and
+       52.2 ps at SS, TT and FF
    * - ``phy_clkK`` trees
      - ``own_clock_tree.tcl``
      - insertion 350 ps and skew 80 ps at partition K's flops, at each
        corner
      - ``own_clock_tree_phy_leaf.tcl``
-     - PASS: insertion at most 114.6, 83.0 and 65.5 ps, skew at most 2.8,
-       2.5 and 2.3 ps
+     - PASS: insertion at most 109.7, 79.3 and 62.7 ps, skew at most 2.1,
+       1.6 and 1.7 ps
    * - clock-path slew
      - ``own_clock_slew.tcl``
      - the constraints' ``set_max_transition -clock_path``, at every tree
@@ -90,27 +90,28 @@ Checks
      - ``own_hold_budget.tcl``
      - 8% of the level's standard-cell area
      - ``own_hold_every_cell.tcl``
-     - PASS: 1.96% in the partition, 6.46% at the top
+     - PASS: 1.94% in the partition (370 buffers), 5.15% at the top
+       (7,301)
    * - die area
      - ``own_floorplan_targets.tcl``
      - 3,100 um2 for the partition, 59,500 um2 for the top
      - ``own_floorplan_tall.tcl``
-     - PASS: 3,079.3 and 59,243.8 um2
+     - PASS: 3,076.7 and 59,379.1 um2
    * - outline aspect
      - ``own_floorplan_targets.tcl``
      - 2.9:1 to 3.1:1 at the top, from the database's die
      - ``own_floorplan_wide.tcl``
-     - FAIL: 2.591:1 (391.824 x 151.200 um)
+     - PASS: 3.012:1 (422.928 x 140.400 um)
    * - SLVT share
      - ``own_floorplan_targets.tcl``
      - 35% of the level's cells
      - ``own_floorplan_slvt.tcl``
-     - PASS: 0.8% in the partition, 7.6% at the top
+     - PASS: 1.2% in the partition, 7.5% at the top
    * - partition utilization
      - ``own_floorplan_targets.tcl``
      - 58%, within a point
      - ``own_floorplan_sparse.tcl``
-     - PASS: 58.0%
+     - PASS: 58.1%
    * - channels
      - ``own_floorplan_targets.tcl``
      - 10 um between neighbouring partitions
@@ -121,13 +122,12 @@ Checks
      - a third of the top's width held on M7 by routing blockages, with no
        M7 wire or via pad of the top inside them
      - ``own_m7_stripes_wire.def``
-     - not run at c3b9239; the 3:1 layout keeps no stripes (FAIL), see
-       the M7 record in the runs
+     - FAIL: no M7 stripes kept for the chip
    * - IR drop over both levels
      - ``own_ir_sum.tcl``
      - 3% on each rail
      - ``own_ir_partition.json``, ``own_ir_top.json``
-     - PASS: 2.064% on ``VDD``, 1.691% on ``VSS``
+     - PASS: 1.352% on ``VDD``, 2.119% on ``VSS``
    * - control outputs after reset
      - ``own_reset_tb.sv``
      - no unknown ``ing_ready``, ``reg_ack`` or ``phy_dataK[1:0]``
@@ -140,17 +140,29 @@ Checks
      - ``own_scan_stuck_phy.v``
      - PASS: 21 chains hold all 30,831 scan flops, and every chain shifts
 
-The figures are those of ``make own-checks`` at commit ``705afea`` on the
-final layouts of commit ``c3b9239`` (top 391.8 x 151.2 um, partition
-43.2 x 71.3 um), with that commit's constraints and sign-off's parasitics.
-Three checks fail there: flat timing, the ``core_clk`` skew and the
-outline's aspect. The layouts of the new outline (top 422.9 x 140.4 um,
-partition 47.1 x 65.3 um) are still being built, so no check has run on
-their final views yet. The floorplan check alone was run on what exists of
-them at commit ``bfe00cb``: the top's floorplan database has a die of
-422.928 x 140.400 um, 59,379.1 um2 at 3.012:1, and the partition's final
-database has a die of 3,076.7 um2 filled to 58.1%, both within their
-limits. Every other figure of the new layouts is yet to be measured.
+The figures are those of the release run (make signoff from a clean
+checkout of 5e1a775, the top rebuilt and signed off again at a56c77d after
+the scan-order fix). Its ``make own-checks`` read the final views of that
+checkout (top 422.9 x 140.4 um, partition 47.1 x 65.3 um) with the
+checkout's constraints and sign-off's parasitics. Two checks fail there:
+
+* Flat timing misses setup by 14.2 ps at SS in ``func`` at one endpoint,
+  from ``u_xbar.blk_data[65]`` to ``u_subst.answer_data[65]`` in
+  ``u_phy0``. The sign-off command, which times the top with the
+  partition's Liberty view, gave a worst setup slack of +0.8 ps.
+* The M7 check finds no stripes. The top keeps M7 open to its router,
+  with half of M7's global routing capacity held back. An attempt with
+  routing blockages on 36% of M7 cost 138 ps of setup and was taken out
+  (runs record "M7 tracks for the chip"), so the block keeps no M7 track
+  for the chip, and this item stays open.
+
+Every other check passes, among them the ``core_clk`` skew and the
+outline's aspect, which failed on the layouts of ``c3b9239``. The IR check
+reads the top's figure from that run's sign-off report, whose verdict was
+SIGNOFF FAIL on two checks that our scripts do not cover: the shift-mode
+input delays of the idle ``phy_clkK`` pins, and the partition's GDS, whose
+rebuild has another checksum than the file that the partition's sign-off
+read.
 
 Notes on each check:
 
