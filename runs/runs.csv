@@ -29,3 +29,5 @@ outline_3to1,fra_phy,de23484,ECO and GDS (whole sign-off),+1.1 (flow),0,+2.5 (fl
 outline_3to1,fra_top,e0cfdbc,detailed placement,+31.6,0,+20.5 (ideal clock),,,10584.3,73712,closure_3to1.rst
 outline_3to1,fra_top,e0cfdbc,ECO and GDS (sign-off slack and electrical),+36.6,0,+4.4,2432 tiles (global route),0,11458.4,,closure_3to1.rst
 m7_stripes,fra_top,e0cfdbc with the stripe hook,ECO and GDS (sign-off slack and electrical),-138.0,-7481,+5.7,,0,,,m7_reservation.rst
+release,fra_phy,5e1a775,sign-off (whole run and --release),+2.2,0,+2.3,0,0,1632.8,8357,release_1_0.rst
+release,fra_top,a56c77d,sign-off (whole run),+0.8,0,+4.6,,0,11649.0,59753,release_1_0.rst
