@@ -12,56 +12,102 @@ elastic FIFO into its PHY clock.
 
 ![fra_top layout](runs/fra_top_final.png)
 
-**Status: not signed off.** `fra_phy` passes its whole sign-off
-(SIGNOFF PASS, recorded in `runs/signoff.csv`). `fra_top` is routed with
-GDS and its whole sign-off is open on the items in `signoff/pending`:
-setup from the `core_rst_n` port to two partitions' reset pins in shift
-mode, one ingress port without a buffer, and the project's own checks of
-core_clk skew to the banks and of flat timing. Figures below come from
-commit `f1dfd3c`. RTL freeze is declared at commit `3e82e3a`; an
-RTL change after it needs a reason from a report, a review or a failing
-test, named in its commit. At 58% partition utilization the partition is
-43.2 x 71.3 um and the top 391.8 x 151.2 um.
+**Status: not signed off, and release 1.0 is not signed off.**
+`fra_phy` passes its whole sign-off and its release run (SIGNOFF PASS).
+`fra_top` passes 27 sign-off checks, setup, hold, IR drop, DRC, LVS,
+equivalence, crossings and mutants among them, and is open on the two
+items and the two own checks listed below.
+
+The figures below come from the release run (`runs/release_1_0.rst`):
+`make signoff` from a clean checkout of commit `5e1a775`, which signed off
+and released the partition; then, after the fixes that its top run called
+for (a scan-order fault that rewired four partition inputs, and two
+sign-off configuration entries), the partition and the top rebuilt in the
+same checkout at commit `a56c77d` and the top signed off again. The own
+checks and the hold report come from that run too. RTL freeze is
+declared at commit `3e82e3a`; the one RTL change since (the partition's
+test clock) names its reason in its commit.
 
 ## Targets and results
 
 | target | limit | fra_phy | fra_top | run |
 |---|---|---|---|---|
-| Setup slack, SS, 5% OCV, func | >= 0 | +5.1 ps | met | signoff_phy, signoff_top_final |
-| Setup slack, SS, shift | >= 0 | met | -46.9 ps (2 reset pins) | signoff_top_final |
-| Hold slack, SS/TT/FF, both modes | >= 0 | +7.5 ps | met | signoff_phy, signoff_top_final |
-| Flat timing across the hierarchy (own) | >= 0 | | setup -22.3 ps func, hold -53 to -68 ps shift | own checks |
-| Group throughput (bench) | >= 6249 blocks/us | 6250 | 6250 | signoff_phy, signoff_top_final |
-| core_clk insertion (own, flat) | <= 595 ps | met | met | own checks |
-| core_clk skew across the hierarchy (own) | <= 100 ps | | 117.2 ps at SS (banks early) | own checks |
-| phy_clk insertion, skew (own) | <= 350 ps, <= 80 ps | met | | own checks |
-| Hold buffers (own) | <= 8% of cell area | 1.96% | 6.46% | own checks |
-| SLVT share | <= 35% | 2.8% | 4.5% | synthesis |
-| Static IR drop | 1.0% partition, 2.0% top | 0.17% | 1.89% VDD, 1.53% VSS | signoff_phy, signoff_top_final |
-| Partition utilization, channels (own) | 58%, <= 10 um | 58.1%, 5 um | | own checks |
-| Outline | about 3:1 | | 2.59:1 | top_grid_hold |
-| Cells after synthesis | 18,000 and 20,000 planned | 8,362 | 59,881 | signoff_phy, signoff_top_final |
-| DRC, LVS, routing | clean | clean | clean | signoff_phy, signoff_top_final |
-| Mutants caught (all, control) | >= 85%, >= 70% | pass, 2 survivors | 28/30, 18/20 | signoff_phy, signoff_top_final |
+| Setup slack, SS, 5% OCV, func and shift | >= 0 | +2.2 ps | +0.8 ps | release |
+| Hold slack, SS/TT/FF, both modes | >= 0 | +2.3 ps | +4.6 ps | release |
+| Flat timing across the hierarchy (own) | >= 0 | | -14.2 ps setup at SS func, one path; others met | release |
+| Group throughput (bench) | >= 6249 blocks/us | 6250 | 6250 | release |
+| core_clk insertion at partition flops (own) | <= 595 ps | | 511.9 ps at SS | release |
+| core_clk skew across the hierarchy (own) | <= 100 ps | | 73.6, 60.0, 52.2 ps at SS, TT, FF | release |
+| phy_clk insertion, skew (own) | <= 350 ps, <= 80 ps | 107.3 to 109.7 ps at SS, skew 2.4 ps at most | | release |
+| Hold buffers (own) | <= 8% of cell area | 370, 1.94% | 7,301, 5.15% | release |
+| SLVT share (own) | <= 35% | 1.2% | 7.5% | release |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | 0.13% | 1.99% VSS, 1.22% VDD; sum 2.12% | release |
+| Partition utilization, channels (own) | 58%, <= 10 um | 58.1%, 5.04 um | | release |
+| Outline (own) | about 3:1 | | 3.01:1 | release |
+| Die area | <= 3,100 um2, <= 59,500 um2 | 3,076.7 um2 | 59,379 um2 | release |
+| Cells after synthesis | 120,000 at the top | 8,357 | 59,753 | release |
+| M7 tracks kept for the chip (own) | a third | | none kept | m7_reservation |
+| DRC, LVS, routing | clean | clean | clean | release |
+| Equivalence, RTL, crossings | pass | pass | pass | release |
+| Mutants caught (all, control) | >= 85%, >= 70% | 28/30, 100% | 28/30, 18/20 | release |
+| Power (workload) | | 2.29 mW | 82.6 mW | release |
 
-Each figure names its record under `runs/`; "own checks" are the
-project's own scripts (`doc/signoff.rst`, `make own-checks`). Figures that
-rest on the banks' typical-only Liberty view are estimates.
+"Own" rows are the project's own scripts (`doc/signoff.rst`,
+`make own-checks`). Figures that rest on the banks' typical-only Liberty
+view are estimates. Each record is under `runs/`.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its
-budgets (`doc/plan.rst`), the review table (`doc/design_review.rst`), the
-protocol models (`doc/protocol_model.rst`, `make model`), RTL of every
-unit at full size, the self-checking testbench with its reference model,
-constraints by mode, synthesis, placement, clock trees, routing and GDS
-of both levels, the partition's views, and the partition's sign-off.
+Closed: the specification (`doc/interface.rst`, with every meeting point
+of requests and its covering run or "not covered by the bench"), the plan
+with its budgets and the 3:1 floorplan (`doc/plan.rst`), the review table
+(`doc/design_review.rst`, R1 to F6), the protocol models
+(`doc/protocol_model.rst`, `make model`), RTL of every unit at full size,
+the self-checking testbench with its reference model, constraints by
+mode, synthesis, scan, placement, clock trees, routing, the routed ECO
+and GDS of both levels, the hand-off views (`make views`), the hold-buffer
+report by cause (`runs/hold_buffers.rst`), the integration notes
+(`doc/integration.rst`) and CI, including the partition's equivalence.
 
-Open, each with its figure in `signoff/pending`: the top's shift-mode
-setup on the reset net to two partitions, one unbuffered ingress port,
-core_clk skew to three banks, flat hold at the partitions' FIFO pointer
-synchronizers in shift mode, the outline (2.59:1 against about 3:1), and
-the CI equivalence check of the placed partition, which ends undecided.
+Open, each in `signoff/pending`:
+
+- `fra_top:sdc:input_delay/shift`: the idle `phy_clk` pins in shift are
+  bounded at the reference register of `scan_clk`'s mean arrival, which
+  sign-off reads against the mean with its maximum above 0. The fix, to
+  define `phy_clkK` in shift and stop it at the partition pin, was not run.
+- `fra_top:levels:fra_phy`: the partition was rebuilt after its own
+  sign-off with the same DEF, LEF and Liberty but a new GDS file, which
+  its own run has not judged.
+- `own_flat_timing`: flat setup at SS misses by 14.2 ps at one partition
+  port path (`u_xbar.blk_data[65]` to `u_phy0/u_subst.answer_data[65]`),
+  which the top's sign-off through the partition's view passes at +0.8 ps.
+- `own_m7_stripes`: the chip's third of the M7 tracks is not kept. Routing
+  blockages on 36% of M7 cost 138 ps of setup and were taken out
+  (`runs/m7_reservation.rst`).
+
+Weaknesses found and left as they are:
+
+- Two mutants survive (28 of 30 caught at the top). In `fra_subst`, the
+  guard `open_count != '0` stuck at 1 matters only when an answer arrives
+  with no open top slot, which the top never sends: one answer per demand,
+  in order, and resets of at least their minimum length clear both sides
+  together. In `fra_calendar`, `running` stuck at 1 in `slot_start` only
+  acts in the restart window after a flush, where it writes entry 0 a
+  cycle early with the same value, so no port or register read differs;
+  the RTL assertion `own_write_to_free_entry` catches it, but mutants are
+  built without assertions.
+- The bench runs `test=workload,phy_clocks=8` on eight independent PHY
+  clocks over +/-100 ppm; the other runs keep two shared clocks.
+- The equivalence job takes the reference's unknowns as don't care; a
+  guard allows only the two FIFO reads past the last entry, which no
+  address reaches. A fault in the CRC was seen to end undecided after
+  5.8 minutes, which CI counts as a failure.
+- Lanes 0 and 7 place their logic toward the middle columns rather than
+  above their partitions (see the picture), and the ingress inputs carry
+  about 3,400 hold buffers, which the zero minimum input delay with 5%
+  derates on a 500 ps tree asks for.
+- The partition closes with 2.2 ps of setup and 2.3 ps of hold slack at
+  sign-off.
 
 ## Building
 
@@ -73,9 +119,14 @@ simulation and equivalence tools described in `tools/README.rst`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench, coverage and mutants of both levels, the partition through global placement with its checks and equivalence, and early sign-off of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on `fra_phy` and `fra_top`, and the own checks |
-| `make phy-gds`, `make top-gds` | one level to GDS, DEF and views |
-| `make own-checks` | the project's own sign-off scripts |
+| `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run` on `fra_phy` and `fra_top` (`SIGNOFF_ARGS=--record` records), the own checks and the hold-buffer report |
+| `make phy-gds`, `make top-gds` | one level to GDS and DEF |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, of both levels |
+| `make own-checks`, `make own-check-cases` | the project's own sign-off scripts, and their bad cases |
+| `make hold-report` | hold buffers by cause of both levels |
+| `make picture-top`, `make picture-phy` | the layout pictures |
 | `make model` | the protocol models |
 
-`build/` holds every result and is never committed.
+A level's flow starts again when the content of its inputs changes
+(netlist, constraints, settings, scripts, the partition's views), through
+a checksum stamp. `build/` holds every result and is never committed.
