@@ -94,6 +94,15 @@ read_sdc [need $constraints/fra_top_$mode.sdc]
 # own bounds are set again here on each PHY clock: one core_clk period,
 # with hold left to the synchronizers and the FIFO's valid flags. In shift
 # both sides run on scan_clk and are timed as one domain.
+if {$mode eq "shift"} {
+    # In test mode each partition's PHY mux passes its core_clk pin only, as
+    # the top's constraints say at the partition's phy_clk pin.
+    foreach lane {0 1 2 3 4 5 6 7} {
+        foreach pin [get_pins u_phy$lane/u_phy_clock_mux.u_mux/A1] {
+            set_sense -type clock -stop_propagation -clocks [get_clocks phy_clk$lane] $pin
+        }
+    }
+}
 if {$mode eq "func"} {
     # Each partition's PHY mux passes core_clk only in test mode, as its own
     # constraints say.

@@ -19,12 +19,18 @@ create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
 set_clock_uncertainty -setup 120.0 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks {core_clk reg_clk}]
-if {$sdc_mode ne "shift"} {
+foreach lane $lanes {
+    create_clock -name phy_clk$lane -period $phy_period [get_ports phy_clk$lane]
+}
+set_clock_uncertainty -setup 38.40 [get_clocks phy_clk*]
+set_clock_uncertainty -hold 8.0 [get_clocks phy_clk*]
+if {$sdc_mode eq "shift"} {
     foreach lane $lanes {
-        create_clock -name phy_clk$lane -period $phy_period [get_ports phy_clk$lane]
+        # In test mode each partition's PHY mux passes its core_clk pin, so
+        # phy_clkK clocks nothing, as core_clk and reg_clk stop at the root
+        # muxes. The partition's view does not show that mux.
+        set_sense -type clock -stop_propagation -clocks [get_clocks phy_clk$lane] [get_pins u_phy$lane/phy_clk]
     }
-    set_clock_uncertainty -setup 38.40 [get_clocks phy_clk*]
-    set_clock_uncertainty -hold 8.0 [get_clocks phy_clk*]
 }
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
@@ -171,10 +177,8 @@ if {$sdc_mode eq "func"} {
     set_output_delay {*}$outside -max 2000.0 [get_ports scan_out*]
     set_output_delay {*}$outside -add_delay -min 0.0 [get_ports scan_out*]
 }
-# In shift the partitions take their test clock from core_clk, so the
-# phy_clk pins carry nothing either.
 if {$sdc_mode eq "shift"} {
-    bound_idle_ports scan_clk [concat $ingress_inputs $register_inputs [get_ports pcs_ready*] [get_ports phy_clk*]] \
+    bound_idle_ports scan_clk [concat $ingress_inputs $register_inputs [get_ports pcs_ready*]] \
         [concat [get_ports ing_ready*] $register_outputs [get_ports phy_data*]]
 }
 

@@ -152,18 +152,16 @@ period_ns = 0.94118
 uncertainty_ns = [0.008, 0.02824]
 
 [[timing.clock]]
+name = ["phy_clk*"]
+modes = ["shift"]
+period_ns = 1.27987
+uncertainty_ns = [0.008, 0.0384]
+
+[[timing.clock]]
 name = ["reg_clk"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.12]
-
-# In shift the partitions take their test clock from core_clk, so the
-# phy_clk pins carry nothing; the constraints bound them as idle inputs at
-# the mean clock arrival, with no budget of their own.
-[[timing.port]]
-name = ["phy_clk*"]
-modes = ["shift"]
-input_ns = [0.0, 0.0]
 
 # In shift each partition's PHY side takes scan_clk through its own mux,
 # which its timing view shows as a clock at its phy_clk pin.
