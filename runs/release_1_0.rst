@@ -77,3 +77,9 @@ Open after this run, each in ``signoff/pending``: the top's shift-mode
 bound on the idle ``phy_clk`` pins, the levels check on the rebuilt
 partition GDS, flat setup at one partition port path, and the chip's M7
 tracks. Release 1.0 is therefore not signed off.
+
+After this run the partition's own sign-off was run again on its rebuilt
+GDS (SIGNOFF PASS, 28 checks, record included), and the top's constraints
+were changed to define ``phy_clkK`` in shift and stop it at the partition
+pin (cb8fd71), which CI's early sign-off passes. A whole top run on them
+had not ended when this record was written.

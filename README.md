@@ -71,13 +71,16 @@ report by cause (`runs/hold_buffers.rst`), the integration notes
 
 Open, each in `signoff/pending`:
 
-- `fra_top:sdc:input_delay/shift`: the idle `phy_clk` pins in shift are
+- `fra_top:sdc:input_delay/shift`: the idle `phy_clk` pins in shift were
   bounded at the reference register of `scan_clk`'s mean arrival, which
-  sign-off reads against the mean with its maximum above 0. The fix, to
-  define `phy_clkK` in shift and stop it at the partition pin, was not run.
+  sign-off read against the mean with its maximum above 0. The
+  constraints now define `phy_clkK` in shift and stop it at the partition
+  pin (commit `cb8fd71`); CI's early sign-off passes them, and no whole
+  run of the top has judged them yet.
 - `fra_top:levels:fra_phy`: the partition was rebuilt after its own
-  sign-off with the same DEF, LEF and Liberty but a new GDS file, which
-  its own run has not judged.
+  sign-off with the same DEF, LEF and Liberty but a new GDS file. Its own
+  run on that GDS has since passed (SIGNOFF PASS, 28 checks); no top run
+  has read it yet.
 - `own_flat_timing`: flat setup at SS misses by 14.2 ps at one partition
   port path (`u_xbar.blk_data[65]` to `u_phy0/u_subst.answer_data[65]`),
   which the top's sign-off through the partition's view passes at +0.8 ps.
