@@ -2,9 +2,9 @@
 # Insertion is the clock's arrival at each sink from its port, without the
 # timing derates, so that it is the tree's own delay at this corner. Skew is
 # the spread of insertion over the sinks that a limit names. core_clk is
-# held to 595 ps at the partitions' flops and to 100 ps of skew over the
-# top's registers, the banks and the partitions' flops together. Each
-# phy_clkK feeds one partition alone and is held to 350 ps and 80 ps there.
+# held to 595 ps and to 100 ps of skew over the top's registers, the banks
+# and the partitions' flops together. Each phy_clkK feeds one partition
+# alone and is held to 350 ps and 80 ps there.
 source $::env(FRA_ROOT)/checks/own_flat_load.tcl
 unset_timing_derate
 set failures 0
@@ -46,7 +46,7 @@ proc insertions {clock pins} {
     return $found
 }
 
-# One row of figures, and the least and most arrival with the latest sink
+# One row of figures, and the least and most arrival and the latest sink
 proc spread {clock group sinks} {
     global corner
     set sorted [lsort -real -index 1 $sinks]
@@ -55,7 +55,7 @@ proc spread {clock group sinks} {
     set mean [expr {[tcl::mathop::+ {*}[lmap item $sinks {lindex $item 1}]] / [llength $sinks]}]
     puts [format "%-9s %-6s %-22s %6d %9.1f %9.1f %9.1f %8.1f  %s" $clock $corner $group [llength $sinks] \
         $least $mean $most [expr {$most - $least}] [lindex $sorted end 0]]
-    list $least $most
+    list $least $most [lindex $sorted end 0]
 }
 
 puts [format "%-9s %-6s %-22s %6s %9s %9s %9s %8s  %s" clock corner sinks count "least ps" "mean ps" "most ps" \
@@ -99,14 +99,21 @@ if {![llength $top_sinks] || ![llength $partition_sinks] || ![llength $bank_sink
     fail "core_clk reaches [llength $top_sinks] top registers, [llength $bank_sinks] bank pins and\
         [llength $partition_sinks] partition flops"
 } else {
-    spread core_clk "top registers" $top_sinks
-    spread core_clk "bank clock pins" $bank_sinks
-    lassign [spread core_clk "partition flops" $partition_sinks] least most
+    set worst {}
+    foreach {group sinks} [list "top registers" $top_sinks "bank clock pins" $bank_sinks \
+        "partition flops" $partition_sinks] {
+        lassign [spread core_clk $group $sinks] least most latest
+        if {![llength $worst] || $most > [lindex $worst 1]} {
+            set worst [list $group $most $latest]
+        }
+    }
     lassign [spread core_clk "all" [concat $top_sinks $bank_sinks $partition_sinks]] all_least all_most
     set skew [expr {$all_most - $all_least}]
+    lassign $worst group most latest
+    puts [format "core_clk  %-6s worst insertion %.1f ps at %s (%s)" $corner $most $latest $group]
     if {$most > $core_insertion} {
-        fail [format "core_clk insertion %.1f ps at the partitions' flops at %s is over %.0f ps" \
-            $most $corner $core_insertion]
+        fail [format "core_clk insertion %.1f ps at %s (%s) at %s is over %.0f ps" \
+            $most $latest $group $corner $core_insertion]
     }
     if {$skew > $core_skew} {
         fail [format "core_clk skew %.1f ps across the hierarchy at %s is over %.0f ps" $skew $corner $core_skew]

@@ -150,9 +150,10 @@ names the reference register of each budget.
      - 1.0625 GHz
      - mean arrival at the top's 12,375 ``core_clk`` registers: 492.4 /
        353.7 / 275.1 ps
-     - partitions' flops at most 511.9 / 365.2 / 283.2 ps, skew over all
-       sinks 73.6 / 60.0 / 52.2 ps (banks 473.0 to 525.7 ps at SS)
-     - 595 ps at the partitions' flops, 100 ps skew
+     - every sink at most 525.7 / 379.5 / 296.9 ps (``wclk`` of
+       ``g_bank[4]``), partitions' flops at most 511.9 / 365.2 / 283.2 ps,
+       skew over all sinks 73.6 / 60.0 / 52.2 ps
+     - 595 ps at every sink, 100 ps skew
      - at most 496.9 / 353.6 / 273.8 ps, skew 117.2 / 88.3 / 76.7 ps
    * - ``phy_clkK``
      - 781.25 MHz, +/-100 ppm

@@ -68,11 +68,11 @@ Checks
        mode and corner met, hold at least 1.9 ps
    * - ``core_clk`` tree
      - ``own_clock_tree.tcl``
-     - insertion 595 ps at the partitions' flops, skew 100 ps over the
-       top's registers, the banks and the partitions' flops, at each corner
-     - ``own_clock_tree_late.tcl``
-     - PASS: insertion 511.9, 365.2 and 283.2 ps, skew 73.6, 60.0 and
-       52.2 ps at SS, TT and FF
+     - insertion 595 ps and skew 100 ps over the top's registers, the
+       banks and the partitions' flops, at each corner
+     - ``own_clock_tree_late.tcl``, ``own_clock_tree_bank_leaf.tcl``
+     - PASS: insertion 525.7, 379.5 and 296.9 ps (``wclk`` of
+       ``g_bank[4]``), skew 73.6, 60.0 and 52.2 ps at SS, TT and FF
    * - ``phy_clkK`` trees
      - ``own_clock_tree.tcl``
      - insertion 350 ps and skew 80 ps at partition K's flops, at each
@@ -178,8 +178,9 @@ Notes on each check:
   derates removed, so it is the tree's own delay at that corner. For
   ``core_clk`` the check prints the top's registers, the banks' ``rclk``
   and ``wclk`` pins and the partitions' flops as groups of their own, with
-  their least, mean and most arrival, holds the partitions' flops to the
-  insertion limit and takes the skew over all three groups together. Each
+  their least, mean and most arrival. It holds the latest sink of all
+  three groups to the insertion limit, names it, and takes the skew over
+  the three groups together. Each
   ``phy_clkK`` must reach the flops of exactly one partition and no top
   register, and every partition must be reached by exactly one PHY clock.
   ``reg_clk`` is printed for the port budgets, without a limit. At c3b9239
@@ -236,6 +237,10 @@ failures below were seen on the layouts of c3b9239 at commit ``705afea``.
    * - ``own_clock_tree_late.tcl``
      - ``core_clk`` 300 ps late at its port
      - insertion 796.9 ps at the partitions' flops, against 496.9 ps
+   * - ``own_clock_tree_bank_leaf.tcl``
+     - the clock buffer of ``g_bank[0]`` given 200 ps of delay
+     - insertion 655.2 ps at its ``wclk``, with the partitions' flops at
+       511.9 ps (release layouts of a56c77d)
    * - ``own_clock_tree_phy_leaf.tcl``
      - one leaf driver of ``phy_clk3`` given 300 ps of delay
      - ``phy_clk3`` insertion 378.6 ps and skew 267.0 ps, against 114.5 ps

@@ -36,7 +36,7 @@ test clock) names its reason in its commit.
 | Hold slack, SS/TT/FF, both modes | >= 0 | +2.3 ps | +4.6 ps | release |
 | Flat timing across the hierarchy (own) | >= 0 | | -14.2 ps setup at SS func, one path; others met | release |
 | Group throughput (bench) | >= 6249 blocks/us | 6250 | 6250 | release |
-| core_clk insertion at partition flops (own) | <= 595 ps | | 511.9 ps at SS | release |
+| core_clk insertion at every sink (own) | <= 595 ps | | 525.7 ps at SS, a bank's wclk | release |
 | core_clk skew across the hierarchy (own) | <= 100 ps | | 73.6, 60.0, 52.2 ps at SS, TT, FF | release |
 | phy_clk insertion, skew (own) | <= 350 ps, <= 80 ps | 107.3 to 109.7 ps at SS, skew 2.4 ps at most | | release |
 | Hold buffers (own) | <= 8% of cell area | 370, 1.94% | 7,301, 5.15% | release |
