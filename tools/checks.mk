@@ -165,6 +165,9 @@ own-check-cases: $(CELL_MODELS)
 		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_tree_late.tcl \
 		$(LAYOUT_SHELL) checks/own_clock_tree.tcl,own_clock_tree_late.tcl,FAIL: core_clk insertion)
 	$(call expect_failure,CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
+		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_tree_bank_leaf.tcl \
+		$(LAYOUT_SHELL) checks/own_clock_tree.tcl,own_clock_tree_bank_leaf.tcl,FAIL: core_clk insertion .*(bank clock pins))
+	$(call expect_failure,CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
 		TOP_SPEF=$(TOP_PARASITICS)/SS.spef PHY_SPEF=$(PHY_PARASITICS)/SS.spef EDIT=$(CASES)/own_clock_tree_phy_leaf.tcl \
 		$(LAYOUT_SHELL) checks/own_clock_tree.tcl,own_clock_tree_phy_leaf.tcl,FAIL: phy_clk3 skew)
 	$(call expect_failure,CONSTRAINTS=$(OWN_CONSTRAINTS) CORNER=slow MODE=func TOP_NETLIST=$(TOP_FINAL_NETLIST) PHY_NETLIST=$(PHY_FINAL_NETLIST) \
