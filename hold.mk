@@ -14,6 +14,10 @@ HOLD_COMMIT ?= $(shell git rev-parse --short HEAD)
 HOLD_CONSTRAINTS ?= $(HOLD_DIR)/constraints
 HOLD_CORNERS = SS:slow FF:fast
 HOLD_MODES = func shift
+# Paths in the checkout are written from its root, as the record is
+# committed and read on other machines.
+record_path = $(patsubst $(FRA_ROOT)/%,%,$(1))
+
 HOLD_TOP_VIEWS = slow {$(HOLD_PHY_VIEWS)/fra_phy_slow.lib $(MACRO_LIBS)} fast {$(HOLD_PHY_VIEWS)/fra_phy_fast.lib $(MACRO_LIBS)}
 
 .PHONY: hold-report hold-report-cases
@@ -66,8 +70,8 @@ hold-report:
 		echo ""; \
 		echo "The paths are timed at SS and FF in each mode with the mode's constraints of commit"; \
 		echo "$(HOLD_COMMIT), read after sign-off's parasitics of the same layout"; \
-		echo "($(HOLD_PHY_PARASITICS) and $(HOLD_TOP_PARASITICS)), with the"; \
-		echo "partition's views in $(HOLD_PHY_VIEWS)."; \
+		echo "($(call record_path,$(HOLD_PHY_PARASITICS)) and $(call record_path,$(HOLD_TOP_PARASITICS))), with the"; \
+		echo "partition's views in $(call record_path,$(HOLD_PHY_VIEWS))."; \
 		echo ""; \
 		cat $(HOLD_DIR)/fra_phy.rst $(HOLD_DIR)/fra_top.rst; \
 	} > $(HOLD_RECORD)

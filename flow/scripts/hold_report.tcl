@@ -642,6 +642,12 @@ if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
         return $rows
     }
 
+    # A layout in the checkout is named from its root, so that the record
+    # reads the same wherever it was made.
+    set layout $::env(DB)
+    if {[string first $::env(FRA_ROOT)/ $layout] == 0} {
+        set layout [string range $layout [string length $::env(FRA_ROOT)/] end]
+    }
     set out [open $::env(REPORT) w]
     set title "$level"
     puts $out $title
@@ -649,7 +655,7 @@ if {[info exists ::env(REPORT)] && $::env(REPORT) ne ""} {
     puts $out ""
     set buffer_count [tcl::mathop::+ {*}[dict values $count]]
     puts $out [format "%s has %d hold buffers of %.1f um2 against %.1f um2 of standard cells, %.2f%% of the 8%% allowance. The layout is %s." \
-        $level $buffer_count $total $cell_area [expr {100 * $total / $cell_area}] $::env(DB)]
+        $level $buffer_count $total $cell_area [expr {100 * $total / $cell_area}] $layout]
     puts $out ""
     set rows {}
     foreach class $classes {
