@@ -11,8 +11,11 @@ read_spef $::env(SPEF)
 set sdc_timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-# The chip derates the view, so it carries no derate of its own.
-unset_timing_derate
+# The derates stay. The model then takes them into its setup and hold arcs
+# only, whose internal data and clock paths the chip's derate cannot reach,
+# and leaves its delay arcs as they are, which the chip derates itself.
+# Without them, every core-side input read 14 to 16 ps better than flat
+# timing.
 # A load set after the parasitics is timed wrongly until they are read again.
 read_spef $::env(SPEF)
 
