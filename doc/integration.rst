@@ -438,8 +438,10 @@ top cell and size against the LEF). ``VIEWS_PHY_DB``, ``VIEWS_TOP_DB`` and
        their reference registers
 
 The timing views are extracted from the functional constraints without
-port drivers and without derates, since the chip applies its own. Shift
-mode has no timing view, only its constraints. The top is signed off with
+port drivers and with the 5% OCV derates. The model takes the derates into
+its setup and hold arcs only, whose internal paths the chip cannot derate,
+and leaves its delay arcs underated, since the chip derates those itself.
+Shift mode has no timing view, only its constraints. The top is signed off with
 5% OCV at SS and FF.
 
 .. list-table::
