@@ -545,6 +545,14 @@ nor written. After reset every client is
 disabled and every slot has no client, so the PHY outputs carry OVERHEAD
 and IDLE blocks.
 
+In ``core_clk`` cycles counted from the cycle in which the top's decode
+register holds an access (cycle 0), the register port takes the answer
+and starts its acknowledge in cycle 1 for a top register and in cycle 6
+for a forwarded access. The forwarded access leaves on ``cfg_valid`` in
+cycle 1 and the partition's ``cfg_ack`` comes in cycle 3. The top holds
+the answer in the partition's column in cycle 4, and after the select
+over the eight columns in cycle 5.
+
 Writes to ``CLIENT_CFG`` change ``lane``, ``base`` and ``size`` only when
 the client is disabled before the write. A write that enables a disabled
 client empties its queue and sets its credit to 0. A write with the enable

@@ -387,6 +387,14 @@ has no transport register, and the 10-cycle bound leaves room for one. The middl
 every lane's demand and crossbar bus meet, are the congestion risk; the
 height lost there is 4.8 um of 73.4.
 
+The configuration read return also crosses the strip, from each column's
+capture of its partition's answer to the register front end at the north
+centre. It has a register stage of its own after the select over the
+columns. Without it, the layout that kept a third of the M7 tracks for
+the chip missed setup at SS by 138 ps on this return. A register access
+to a partition therefore takes one core cycle more, which the register
+handshake absorbs.
+
 Partitions route M1 to M5 and have their power pins on M5. The top
 routes M1 to M7 with a third of the M7 tracks held back for the chip's
 port-to-port routes, and carries power on M8 and M9.

@@ -86,6 +86,8 @@ module fra_config (
   logic [7:0][31:0]  cfg_rdata_capture;
   logic              partition_answered;
   logic [31:0]       partition_rdata;
+  logic              partition_answered_stage;
+  logic [31:0]       partition_rdata_stage;
 
   // ADDRESS DECODE
   assign address_counter = access_address[15:5] == '0 && access_address[4:3] != 2'd0;
@@ -324,16 +326,32 @@ module fra_config (
     end
   end
 
+  // ANSWER STAGE
+  // The selected answer is registered before it loads access_rdata and
+  // access_done, because the eight columns span the whole width of the top
+  // and their select and OR need a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      partition_answered_stage <= 1'b0;
+    end else begin
+      partition_answered_stage <= partition_answered;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partition_rdata_stage <= partition_rdata;
+  end
+
   // ACCESS SEQUENCE
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      access_done <= (decoded && !forward) || (waiting && partition_answered);
+      access_done <= (decoded && !forward) || (waiting && partition_answered_stage);
       if (decoded && forward) begin
         waiting <= 1'b1;
-      end else if (partition_answered) begin
+      end else if (partition_answered_stage) begin
         waiting <= 1'b0;
       end
     end
@@ -343,7 +361,7 @@ module fra_config (
     if (decoded) begin
       access_rdata <= read_value;
     end else if (waiting) begin
-      access_rdata <= partition_rdata;
+      access_rdata <= partition_rdata_stage;
     end
   end
 
@@ -354,5 +372,11 @@ module fra_config (
     decoded |-> $onehot0(select_client));
   partition_answers : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $past(cfg_valid != '0, 3) |-> partition_answered);
+  answer_while_waiting : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    partition_answered_stage |-> waiting);
+  partition_done : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    $past(cfg_valid != '0, 5) |-> access_done);
+  done_once : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    access_done |=> !access_done);
 
 endmodule
