@@ -207,6 +207,16 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+# SUPPLY BUMPS
+# The bump pattern follows the top's die. make bumps writes it into the
+# sign-off configuration, and make signoff checks it there.
+BUMPS_DIR = build/bumps
+.PHONY: bumps bumps-check
+bumps bumps-check:
+	mkdir -p $(BUMPS_DIR)
+	DB=$(TOP_RESULTS)/2_floorplan.odb $(LAYOUT_SHELL) flow/scripts/bumps_top.tcl > $(BUMPS_DIR)/bumps.txt
+	python3 flow/scripts/update_bumps.py $(if $(filter bumps,$@),write,check) $(BUMPS_DIR)/bumps.txt signoff/fra_top.toml
+
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first, the hand-off
 # views, then the sign-off command on each level, the project's own checks
@@ -218,6 +228,7 @@ signoff:
 	$(MAKE) phy-gds
 	$(MAKE) top-gds
 	failed=""; \
+	$(MAKE) bumps-check || failed="$$failed bumps"; \
 	$(MAKE) views-top || failed="$$failed views"; \
 	signoff run signoff/fra_phy.toml $(SIGNOFF_ARGS) || failed="$$failed fra_phy"; \
 	signoff run signoff/fra_top.toml $(SIGNOFF_ARGS) || failed="$$failed fra_top"; \

@@ -26,3 +26,11 @@ picture-top:
 
 picture-phy:
 	$(call draw_picture,$(PICTURE_PHY_DEF),$(PICTURE_PHY_LEFS),$(PICTURE_DIR)/fra_phy_final.png,420)
+
+# Static drop of both rails from the top's sign-off run, with its bumps
+IR_MAP_DIR ?= $(SIGNOFF_OUT)/fra_top/ir
+IR_MAP_DEF ?= $(SIGNOFF_OUT)/fra_top/layout/final.def
+.PHONY: ir-map
+ir-map:
+	@test -s $(IR_MAP_DIR)/VSS.voltage.csv || { echo "ir-map: no voltages in $(IR_MAP_DIR)"; exit 1; }
+	python3 flow/scripts/ir_map.py $(IR_MAP_DIR) signoff/fra_top.toml $(PICTURE_DIR)/ir_map_top.png --def $(IR_MAP_DEF)

@@ -319,13 +319,31 @@ Power
        height, one pair every 5.4 um (21 of each), which the top's M6 and
        M8 straps cross
 
-The top is fed at bumps on M9 on a 50 um grid on each rail, with ``VSS``
-offset by 25 um in both directions from ``VDD``. Each bump lands on the M9
-strap of its net nearest its centre and feeds it at one point. The sign-off
-configuration of the top lists the points for the 3:1 outline, 27 on
-``VDD`` and 24 on ``VSS`` (``flow/scripts/bumps_top.tcl`` prints them
-from the final database). The chip must place its bumps at these points,
-or the drop figures below no longer hold.
+The top is fed at bumps on M9 on a 50 um grid on each rail. Both rails
+share nine columns, centred on the die, and their rows alternate 25 um
+apart, so that both ends of the strip and its whole height have bumps of
+each rail. Each bump lands on the M9 strap of its net nearest its centre
+and feeds it at one point, which the table gives. ``make bumps`` writes
+them from the die into the sign-off configuration of the top
+(``flow/scripts/bumps_top.tcl``), and ``make signoff`` fails if the two
+differ. The chip must place its bumps at these points, or the drop figures
+below no longer hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - x of the fed strap (um)
+     - y (um)
+   * - ``VDD``
+     - 27
+     - 9.08, 63.08, 111.08, 159.08, 213.08, 261.08, 309.08, 363.08, 411.08
+     - 7.7, 57.7, 107.7
+   * - ``VSS``
+     - 27
+     - 12.08, 60.08, 114.08, 162.08, 210.08, 264.08, 312.08, 360.08, 414.08
+     - 32.7, 82.7, 132.7
 
 The static IR drop is budgeted at 1.0% inside a partition and 2.0% at the
 top, 3% in all, since a partition cell sees both. Each bank counts 2.0 mW.

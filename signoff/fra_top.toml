@@ -24,65 +24,68 @@ lef = "build/views/fra_phy/fra_phy.lef"
 gds = "build/flow/fra_phy/results/asap7/fra_phy/base/6_final.gds"
 lib = { slow = "build/views/fra_phy/fra_phy_slow.lib", typical = "build/views/fra_phy/fra_phy_typical.lib", fast = "build/views/fra_phy/fra_phy_fast.lib" }
 
-# Bumps on M9 every 50 um on each rail, VSS half a step from VDD, each
-# feeding the strap under its centre at one point
-# (flow/scripts/bumps_top.tcl prints them)
 [power]
+# BUMPS, written by make bumps from flow/scripts/bumps_top.tcl
+# 9 columns from x = 11.46 um, 6 rows from y = 7.70 um, on a 422.93 x 140.40 um die
 sources.VDD = [
-    ["M9", 9.080, 12.500],
-    ["M9", 9.080, 62.500],
-    ["M9", 9.080, 112.500],
-    ["M9", 57.080, 12.500],
-    ["M9", 57.080, 62.500],
-    ["M9", 57.080, 112.500],
-    ["M9", 111.080, 12.500],
-    ["M9", 111.080, 62.500],
-    ["M9", 111.080, 112.500],
-    ["M9", 159.080, 12.500],
-    ["M9", 159.080, 62.500],
-    ["M9", 159.080, 112.500],
-    ["M9", 207.080, 12.500],
-    ["M9", 207.080, 62.500],
-    ["M9", 207.080, 112.500],
-    ["M9", 261.080, 12.500],
-    ["M9", 261.080, 62.500],
-    ["M9", 261.080, 112.500],
-    ["M9", 309.080, 12.500],
-    ["M9", 309.080, 62.500],
-    ["M9", 309.080, 112.500],
-    ["M9", 357.080, 12.500],
-    ["M9", 357.080, 62.500],
-    ["M9", 357.080, 112.500],
-    ["M9", 411.080, 12.500],
-    ["M9", 411.080, 62.500],
-    ["M9", 411.080, 112.500],
+    ["M9", 9.080, 7.700],
+    ["M9", 9.080, 57.700],
+    ["M9", 9.080, 107.700],
+    ["M9", 63.080, 7.700],
+    ["M9", 63.080, 57.700],
+    ["M9", 63.080, 107.700],
+    ["M9", 111.080, 7.700],
+    ["M9", 111.080, 57.700],
+    ["M9", 111.080, 107.700],
+    ["M9", 159.080, 7.700],
+    ["M9", 159.080, 57.700],
+    ["M9", 159.080, 107.700],
+    ["M9", 213.080, 7.700],
+    ["M9", 213.080, 57.700],
+    ["M9", 213.080, 107.700],
+    ["M9", 261.080, 7.700],
+    ["M9", 261.080, 57.700],
+    ["M9", 261.080, 107.700],
+    ["M9", 309.080, 7.700],
+    ["M9", 309.080, 57.700],
+    ["M9", 309.080, 107.700],
+    ["M9", 363.080, 7.700],
+    ["M9", 363.080, 57.700],
+    ["M9", 363.080, 107.700],
+    ["M9", 411.080, 7.700],
+    ["M9", 411.080, 57.700],
+    ["M9", 411.080, 107.700],
 ]
 sources.VSS = [
-    ["M9", 30.080, 37.500],
-    ["M9", 30.080, 87.500],
-    ["M9", 30.080, 137.500],
-    ["M9", 78.080, 37.500],
-    ["M9", 78.080, 87.500],
-    ["M9", 78.080, 137.500],
-    ["M9", 132.080, 37.500],
-    ["M9", 132.080, 87.500],
-    ["M9", 132.080, 137.500],
-    ["M9", 180.080, 37.500],
-    ["M9", 180.080, 87.500],
-    ["M9", 180.080, 137.500],
-    ["M9", 228.080, 37.500],
-    ["M9", 228.080, 87.500],
-    ["M9", 228.080, 137.500],
-    ["M9", 282.080, 37.500],
-    ["M9", 282.080, 87.500],
-    ["M9", 282.080, 137.500],
-    ["M9", 330.080, 37.500],
-    ["M9", 330.080, 87.500],
-    ["M9", 330.080, 137.500],
-    ["M9", 378.080, 37.500],
-    ["M9", 378.080, 87.500],
-    ["M9", 378.080, 137.500],
+    ["M9", 12.080, 32.700],
+    ["M9", 12.080, 82.700],
+    ["M9", 12.080, 132.700],
+    ["M9", 60.080, 32.700],
+    ["M9", 60.080, 82.700],
+    ["M9", 60.080, 132.700],
+    ["M9", 114.080, 32.700],
+    ["M9", 114.080, 82.700],
+    ["M9", 114.080, 132.700],
+    ["M9", 162.080, 32.700],
+    ["M9", 162.080, 82.700],
+    ["M9", 162.080, 132.700],
+    ["M9", 210.080, 32.700],
+    ["M9", 210.080, 82.700],
+    ["M9", 210.080, 132.700],
+    ["M9", 264.080, 32.700],
+    ["M9", 264.080, 82.700],
+    ["M9", 264.080, 132.700],
+    ["M9", 312.080, 32.700],
+    ["M9", 312.080, 82.700],
+    ["M9", 312.080, 132.700],
+    ["M9", 360.080, 32.700],
+    ["M9", 360.080, 82.700],
+    ["M9", 360.080, 132.700],
+    ["M9", 414.080, 32.700],
+    ["M9", 414.080, 82.700],
+    ["M9", 414.080, 132.700],
 ]
+# END OF BUMPS
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

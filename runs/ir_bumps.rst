@@ -1,0 +1,53 @@
+Bump pattern of the top
+=======================
+
+A clean sign-off of dd5c670 failed the top's static drop on ``VSS``:
+
+.. code-block:: text
+
+   fail drop/VSS: 2.1157 % (at most 2), 14.8 mV at u_queue.g_bank[7].u_bank.u_macro (410.908, 105.456)
+
+The bump points of that configuration left the east end without a ``VSS``
+feed. ``VDD`` had a column at x = 411 um, but the last ``VSS`` column was
+at x = 378 um, so bank 7 drew its current over 35 um of M9 and M8. The
+``VSS`` rows also sat at 37.5, 87.5 and 137.5 um on a 140.4 um die, with
+no row near the south edge.
+
+The pattern is now planned from the die by ``flow/scripts/bumps_top.tcl``
+and written into the sign-off configuration by ``make bumps``. Each rail
+keeps its 50 um grid, but the two rails share nine columns, centred on the
+die, and alternate by row 25 um apart. Both ends and the whole height then
+have bumps of each rail, 27 on each. ``make signoff`` checks that the
+configuration holds the pattern of the die it signs off (a stale copy
+fails with ``the bumps in signoff/fra_top.toml are not those of the die``).
+
+The straps and via stacks into the banks' supply pins were read in the
+grid script. Each bank's M4 rails are crossed by its own M5 straps every
+0.384 um, stacked to every M6 and M8 strap above the bank, so the drop at
+a bank is set by its distance to the bumps and not by its own stack.
+
+Both figures are from ``signoff run signoff/fra_top.toml --only ir`` on
+the same routed top of the release run (a56c77d), with the old and the new
+points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - old points (24 ``VSS``, 27 ``VDD``)
+     - new points (27 and 27)
+   * - ``VSS``
+     - 2.116%, 14.8 mV at bank 7
+     - 1.372%, 9.6 mV at bank 4
+   * - ``VDD``
+     - 1.269%, 8.9 mV at bank 1
+     - 1.287%, 9.0 mV at bank 3
+
+The maps show the worst drop at each cell pin, ``VDD`` above and ``VSS``
+below, from blue at 0 to red at 14 mV (the top's 2.0% share), with the
+bumps as black squares. They are drawn by ``flow/scripts/ir_map.py``
+(``make ir-map``) from the two runs' voltage files.
+
+.. image:: ir_map_before.png
+
+.. image:: ir_map_after.png
