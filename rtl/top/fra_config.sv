@@ -301,16 +301,18 @@ module fra_config (
       cfg_ack_capture <= '0;
       part_ready_capture <= '0;
     end else begin
-      cfg_ack_capture <= cfg_ack;
+      cfg_ack_capture <= cfg_ack & select_partition;
       part_ready_capture <= part_ready;
       cfg_valid <= {8{decoded}} & select_partition & part_ready_capture;
     end
   end
 
-  // The request fields follow the held access, qualified by cfg_valid.
+  // The request fields follow the held access, qualified by cfg_valid. Each
+  // column captures only the selected partition's answer, so that the read
+  // select stays in the column and only the OR below crosses the width.
   always_ff @(posedge clk) begin
-    cfg_rdata_capture <= cfg_rdata;
     for (int k = 0; k < 8; k++) begin
+      cfg_rdata_capture[k] <= {32{select_partition[k]}} & cfg_rdata[k];
       cfg_write[k] <= operation_write;
       cfg_addr[k] <= access_address[5:0];
       cfg_wdata[k] <= access_wdata;
@@ -321,8 +323,8 @@ module fra_config (
     partition_answered = 1'b0;
     partition_rdata = '0;
     for (int k = 0; k < 8; k++) begin
-      partition_answered = partition_answered | (select_partition[k] & cfg_ack_capture[k]);
-      partition_rdata = partition_rdata | ({32{select_partition[k]}} & cfg_rdata_capture[k]);
+      partition_answered = partition_answered | cfg_ack_capture[k];
+      partition_rdata = partition_rdata | cfg_rdata_capture[k];
     end
   end
 
