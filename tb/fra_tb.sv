@@ -456,6 +456,10 @@ module fra_tb;
     end else begin
       core_reset_cycles = 0;
       core_cycles_since_release++;
+      // the synchronizer holds the lanes in reset through the second edge after the pin rises
+      if (ready_expected && core_cycles_since_release <= 3 && ing_ready != '0)
+        sb.fail($sformatf("ing_ready %b in cycle %0d after the core reset ended", ing_ready,
+                          core_cycles_since_release));
       if (ready_expected && core_cycles_since_release == 9 && ing_ready != '1)
         sb.fail($sformatf("ing_ready %b 8 cycles after the core reset ended", ing_ready));
     end
@@ -529,6 +533,16 @@ module fra_tb;
 
   task automatic reg_read(input bit [15:0] address, output bit [31:0] data);
     reg_access(0, address, data, data);
+  endtask
+
+  task automatic wait_part_ready(int k);
+    bit [31:0] value;
+    for (int i = 0; i < 20; i++) begin
+      reg_read(part_status_address(k), value);
+      if (value[0])
+        return;
+    end
+    sb.fail($sformatf("PART_STATUS[%0d] still 0 after 20 reads", k));
   endtask
 
   task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected, input string what);
@@ -1484,6 +1498,22 @@ module fra_tb;
       sb.fail($sformatf("SCRATCH 0x%08h after a register port reset", value));
     reg_expect(ID, 32'h46524131, "ID after a register port reset");
     #(1000.0);
+
+    // core alone under traffic, with a write to partition 0 in flight as the pin falls
+    // The write is lost, whether the partition carried it out before the reset (delay 10) or the top
+    // answered it after (delay 2). The checks read only once the partition is ready again, because
+    // until then the top answers 0.
+    for (int i = 0; i < 2; i++) begin
+      core_reset_after_request = 1;
+      core_reset_delay = (i == 0) ? 10 : 2;
+      start_core_reset(24);
+      reg_write(calendar_address(0, 1, 8 + i), 32'h20 | 32'(1 + i));
+      wait (!core_reset_busy);
+      reg_expect(calendar_address(0, 0, 0), 32'h0, "CAL_A in the first access after a core reset");
+      wait_part_ready(0);
+      reg_expect(calendar_address(0, 1, 8 + i), 32'h0, "CAL_B written as a core reset began");
+      reg_expect(calendar_address(0, 0, 0), 32'h0, "CAL_A after a core reset under traffic");
+    end
 
     // core alone; a block and a request wait through it, and more come in the first cycle after it
     stop_sources_now();
