@@ -90,15 +90,34 @@ Open, each in `signoff/pending`:
 
 Weaknesses found and left as they are:
 
-- Two mutants survive (28 of 30 caught at the top). In `fra_subst`, the
-  guard `open_count != '0` stuck at 1 matters only when an answer arrives
-  with no open top slot, which the top never sends: one answer per demand,
-  in order, and resets of at least their minimum length clear both sides
-  together. In `fra_calendar`, `running` stuck at 1 in `slot_start` only
-  acts in the restart window after a flush, where it writes entry 0 a
-  cycle early with the same value, so no port or register read differs;
-  the RTL assertion `own_write_to_free_entry` catches it, but mutants are
-  built without assertions.
+- Two mutants survive in the partition's draw (28 of 30 caught). In
+  `fra_subst`, the guard `open_count != '0` stuck at 1 matters only when
+  an answer arrives with no open top slot, which the top never sends: one
+  answer per demand, in order, and resets of at least their minimum length
+  clear both sides together. In `fra_calendar`, `running` stuck at 1 in
+  `slot_start` only acts in the restart window after a flush, where it
+  writes entry 0 a cycle early with the same value, so no port or register
+  read differs; the RTL assertion `own_write_to_free_entry` catches it,
+  but mutants are built without assertions.
+- Four survive in the top's draw (28 of 30 and 18 of 20 caught). Three add
+  reads to a bank: `read_enable` stuck at 1 at bank 3, and two faults of
+  `read_enable_next` in `fra_queue` that read bank 5 whenever client 11
+  steps and bank 4 in every cycle. The crossbar takes a bank's data only
+  for a block that the credit step sent, and that step read the same
+  address with the enable high two edges before, so the extra reads change
+  only data that no output uses. With each of them applied, every run gave
+  a trace of all ports equal to the RTL's. The RTL assertion
+  `no_read_write_collision` catches the two in `fra_queue`.
+- The fourth reads the first flop of the core reset synchronizer in
+  `u_phy0`, so that partition enters and leaves the core reset one cycle
+  earlier, together with the top. In the port traces its output sent one
+  block fewer before LOCAL_FAULT, or restarted one PHY cycle earlier, and
+  the rest of the stream followed shifted by that cycle. Both are within
+  the reset rules, because a block sent within 4 cycles of the pin may be
+  lost and no earliest restart is given, and a single flop's metastability
+  does not show in simulation. `test=resets` resets the core alone under
+  traffic with a partition write in flight and checks the ports in the
+  first cycles after the reset, and it passes with this mutant.
 - The bench runs `test=workload,phy_clocks=8` on eight independent PHY
   clocks over +/-100 ppm; the other runs keep two shared clocks.
 - The equivalence job takes the reference's unknowns as don't care; a
