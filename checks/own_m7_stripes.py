@@ -57,7 +57,26 @@ def m7_shapes(text):
     return shapes
 
 
-def main(path, stripe_file=None):
+def abstract_obstructions(path):
+    """x ranges of the M7 obstruction in the OBS section of an abstract"""
+    with open(path) as file:
+        text = file.read()
+    match = re.search(r"^  OBS\b(.*?)^  END\b", text, re.S | re.M)
+    if not match:
+        return None
+    ranges = []
+    layer = None
+    for line in match.group(1).splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer == "M7":
+            x1, _, x2, _ = (float(value) for value in words[1:5])
+            ranges.append((min(x1, x2), max(x1, x2)))
+    return ranges
+
+
+def main(path, stripe_file=None, abstract=None):
     text, units, die = read_def(path)
     if stripe_file:
         with open(stripe_file) as file:
@@ -83,12 +102,30 @@ def main(path, stripe_file=None):
     if hits:
         print("FAIL: %d M7 wires or via pads lie in the stripes, such as x %.3f to %.3f um" % (len(hits), *hits[0]))
         status = 1
+    if abstract:
+        obstructions = abstract_obstructions(abstract)
+        if not obstructions:
+            print("FAIL: no M7 obstruction in the abstract %s" % abstract)
+            status = 1
+        else:
+            covered = sum(high - low for low, high in obstructions)
+            closed = [(low, high) for low, high in stripes
+                      if any(x1 < high / units - 1e-3 and x2 > low / units + 1e-3 for x1, x2 in obstructions)]
+            print("abstract: M7 obstructed over %.1f%% of the width" % (100 * covered / (width / units)))
+            if closed:
+                print("FAIL: the abstract obstructs %d of the stripes, such as x %.3f to %.3f um" %
+                      (len(closed), closed[0][0] / units, closed[0][1] / units))
+                status = 1
+            if covered + share * width / units < width / units - 0.01:
+                print("FAIL: the abstract leaves M7 open outside the stripes")
+                status = 1
     if status == 0:
-        print("PASS: the M7 stripes kept for the chip take a third of the width and hold no wire of the top")
+        print("PASS: the M7 stripes kept for the chip take a third of the width, hold no wire of the top"
+              + (" and are open in the abstract" if abstract else ""))
     return status
 
 
 if __name__ == "__main__":
     # The flow's final DEF drops routing blockages, so the stripes can come
     # from the database instead (checks/own_m7_stripes.tcl).
-    sys.exit(main(sys.argv[1], sys.argv[2] if len(sys.argv) > 2 else None))
+    sys.exit(main(sys.argv[1], sys.argv[2] if len(sys.argv) > 2 else None, sys.argv[3] if len(sys.argv) > 3 else None))
