@@ -24,6 +24,7 @@ PHY_LAYOUT ?= $(PHY_RESULTS)/6_final.odb
 TOP_LAYOUT ?= $(TOP_ECO)/6_final.odb
 PHY_REPORT ?= $(SIGNOFF_OUT)/fra_phy/report.json
 TOP_REPORT ?= $(SIGNOFF_OUT)/fra_top/report.json
+TOP_ABSTRACT ?= $(FRA_ROOT)/build/views/fra_top/fra_top.lef
 # The constraints of the layouts' commit, where older layouts are checked
 OWN_CONSTRAINTS ?= $(FRA_ROOT)/constraints
 OWN_CHECKS = own-flat-timing own-clock-tree own-clock-slew own-hold-budget own-floorplan own-m7 own-ir own-reset own-scan
@@ -110,7 +111,7 @@ TOP_FINAL_DEF ?= $(TOP_ECO)/6_final.def
 own-m7:
 	mkdir -p $(OWN_DIR)
 	DB=$(TOP_LAYOUT) STRIPES=$(OWN_DIR)/m7_stripes.txt $(LAYOUT_SHELL) checks/own_m7_stripes.tcl > $(OWN_DIR)/m7_stripes.log 2>&1
-	python3 checks/own_m7_stripes.py $(TOP_FINAL_DEF) $(OWN_DIR)/m7_stripes.txt
+	python3 checks/own_m7_stripes.py $(TOP_FINAL_DEF) $(OWN_DIR)/m7_stripes.txt $(TOP_ABSTRACT)
 
 own-ir:
 	PHY_REPORT=$(PHY_REPORT) TOP_REPORT=$(TOP_REPORT) tclsh checks/own_ir_sum.tcl
@@ -188,6 +189,7 @@ own-check-cases: $(CELL_MODELS)
 	$(call expect_failure,LEVEL=fra_top DB=$(TOP_LAYOUT) EDIT=$(CASES)/own_floorplan_wide.tcl \
 		$(LAYOUT_SHELL) checks/own_floorplan_targets.tcl,own_floorplan_wide.tcl,FAIL: fra_top aspect)
 	$(call expect_failure,python3 checks/own_m7_stripes.py $(CASES)/own_m7_stripes_wire.def,own_m7_stripes_wire.def,FAIL: 1 M7 wires)
+	$(call expect_failure,python3 checks/own_m7_stripes.py $(CASES)/own_m7_abstract_closed.def "" $(CASES)/own_m7_abstract_closed.lef,own_m7_abstract_closed.lef,FAIL: the abstract obstructs)
 	$(call expect_failure,PHY_REPORT=$(CASES)/own_ir_partition.json TOP_REPORT=$(CASES)/own_ir_top.json \
 		tclsh checks/own_ir_sum.tcl,own_ir_partition.json,FAIL: the drop on VDD)
 	$(call expect_failure,$(SIMULATE) --top own_reset_tb $(FRA_ROOT)/checks/own_reset_tb.sv $(TOP_FINAL_NETLIST) \
