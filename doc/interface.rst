@@ -904,7 +904,9 @@ Resets against transfers
      - A write is lost, whether it was carried out before the reset or
        answered by the top after it, since ``part_ready`` is then low. A
        read gives the value before the reset or 0.
-     - not covered by the bench
+     - ``test=resets`` (writes to partition 0 carried out before the
+       reset and answered after it, both lost); reads not covered by the
+       bench
    * - ``core_rst_n`` during a FIFO pointer crossing
      - See Resets. LOCAL_FAULT, then OVERHEAD index 0 with no entry from
        before the reset.
