@@ -6,8 +6,8 @@ chip's port-to-port routes. Until now the top only gave the global router
 half of M7's capacity, which holds no track: the detailed router may use
 any of them, and the abstract obstructs M7 over the whole outline.
 
-Attempt
--------
+First attempt
+-------------
 
 A hook before global routing placed routing blockages on M7 over the full
 height, in the gaps between the supply stacks, whose pads reach M7 above
@@ -49,11 +49,63 @@ nets, each strung with several repair buffers whose wires run at slews of
 the router's vertical tracks above M5 were too few for the nets that cross
 the strip and the row.
 
-Outcome
--------
+The stripes were taken out again, and the layout kept M7 open to the
+top's router.
 
-The stripes were taken out again, and the layout keeps M7 open to the
-top's router. The own check stays, and fails on the layout without
-stripes; the item is listed in the pending list. A second attempt would
-plan the stripes together with the long nets (their layers, and the
-partition and bank pin plans) rather than add them at global routing.
+Second attempt
+--------------
+
+Two causes of the first attempt's miss were read from its run. The hook
+placed the blockages, but the global router also kept its halved M7
+capacity from the layout without stripes, so it saw about a third of M7's
+tracks. And the configuration read return crossed the whole width in one
+core_clk cycle: ``select_partition`` fanned out to the eight columns'
+captured answers and their AND-OR came back to ``access_rdata``.
+
+The second attempt keeps the same stripes (``flow/scripts/m7_stripes_top.tcl``,
+sourced with the routing layers) and gives M7 the usual 0.15 adjustment.
+The RTL registers the partition answer once before it loads
+``access_rdata`` (a partition register access takes one more core_clk
+cycle, which the register handshake absorbs), and each column captures
+only the selected partition's answer, so only an OR of eight crosses the
+width. The specification, the plan and the assertions follow the change,
+and the bench passes unchanged.
+
+A placement trial with each lane's registers pinned over its column was
+judged at global route on the way (runs record "Lane registers over their
+columns") and not kept.
+
+The table reads each layout's global routes at SS in func. The columns
+after the first also use the partition's views with their derates, which
+the release layout did not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, at global route (SS, func)
+     - no stripes, M7 halved (release)
+     - stripes, M7 at 0.15, lane bands
+     - stripes, M7 at 0.15
+     - stripes, M7 at 0.15, staged read
+   * - worst setup
+     - -164.4 ps
+     - -344.5 ps
+     - -252.1 ps
+     - -179.1 ps
+   * - failing endpoints
+     - 802
+     - 1,327
+     - 714
+     - 939
+
+The last layout's routed repair ended at +1.6 ps of setup and +10.0 ps of
+hold. Sign-off's timing groups on it (``--only slack,clocks,electrical,...``)
+gave +9.5 ps of setup at SS in func, against +0.8 ps for the release
+layout without stripes, but two faults that the stripes did not cause:
+hold at FF of -1.6 ps on the eight ``pcs_readyK`` inputs into the
+partitions, which the flow's two-mode constraints never timed, and six
+pins over their slew and load limits on scan-out links that the clock-tree
+stage's scan order had left 177 to 368 um long without buffers, which
+the routed repair did not reach. Both are fixed in the flow (c148192).
+The abstract now obstructs M7 outside the stripes only, and the M7 check
+reads it as well as the layout.
