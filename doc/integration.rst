@@ -380,43 +380,22 @@ M7 tracks for the chip
 ----------------------
 
 The plan keeps a third of the M7 tracks over the block for the chip's
-port-to-port routes. The top routes M2 to M7, carries no supply strap on
-M7, and keeps M7 open to its router, with half of M7's global routing
-capacity held back against 85% on the other layers. That is a capacity
-margin, not a reservation of tracks: the detailed router may use any M7
-track, and the via stacks from the M5 straps to the M8 straps leave
-one-track pads on M7 above every M5 strap pair, 5.4 um apart.
+port-to-port routes. The top routes M2 to M7 and carries no supply strap on
+M7, but the via stacks from its M5 straps to its M8 straps leave pads on
+M7 above every M5 strap pair, 5.4 um apart. The chip's tracks are kept as
+73 upright stripes of up to 2.2 um, one in each gap between two stacks,
+over the whole height, 36.0% of the width in all
+(``flow/scripts/m7_stripes_top.tcl``). Over the banks the stacks leave no
+gap, so no stripe crosses a bank. The stripes are routing blockages in
+the top's database, so that neither wire nor via pad of the top lies in
+them, and the abstract obstructs M7 everywhere but over them. The chip's
+router can therefore use them from the abstract alone, with the stripes'
+edges as the LEF's obstruction gives them.
 
-We tried routing blockages on 36% of M7 over the full height, set after
-the supply grid and before global routing. The top then missed setup by
-138 ps at SS, on long nets that had too few vertical tracks above M5, and
-the blockages were taken out again (runs record "M7 tracks for the chip").
-As handed off, the block keeps no M7 track for the chip, and this item
-stays open.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - c3b9239
-     - release
-   * - M7 wire
-     - 68,233 um
-     - 80,385 um
-   * - upright M7 tracks (0.064 um pitch)
-     - 6,122
-     - 6,608
-   * - tracks free of wire and via over the whole height
-     - 1,701, 27.8%
-     - 1,840, 27.8%
-
-The free tracks were counted on the top's final DEF, taking every M7 wire
-and patch and every via with an M7 pad, including the supply stacks, and
-calling a track used where any of them overlaps its 0.032 um width. They
-form 547 runs of at most 80 tracks (5.1 um), nearly all in the western
-150 um and the eastern 123 um, and none lies between x = 200 and 300 um.
-The abstract obstructs M7 over the whole outline, so the chip's router
-cannot use them.
+The M7 check (``make own-m7``) finds the stripes in the top's final
+database, checks that they take a third of the width, that no M7 wire or
+via pad of the top's final DEF lies in them, and that the abstract leaves
+each of them open.
 
 Hand-off views
 --------------
@@ -502,5 +481,5 @@ What the integrator has to do
   chain's length and inversion from the last scan table.
 * Merge the real SRAM layout into the empty bank cells, and replace the
   banks' typical-only timing by the SRAM's own corners.
-* Agree with us how the M7 tracks are to be kept before routing over the
-  block.
+* Route over the block on M7 only in the stripes that the abstract leaves
+  open.
