@@ -106,6 +106,14 @@ hold at FF of -1.6 ps on the eight ``pcs_readyK`` inputs into the
 partitions, which the flow's two-mode constraints never timed, and six
 pins over their slew and load limits on scan-out links that the clock-tree
 stage's scan order had left 177 to 368 um long without buffers, which
-the routed repair did not reach. Both are fixed in the flow (c148192).
+the routed repair did not reach, since its buffers there did not route
+among the stripes and were put back. Repairing both at the clock-tree
+stage instead (c148192) changed the placement enough that the same flow
+ended its routed repair at -150 ps, which no round recovered, so that
+change was taken back. Both faults are now mended by a scripted stage on
+the routed database at the end of the routed repair
+(``flow/scripts/eco_fix_top.tcl``): buffers every 80 um on each scan-out
+link and two kept buffers ahead of each ``pcs_ready`` pin, with every
+other cell locked and only the changed nets routed again.
 The abstract now obstructs M7 outside the stripes only, and the M7 check
 reads it as well as the layout.

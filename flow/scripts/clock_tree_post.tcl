@@ -112,12 +112,6 @@ foreach clock [all_clocks] {
 
 set ::clock_tree_built 1
 read_sdc $::env(FRA_SDC_FILE)
-
-# The new order leaves each chain's last link to its output port without
-# buffers, up to 370 um long, so the limits of slew and load are repaired
-# again.
-repair_design
-source $::env(FRA_ROOT)/flow/scripts/pcs_ready_hold.tcl
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 detailed_placement

@@ -1,0 +1,145 @@
+# LAST FIXES ON THE ROUTED TOP
+# Two faults outlast the routed repair, and are mended here with the rest of
+# the layout kept as it is.
+# The clock-tree stage orders the scan chains again and leaves each chain's
+# last link to its output port without buffers, up to 370 um long. The
+# routed repair's buffers on them did not route among the M7 stripes and
+# were put back, so slew and load stayed over their limits.
+# The flow's two-mode constraints carry scan_clk to each partition's phy_clk
+# pin as a generated clock, which hides phy_clkK there, so the hold of
+# pcs_readyK into partition K is timed only in functional mode. It missed
+# by 1.6 ps at FF. Two buffers ahead of the pin add about 20 ps, against
+# 770 ps of setup slack.
+# The flow sources this file inside a procedure.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set link_step 80.0
+set changed {}
+
+proc pin_xy {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+    }
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+global_route -start_incremental
+
+# SCAN-OUT LINKS
+# The port's kept buffer is reached from the chain's last flop through new
+# buffers, one every 80 um along the straight line.
+set inserted 0
+foreach port [$block getBTerms] {
+    if {![string match scan_out* [$port getName]]} {
+        continue
+    }
+    set port_buffer [[driver_of [$port getNet]] getInst]
+    set load [$port_buffer findITerm A]
+    # The port buffer is kept from repair, which also bars a buffer ahead of it.
+    set kept [$port_buffer isDoNotTouch]
+    $port_buffer setDoNotTouch 0
+    set link [$load getNet]
+    set source [driver_of $link]
+    if {$source eq ""} {
+        error "eco: no driver of [$link getName] at [$port getName]"
+    }
+    lassign [pin_xy $source] x0 y0
+    lassign [pin_xy $load] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int($length / $link_step)}]
+    if {$count == 0} {
+        $port_buffer setDoNotTouch $kept
+        continue
+    }
+    lappend changed $link
+    for {set step $count} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set location [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        set name [string map {[ _ ] ""} [$port getName]]_link$step
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [[$load getInst] getName]/A] \
+            -location $location -buffer_name $name -net_name $name]
+        set buffer [$block findInst [get_full_name $buffer]]
+        set load [$buffer findITerm A]
+        lappend changed [[$buffer findITerm Y] getNet]
+        incr inserted
+    }
+    $port_buffer setDoNotTouch $kept
+    puts [format "eco: %s link of %.0f um from %s gets %d buffers" [$port getName] $length \
+        [[$source getInst] getName] $count]
+}
+
+# PCS_READY HOLD
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fra_phy" || ![regexp {(\d)} [$inst getName] -> lane]} {
+        continue
+    }
+    set pin [$inst findITerm pcs_ready]
+    lappend changed [$pin getNet]
+    set location [pin_xy $pin]
+    foreach step {1 2} {
+        set name pcs_ready_hold${lane}_$step
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$inst getName]/pcs_ready] \
+            -location $location -buffer_name $name -net_name $name
+        incr inserted
+    }
+    lappend changed [$pin getNet]
+}
+puts "eco: $inserted buffers inserted"
+
+# PLACEMENT AND ROUTES
+# Only the new buffers move. Every net that gained or lost a pin is routed
+# again.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[string match *_link* [$inst getName]] || [string match pcs_ready_hold* [$inst getName]]} {
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    if {[string match pcs_ready_hold* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend changed [$iterm getNet]
+            }
+        }
+    }
+    if {[string match *_link* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend changed [$iterm getNet]
+            }
+        }
+    }
+}
+set rerouted 0
+foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -droute_end_iter 30 -verbose 0
