@@ -25,6 +25,8 @@ repair_routed_timing -rounds 4 -hold_margin 10 \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter 30]
 
+source $::env(FRA_ROOT)/flow/scripts/eco_fix_top.tcl
+
 file mkdir $::env(RESULTS_DIR)
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 file copy -force $routed/5_1_grt.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
