@@ -26,6 +26,12 @@ repair_routed_timing -rounds 4 -hold_margin 10 \
     -route_args [list -droute_end_iter 30]
 
 source $::env(FRA_ROOT)/flow/scripts/eco_fix_top.tcl
+# The scan-out links lose their wire load, so a flop's functional branch on
+# the same output gets faster: one more round repairs the hold that this
+# takes away (-9 ps at FF in shift on a 170 um link).
+repair_routed_timing -rounds 1 -hold_margin 10 \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_end_iter 30]
 
 file mkdir $::env(RESULTS_DIR)
 write_db $::env(RESULTS_DIR)/5_2_route.odb
