@@ -134,10 +134,10 @@ reason = "the reset pins go straight to each partition, which synchronizes them 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_phy*.scan_out", "u_reg_if.reg_rdata"]
+from = ["scan_in", "u_phy*.scan_out", "u_reg_if.*"]
 to = ["u_phy*.scan_in", "scan_out"]
 modes = ["func"]
-reason = "scan chain ports and links carry data only in shift mode, where every flop runs on scan_clk; in functional mode scan_en holds every scan input unused, and the reg_clk chain ends on a reg_rdata flop whose scan_out is bounded on core_clk"
+reason = "scan chain ports and links carry data only in shift mode, where every flop runs on scan_clk; in functional mode scan_en holds every scan input unused, and the reg_clk chain ends on whichever register-port flop the scan order puts last, whose scan_out is bounded on core_clk"
 
 # The root muxes leave each clock defined at its pin in the other mode,
 # where case analysis stops it at the mux; these entries hold those
