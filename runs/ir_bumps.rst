@@ -51,3 +51,10 @@ bumps as black squares. They are drawn by ``flow/scripts/ir_map.py``
 .. image:: ir_map_before.png
 
 .. image:: ir_map_after.png
+
+The release run of 5dce4f4, on its own layout with these points, read
+1.358% on ``VSS`` (9.5 mV at bank 4) and 1.281% on ``VDD`` (9.0 mV at
+bank 3), with the partitions' 0.129% on top of that, 1.49% summed
+(``make own-ir``). Its map, drawn the same way:
+
+.. image:: ir_map_top.png
