@@ -6,17 +6,19 @@ eight ``fra_phy`` partitions and eight banks inside it. These notes are for
 the chip team that places it. The ports and registers are in the Interface
 specification, and the floorplan, clocks and budgets in the design plan.
 
-The figures below come from the release run: ``make signoff`` from a
-clean checkout of ``5e1a775``, the top rebuilt and signed off again at
-``a56c77d`` after the scan-order fix, with sign-off's parasitics and
-``make own-checks`` in the same checkout. The partition's sign-off passed
-at ``5e1a775``, and its rebuild at ``a56c77d`` gave the same DEF, LEF and
-Liberty. The rebuilt GDS file has another checksum than the one that the
-partition's sign-off read, so the top's sign-off found no run of the
-partition's own on it. It failed on that check and on the input delays of
-the idle ``phy_clkK`` pins in shift mode, with 27 checks passed. Two of our
-own checks fail as well (flat setup at SS and the M7 tracks, see Own
-sign-off checks), so the block is not signed off.
+The figures below come from the release run, ``make signoff`` from a
+clean checkout of ``5dce4f4``. It builds both levels from their sources,
+writes the hand-off views, runs the sign-off command on each level and then
+``make own-checks`` and the hold report on the same layouts, with
+sign-off's parasitics. The sign-off command ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS fra_phy: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every one of our own checks passed as well (see Own sign-off checks), and
+``make signoff`` ended with no failed step.
 
 Some tables keep the figures of the older 2.59:1 layouts of ``c3b9239``
 (top 391.8 x 151.2 um, partition 43.2 x 71.3 um) for comparison. Figures
@@ -54,17 +56,18 @@ east end of each column. Rows stop 2.5 um from every macro, so the channels
 hold no cells, and the top's supply straps keep 2.0 um from each bank,
 where the bank's own straps take over.
 
-The top's LEF abstract is one obstruction over the whole outline on every
-layer from M1 to M9, with the pins on top of it. The chip places no cell
-and runs no wire over the block, and reaches every signal pin from outside
-the outline.
+The top's LEF abstract obstructs the whole outline on every layer from M1
+to M9, except for the M7 stripes kept for the chip, with the pins on top
+of it. The chip places no cell over the block, runs no wire over it
+outside those stripes, and reaches every signal pin from outside the
+outline.
 
 Pins
 ----
 
 Every signal pin of both levels is on M5 and stands on the north or south
-edge. A top pin is 0.024 um wide and 0.084 um deep. The pin placer packs
-each group from the west end of its region, three tracks apart in the
+edge. A top pin is 0.024 um wide and 0.084 um deep. The pin placer keeps
+each group together within its region, three tracks apart in the
 partition and two in the top. The positions below are the pin centres in
 the final DEF of each level of the release run, in um from the die's west
 edge.
@@ -88,14 +91,14 @@ edge.
      - ``ing_valid[L]``, ``ing_client`` and ``ing_data`` of lane L,
        ``ing_ready[L]``
      - 73 a lane
-     - lane 0 at 38.7 to 45.6, lane 1 at 87.5, 2 at 129.9, 3 at 171.9,
-       4 at 252.2, 5 at 300.6, 6 at 346.8, 7 at 399.0, each 6.9 um long
+     - lane 0 at 39.0 to 45.9, lane 1 at 84.2, 2 at 135.5, 3 at 183.5,
+       4 at 252.9, 5 at 295.6, 6 at 347.1, 7 at 399.2, each 6.9 um long
    * - ``fra_top``
      - north centre
      - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, the
        register port
      - 87
-     - 216.1 to 224.3
+     - 191.5 to 199.7
    * - ``fra_top``
      - south, below partition K
      - ``phy_dataK[65:0]``, ``phy_clkK``, ``phy_rst_nK``, ``pcs_readyK``
@@ -148,11 +151,12 @@ names the reference register of each budget.
      - c3b9239
    * - ``core_clk``
      - 1.0625 GHz
-     - mean arrival at the top's 12,375 ``core_clk`` registers: 492.4 /
-       353.7 / 275.1 ps
-     - every sink at most 525.7 / 379.5 / 296.9 ps (``wclk`` of
-       ``g_bank[4]``), partitions' flops at most 511.9 / 365.2 / 283.2 ps,
-       skew over all sinks 73.6 / 60.0 / 52.2 ps
+     - mean arrival at the top's 12,408 ``core_clk`` registers: 482.4 /
+       345.1 / 266.8 ps
+     - every sink at most 520.6 / 368.3 / 282.8 ps (``rclk`` of
+       ``g_bank[1]`` at SS and TT, a top register at FF), partitions'
+       flops at most 494.3 / 356.9 / 279.0 ps, skew over all sinks 72.0 /
+       50.6 / 39.7 ps
      - 595 ps at every sink, 100 ps skew
      - at most 496.9 / 353.6 / 273.8 ps, skew 117.2 / 88.3 / 76.7 ps
    * - ``phy_clkK``
@@ -165,9 +169,9 @@ names the reference register of each budget.
        2.8 ps
    * - ``reg_clk``
      - 250 MHz
-     - mean arrival at the top's 88 ``reg_clk`` registers: 161.1 / 112.3 /
-       84.1 ps
-     - 159.9 to 162.4 / 111.1 to 113.6 / 82.8 to 85.7 ps
+     - mean arrival at the top's 88 ``reg_clk`` registers: 153.0 / 107.6 /
+       81.7 ps
+     - 152.1 to 154.0 / 107.0 to 108.3 / 80.8 to 82.6 ps
      - none
      - 146.3 to 150.9 / 103.5 to 106.2 / 78.3 to 81.1 ps
    * - ``scan_clk``
@@ -279,8 +283,8 @@ The chains run from ``scan_in[N]`` to ``scan_out[N]``.
      - c3b9239
    * - 0 to 3
      - the top's ``core_clk`` flops
+     - 3,102 each
      - 3,094, 3,094, 3,094, 3,093
-     - the same
    * - 4
      - the top's ``reg_clk`` flops
      - 88
@@ -294,13 +298,13 @@ The chains run from ``scan_in[N]`` to ``scan_out[N]``.
      - 100
      - 100
 
-In the release run the 21 chains hold all 30,831 scan flops, and the
-flush through all of them passed on the final netlists. Chain 3 returns
-its pattern inverted, because it passes an odd number of inverting stages
-(each ``SDFH`` drives ``QN`` only), and the others return it true. A full
-load of the longest chain takes 3,094 cycles, 30.9 us at 100 MHz. The scan
-check traces the chains and shifts a pattern through all of them on every
-final netlist, and its last table is the one to use.
+In the release run the 21 chains hold all 30,864 scan flops, and the
+flush through all of them passed on the final netlists. Every chain
+returns its pattern true, since each passes an even number of inverting
+stages (each ``SDFH`` drives ``QN`` only). In c3b9239 chain 3 returned it
+inverted. A full load of the longest chain takes 3,102 cycles, 31.0 us at
+100 MHz. The scan check traces the chains and shifts a pattern through all
+of them on every final netlist, and its last table is the one to use.
 
 Power
 -----
@@ -316,8 +320,8 @@ Power
        release run, 64 and 65 in c3b9239)
    * - ``fra_phy``
      - ``VDD`` and ``VSS`` on M5 straps 0.12 um wide across the whole
-       height, one pair every 5.4 um (21 of each), which the top's M6 and
-       M8 straps cross
+       height, one pair every 5.4 um (nine of each), which the top's M6
+       and M8 straps cross
 
 The top is fed at bumps on M9 on a 50 um grid on each rail. Both rails
 share nine columns, centred on the die, and their rows alternate 25 um
@@ -358,23 +362,24 @@ top, 3% in all, since a partition cell sees both. Each bank counts 2.0 mW.
      - partition, top and sum, c3b9239
    * - ``VDD``
      - 0.129%
-     - 1.224%
-     - 1.352%
+     - 1.281%
+     - 1.410%
      - 0.171%, 1.894%, 2.064%
    * - ``VSS``
      - 0.129%
-     - 1.990%
-     - 2.119%
+     - 1.358%
+     - 1.487%
      - 0.158%, 1.533%, 1.691%
 
-The release figures are those of the two levels' sign-off reports. The
-partition's drop is taken over its 21 pin shapes on each rail, and the
-top's at the 27 ``VDD`` and 24 ``VSS`` bump points, with 82.6 mW of power
-in the sign-off workload. The top's ``VSS`` drop is within 0.01 point of
-its 2.0% share, with the worst point at bank 7. The top's power and drop
-are estimates, because the partitions and banks count only the power that
-their Liberty views and the bank figure give. The figures of c3b9239 were
-taken with the 48 bumps of that outline and 100.8 mW.
+The release figures are those of the two levels' sign-off reports at
+``5dce4f4``. The partition's drop is taken over its 21 pin shapes on each
+rail, and the top's at the 27 ``VDD`` and 27 ``VSS`` bump points, with
+100.9 mW of power in the sign-off workload. The top's worst points are at
+bank 3 on ``VDD`` and bank 4 on ``VSS``. The top counts each partition with
+the 2.286 mW of the partition's own sign-off run, and each bank with only
+what its Liberty view and the bank figure give, so the top's power and drop
+are estimates. The figures of c3b9239 were taken with the 48 bumps of that
+outline and 100.8 mW.
 
 M7 tracks for the chip
 ----------------------
@@ -457,17 +462,18 @@ Shift mode has no timing view, only its constraints. The top is signed off with
      - 0.77 V, 0 C
      - typical view (0.70 V, 25 C), an estimate
 
-In the release run both levels' views were made at ``a56c77d`` in
+In the release run both levels' views were made at ``5dce4f4`` in
 ``build/views``, with every file of the table above, and each read back
 clean. The partition's LEF and Liberty agree on 227 pins and the top's on
-1,268, and the top's GDS holds 314 cells under ``fra_top``, 422.928 by
-140.4 um.
+1,268. The partition's GDS holds 142 cells under ``fra_phy``, 47.088 by
+65.34 um, and the top's 313 under ``fra_top``, 422.928 by 140.4 um.
 
 What the integrator has to do
 -----------------------------
 
 * Place ``fra_top`` in its 422.9 x 140.4 um slot, with the PHY pins to the
-  south, and keep every cell and wire of the chip off its outline.
+  south, and keep every cell and wire of the chip off its outline, apart
+  from M7 wires in the kept stripes.
 * Reach the M5 pins on the north and south edges from outside the outline.
 * Place the supply bumps at the listed points on the M9 straps, and keep
   the chip's own drop to those points out of the block's 3%.
