@@ -64,15 +64,16 @@ Checks
      - ``own_flat_timing.tcl``
      - no negative slack, in ``func`` and ``shift`` at SS, TT and FF
      - ``own_flat_timing_late.tcl``
-     - FAIL: setup -14.2 ps at one endpoint at SS in func, every other
-       mode and corner met, hold at least 1.9 ps
+     - PASS: worst setup 8.3 ps (SS, func), worst hold 3.8 ps (FF,
+       shift)
    * - ``core_clk`` tree
      - ``own_clock_tree.tcl``
      - insertion 595 ps and skew 100 ps over the top's registers, the
        banks and the partitions' flops, at each corner
      - ``own_clock_tree_late.tcl``, ``own_clock_tree_bank_leaf.tcl``
-     - PASS: insertion 525.7, 379.5 and 296.9 ps (``wclk`` of
-       ``g_bank[4]``), skew 73.6, 60.0 and 52.2 ps at SS, TT and FF
+     - PASS: insertion 520.6, 368.3 and 282.8 ps (``rclk`` of
+       ``g_bank[1]`` at SS and TT, a top register at FF), skew 72.0, 50.6
+       and 39.7 ps at SS, TT and FF
    * - ``phy_clkK`` trees
      - ``own_clock_tree.tcl``
      - insertion 350 ps and skew 80 ps at partition K's flops, at each
@@ -90,8 +91,8 @@ Checks
      - ``own_hold_budget.tcl``
      - 8% of the level's standard-cell area
      - ``own_hold_every_cell.tcl``
-     - PASS: 1.94% in the partition (370 buffers), 5.15% at the top
-       (7,301)
+     - PASS: 1.94% in the partition (370 buffers), 3.60% at the top
+       (5,089)
    * - die area
      - ``own_floorplan_targets.tcl``
      - 3,100 um2 for the partition, 59,500 um2 for the top
@@ -106,7 +107,7 @@ Checks
      - ``own_floorplan_targets.tcl``
      - 35% of the level's cells
      - ``own_floorplan_slvt.tcl``
-     - PASS: 1.2% in the partition, 7.5% at the top
+     - PASS: 1.2% in the partition, 8.6% at the top
    * - partition utilization
      - ``own_floorplan_targets.tcl``
      - 58%, within a point
@@ -121,13 +122,13 @@ Checks
      - ``own_m7_stripes.tcl``, ``own_m7_stripes.py``
      - a third of the top's width held on M7 by routing blockages, with no
        M7 wire or via pad of the top inside them
-     - ``own_m7_stripes_wire.def``
-     - FAIL: no M7 stripes kept for the chip
+     - ``own_m7_stripes_wire.def``, ``own_m7_abstract_closed.lef``
+     - PASS: 73 stripes, 36.0% of the width, each open in the abstract
    * - IR drop over both levels
      - ``own_ir_sum.tcl``
      - 3% on each rail
      - ``own_ir_partition.json``, ``own_ir_top.json``
-     - PASS: 1.352% on ``VDD``, 2.119% on ``VSS``
+     - PASS: 1.410% on ``VDD``, 1.487% on ``VSS``
    * - control outputs after reset
      - ``own_reset_tb.sv``
      - no unknown ``ing_ready``, ``reg_ack`` or ``phy_dataK[1:0]``
@@ -138,31 +139,19 @@ Checks
      - every flop on one chain, each chain's length and inversion as
        traced
      - ``own_scan_stuck_phy.v``
-     - PASS: 21 chains hold all 30,831 scan flops, and every chain shifts
+     - PASS: 21 chains hold all 30,864 scan flops, and every chain shifts
 
-The figures are those of the release run (make signoff from a clean
-checkout of 5e1a775, the top rebuilt and signed off again at a56c77d after
-the scan-order fix). Its ``make own-checks`` read the final views of that
-checkout (top 422.9 x 140.4 um, partition 47.1 x 65.3 um) with the
-checkout's constraints and sign-off's parasitics. Two checks fail there:
-
-* Flat timing misses setup by 14.2 ps at SS in ``func`` at one endpoint,
-  from ``u_xbar.blk_data[65]`` to ``u_subst.answer_data[65]`` in
-  ``u_phy0``. The sign-off command, which times the top with the
-  partition's Liberty view, gave a worst setup slack of +0.8 ps.
-* The M7 check finds no stripes. The top keeps M7 open to its router,
-  with half of M7's global routing capacity held back. An attempt with
-  routing blockages on 36% of M7 cost 138 ps of setup and was taken out
-  (runs record "M7 tracks for the chip"), so the block keeps no M7 track
-  for the chip, and this item stays open.
-
-Every other check passes, among them the ``core_clk`` skew and the
-outline's aspect, which failed on the layouts of ``c3b9239``. The IR check
-reads the top's figure from that run's sign-off report, whose verdict was
-SIGNOFF FAIL on two checks that our scripts do not cover: the shift-mode
-input delays of the idle ``phy_clkK`` pins, and the partition's GDS, whose
-rebuild has another checksum than the file that the partition's sign-off
-read.
+The figures are those of the release run, ``make signoff`` from a clean
+checkout of ``5dce4f4``. Its ``make own-checks`` read the final views of
+that checkout (top 422.9 x 140.4 um, partition 47.1 x 65.3 um) with the
+checkout's constraints and sign-off's parasitics, and every check passed.
+Among them are the ``core_clk`` skew and the outline's aspect, which
+failed on the layouts of ``c3b9239``, and the M7 stripes, which the
+layouts of ``a56c77d`` did not keep. Flat timing's worst setup slack,
+8.3 ps at SS in ``func`` on ``core_clk``, is close to the 9.6 ps that the
+sign-off command gave with the partition's Liberty view. The IR check
+reads both levels' figures from that run's sign-off reports, whose
+verdicts were SIGNOFF PASS at both levels.
 
 Notes on each check:
 
@@ -183,9 +172,12 @@ Notes on each check:
   the three groups together. Each
   ``phy_clkK`` must reach the flops of exactly one partition and no top
   register, and every partition must be reached by exactly one PHY clock.
-  ``reg_clk`` is printed for the port budgets, without a limit. At c3b9239
-  the top's registers alone spread over 49.7 ps at SS, and the skew of
-  117.2 ps comes from bank clock pins that arrive as early as 384.9 ps.
+  ``reg_clk`` is printed for the port budgets, without a limit. At
+  ``5dce4f4`` the top's registers spread over 53.3 ps at SS, the bank
+  clock pins over 51.8 ps and the partitions' flops over 30.9 ps, and the
+  skew of 72.0 ps runs from a top register at 448.5 ps to the ``rclk`` of
+  ``g_bank[1]`` at 520.6 ps. At c3b9239 the skew was 117.2 ps, because
+  bank clock pins arrived as early as 384.9 ps.
 * The clock-slew check records each ``set_max_transition -clock_path`` as
   the constraints are read and walks each such clock from its port through
   buffers, gates, muxes and the partitions' pins to the register and bank
@@ -195,9 +187,17 @@ Notes on each check:
   classification as ``make hold-report``: partition ports, macro pins,
   shift-mode domain boundaries and other. The check prints the classes and
   holds their total share of the level's standard-cell area to the budget.
-  At c3b9239 the partition's 392 buffers are 384 at partition ports and 8
-  other, and the top's 8,804 are 196 at partition ports, 785 at macro
-  pins, 334 at shift-mode boundaries and 7,489 other.
+  At ``5dce4f4`` the partition's 370 buffers are 354 at partition ports,
+  14 at shift-mode boundaries and 2 other, and the top's 5,089 are 68 at
+  partition ports, 951 at macro pins, 304 at shift-mode boundaries and
+  3,766 other.
+* The M7 check reads the stripes from the routing blockages on M7 in the
+  top's final database, since the final DEF does not carry them. It
+  requires them to take a third of the die's width, finds every M7 wire
+  and every via with an M7 pad in the final DEF, regular and supply nets
+  alike, and fails on any that overlaps a stripe. In the abstract it
+  requires the M7 obstruction to leave every stripe open and to cover the
+  rest of the width.
 * Die area and aspect are taken from the die of the final database. Taps
   count toward utilization but not toward the SLVT share. Fillers and
   decaps count toward neither.
@@ -268,6 +268,14 @@ failures below were seen on the layouts of c3b9239 at commit ``705afea``.
    * - ``own_floorplan_wide_channel.tcl``
      - the eastern partition moved 12 um east
      - a channel of 16.99 um
+   * - ``own_m7_stripes_wire.def``
+     - an M7 wire inside the one stripe of a 6 x 6 um layout
+     - 1 M7 wire or via pad in the stripes (at ``5dce4f4``)
+   * - ``own_m7_abstract_closed.lef``
+     - an abstract obstructed on M7 over its whole width, with the same
+       layout and stripe
+     - the abstract obstructs 1 of the stripes, M7 obstructed over 100.0%
+       of the width (at ``5dce4f4``)
    * - ``own_ir_partition.json``, ``own_ir_top.json``
      - 1.4% and 1.8% on ``VDD``
      - 3.2% over both levels
