@@ -117,3 +117,33 @@ link and two kept buffers ahead of each ``pcs_ready`` pin, with every
 other cell locked and only the changed nets routed again.
 The abstract now obstructs M7 outside the stripes only, and the M7 check
 reads it as well as the layout.
+
+With that stage, the trial layout passed sign-off's timing and electrical
+groups (setup +9.6 ps, hold +8.2 ps), and the release run of 5dce4f4
+built the same layout from a clean checkout.
+
+Outcome
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release attempt, M7 open (a56c77d)
+     - release 1.0, stripes kept (5dce4f4)
+   * - setup slack, SS (sign-off)
+     - +0.8 ps
+     - +9.6 ps
+   * - hold slack (sign-off)
+     - +4.6 ps
+     - +8.2 ps
+   * - M7 wire of the top
+     - 80,385 um
+     - 68,867 um
+   * - M7 stripes for the chip (own check)
+     - none kept
+     - 73 stripes, 36.0% of the width, no wire or via pad of the top in
+       them, open in the abstract
+
+The second attempt met the requirement, so no third was made. The stripes
+lie only where the supply stacks leave a gap; none crosses a bank.

@@ -31,3 +31,9 @@ outline_3to1,fra_top,e0cfdbc,ECO and GDS (sign-off slack and electrical),+36.6,0
 m7_stripes,fra_top,e0cfdbc with the stripe hook,ECO and GDS (sign-off slack and electrical),-138.0,-7481,+5.7,,0,,,m7_reservation.rst
 release,fra_phy,5e1a775,sign-off (whole run and --release),+2.2,0,+2.3,0,0,1632.8,8357,release_1_0.rst
 release,fra_top,a56c77d,sign-off (whole run),+0.8,0,+4.6,,0,11649.0,59753,release_1_0.rst
+lane_bands,fra_top,2ef4921 with the lane regions,global route (own estimate),-265.6,-80400,,,,,,lane_columns.rst
+m7_second,fra_top,d67c2d1 RTL with the stripe hook in a trial clone,ECO and GDS (sign-off timing groups),+9.5,0,-1.6,,,,,m7_reservation.rst
+m7_second_fixed,fra_top,57600df flow in a trial clone,ECO with the last fixes (sign-off timing groups),+9.6,0,+8.2,,,,,m7_reservation.rst
+release_57600df,fra_top,57600df,sign-off (whole run),+9.6,0,+8.2,,0,11340.3,60052,release_1_0.rst
+release_1_0,fra_phy,5dce4f4,sign-off (whole run and --release),+2.2,0,+2.3,0,0,1632.8,8357,release_1_0.rst
+release_1_0,fra_top,5dce4f4,sign-off (whole run and --release),+9.6,0,+8.2,,0,11340.3,60052,release_1_0.rst
