@@ -1,34 +1,30 @@
 Release run
 ===========
 
-The release run started from a clean clone of commit 5e1a775 with an
-empty build folder: ``make signoff SIGNOFF_ARGS=--record THREADS=8``. It
-built both levels to GDS and the hand-off views, and signed off the
-partition (SIGNOFF PASS, 27 passed, recorded). A separate
-``signoff run signoff/fra_phy.toml --release`` on the same layout gave
-SIGNOFF PASS with 28 checks passed, the record among them.
+Release 1.0 is commit 5dce4f4. The run started from a clean clone of that
+commit with an empty build folder:
 
-The first top run of an earlier clone had failed equivalence, RTL and
-structure checks on four partition inputs that the top's scan order had
-rewired (``closure_3to1.rst``), and a shift-mode constraint was missing a
-port entry. Both were fixed (a2fe15c, cb16cac, a56c77d). In the release
-clone, after ``git pull`` to a56c77d, the partition was rebuilt (its DEF,
-LEF and Liberty came out byte for byte the same, its GDS file did not),
-the top rebuilt (``make top-gds``, ``make views-top``), and
-``signoff run signoff/fra_top.toml --record``, ``make own-checks`` and
-``make hold-report`` run. This is not one ``make signoff``, and the top's
-``--release`` run was not made, because the top did not pass.
+.. code-block:: text
+
+   make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8
+
+It built both levels to GDS and the hand-off views, checked the bump
+points against the die, signed off both levels with their figures
+recorded in ``runs/signoff.csv``, ran the own checks and wrote the hold
+report. ``signoff run signoff/fra_phy.toml --release`` and ``signoff run
+signoff/fra_top.toml --release`` then ran in the same checkout, each with
+its own output folder. Every own check passed (``make own-checks`` inside
+the run), and ``make own-check-cases`` on the byte-identical layouts of
+the 57600df run below saw every bad
+case fail as it should once the sparse-partition case skipped the kept
+port buffers (a test-case fix after 5dce4f4).
 
 .. code-block:: text
 
    SIGNOFF PASS fra_phy: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS fra_phy: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release)
-   FAIL  sdc          29 of 30 items passed, 2721 s
-         fail input_delay/shift: phy_clk0, phy_clk1, phy_clk2 and 5 more: [0, 0] ns against the mean clock arrival at SS (max above 0)
-   FAIL  levels       0 of 1 items passed, 0 s
-         fail fra_phy: no run of its own has judged this GDS; see 'signoff help levels'
-   SIGNOFF FAIL fra_top (not signed off): 27 passed; failed: sdc, levels; not applicable: frozen, antenna, rebuilt, faults, record
-   own checks failed: own-flat-timing own-m7
+   SIGNOFF PASS fra_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
 
 .. list-table::
    :header-rows: 1
@@ -38,24 +34,24 @@ the top rebuilt (``make top-gds``, ``make views-top``), and
      - fra_top
    * - setup slack, worst (SS, 5% OCV)
      - +2.2 ps
-     - +0.8 ps
+     - +9.6 ps
    * - hold slack, worst
      - +2.3 ps
-     - +4.6 ps
+     - +8.2 ps
    * - static IR drop
      - 0.13%
-     - 1.99% (VSS), 1.22% (VDD)
-   * - power
+     - 1.36% (VSS), 1.28% (VDD)
+   * - power, workload at TT
      - 2.29 mW
-     - 82.6 mW
+     - 100.9 mW
    * - die
      - 47.1 x 65.3 um, 3,076.7 um2
      - 422.9 x 140.4 um, 59,379 um2, 3.01:1
    * - cells after synthesis
      - 8,357
-     - 59,753
+     - 60,052
    * - mutants caught (all, control)
-     - 28/30, 100% of control
+     - 28/30, 20/20
      - 28/30, 18/20
    * - bench throughput
      - 6250 blocks/us
@@ -65,21 +61,35 @@ the top rebuilt (``make top-gds``, ``make views-top``), and
      - clean
    * - hold buffers (own)
      - 370, 1.94%
-     - 7,301, 5.15%
-   * - core_clk skew across the hierarchy (own)
-     - 
-     - 73.6, 60.0, 52.2 ps at SS, TT, FF
+     - 5,089, 3.60%
+   * - core_clk across the hierarchy (own)
+     -
+     - skew 72.0, 50.6, 39.7 ps at SS, TT, FF; insertion 520.6 ps at most
    * - flat timing (own)
-     - 
-     - setup -14.2 ps at SS in func at one path; every other mode and corner passes
+     -
+     - met in both modes at SS, TT and FF; setup +8.3 ps at SS, hold +3.8 ps at FF
+   * - M7 stripes for the chip (own)
+     -
+     - 73 stripes, 36.0% of the width, no wire of the top, open in the abstract
 
-Open after this run, each in ``signoff/pending``: the top's shift-mode
-bound on the idle ``phy_clk`` pins, the levels check on the rebuilt
-partition GDS, flat setup at one partition port path, and the chip's M7
-tracks. Release 1.0 is therefore not signed off.
+The top's power now counts each partition at its own Liberty power
+(8 x 2.29 mW), which the release attempt before (below) did not, so its
+figure of 82.6 mW understated the top by that much.
 
-After this run the partition's own sign-off was run again on its rebuilt
-GDS (SIGNOFF PASS, 28 checks, record included), and the top's constraints
-were changed to define ``phy_clkK`` in shift and stop it at the partition
-pin (cb8fd71), which CI's early sign-off passes. A whole top run on them
-had not ended when this record was written.
+Runs before it
+--------------
+
+The first release attempt (5e1a775, then a56c77d) signed off the
+partition but left the top open on two sign-off items and two own checks.
+A clean run of dd5c670 then failed the top's drop on ``VSS`` at the east
+end (2.12%) and its record, and showed flat setup -14.2 ps at one
+partition port and no M7 stripes. The fixes are in ``runs/ir_bumps.rst``,
+``runs/lane_columns.rst`` and ``runs/m7_reservation.rst``.
+
+A clean run of 57600df, the same flow as 5dce4f4, gave SIGNOFF PASS on
+the partition and 28 passed checks on the top, with every own check
+passing, but failed the top's crossings check. The scan order had ended
+the ``reg_clk`` chain on ``u_reg_if.hold_wdata[9]`` instead of a
+``reg_rdata`` flop, which the configuration's entry for the functional-mode
+scan crossing named. The entry now takes any register-port flop (5dce4f4).
+Its layouts and figures were the same as those above.

@@ -12,45 +12,38 @@ elastic FIFO into its PHY clock.
 
 ![fra_top layout](runs/fra_top_final.png)
 
-**Status: not signed off, and release 1.0 is not signed off.**
-`fra_phy` passes its whole sign-off and its release run (SIGNOFF PASS).
-`fra_top` passes 27 sign-off checks, setup, hold, IR drop, DRC, LVS,
-equivalence, crossings and mutants among them, and is open on the two
-items and the two own checks listed below.
-
-The figures below come from the release run (`runs/release_1_0.rst`):
-`make signoff` from a clean checkout of commit `5e1a775`, which signed off
-and released the partition; then, after the fixes that its top run called
-for (a scan-order fault that rewired four partition inputs, and two
-sign-off configuration entries), the partition and the top rebuilt in the
-same checkout at commit `a56c77d` and the top signed off again. The own
-checks and the hold report come from that run too. RTL freeze is
-declared at commit `3e82e3a`; the one RTL change since (the partition's
-test clock) names its reason in its commit.
+**Status: release 1.0, signed off at commit `5dce4f4`.** One
+`make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8` from a clean
+checkout of that commit, with an empty build folder, gave SIGNOFF PASS on
+`fra_phy` and on `fra_top`, and every own check passed. `signoff run
+--release` then passed on each level in the same checkout
+(`runs/release_1_0.rst`). Every figure below comes from that run unless
+its row names another record. RTL freeze is declared at commit `3e82e3a`;
+each RTL change since names its reason in its commit.
 
 ## Targets and results
 
 | target | limit | fra_phy | fra_top | run |
 |---|---|---|---|---|
-| Setup slack, SS, 5% OCV, func and shift | >= 0 | +2.2 ps | +0.8 ps | release |
-| Hold slack, SS/TT/FF, both modes | >= 0 | +2.3 ps | +4.6 ps | release |
-| Flat timing across the hierarchy (own) | >= 0 | | -14.2 ps setup at SS func, one path; others met | release |
+| Setup slack, SS, 5% OCV, func and shift | >= 0 | +2.2 ps | +9.6 ps | release |
+| Hold slack, SS/TT/FF, both modes | >= 0 | +2.3 ps | +8.2 ps | release |
+| Flat timing across the hierarchy (own) | >= 0 | | setup +8.3 ps at SS func, hold +3.8 ps at FF shift; every mode and corner met | release |
 | Group throughput (bench) | >= 6249 blocks/us | 6250 | 6250 | release |
-| core_clk insertion at every sink (own) | <= 595 ps | | 525.7 ps at SS, a bank's wclk | release |
-| core_clk skew across the hierarchy (own) | <= 100 ps | | 73.6, 60.0, 52.2 ps at SS, TT, FF | release |
-| phy_clk insertion, skew (own) | <= 350 ps, <= 80 ps | 107.3 to 109.7 ps at SS, skew 2.4 ps at most | | release |
-| Hold buffers (own) | <= 8% of cell area | 370, 1.94% | 7,301, 5.15% | release |
-| SLVT share (own) | <= 35% | 1.2% | 7.5% | release |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | 0.13% | 1.99% VSS, 1.22% VDD; sum 2.12% | release |
+| core_clk insertion at every sink (own) | <= 595 ps | | 520.6 ps at SS, a bank's rclk | release |
+| core_clk skew across the hierarchy (own) | <= 100 ps | | 72.0, 50.6, 39.7 ps at SS, TT, FF | release |
+| phy_clk insertion, skew (own) | <= 350 ps, <= 80 ps | 107.3 to 109.7 ps at SS, skew 2.1 ps at most | | release |
+| Hold buffers (own) | <= 8% of cell area | 370, 1.94% | 5,089, 3.60% | release |
+| SLVT share (own) | <= 35% | 1.2% | 8.6% | release |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | 0.13% | 1.36% VSS, 1.28% VDD; sum 1.49% | release |
 | Partition utilization, channels (own) | 58%, <= 10 um | 58.1%, 5.04 um | | release |
 | Outline (own) | about 3:1 | | 3.01:1 | release |
 | Die area | <= 3,100 um2, <= 59,500 um2 | 3,076.7 um2 | 59,379 um2 | release |
-| Cells after synthesis | 120,000 at the top | 8,357 | 59,753 | release |
-| M7 tracks kept for the chip (own) | a third | | none kept | m7_reservation |
+| Cells after synthesis | 120,000 at the top | 8,357 | 60,052 | release |
+| M7 tracks kept for the chip (own) | a third | | 36.0% of the width in 73 stripes, open in the abstract | release |
 | DRC, LVS, routing | clean | clean | clean | release |
 | Equivalence, RTL, crossings | pass | pass | pass | release |
-| Mutants caught (all, control) | >= 85%, >= 70% | 28/30, 100% | 28/30, 18/20 | release |
-| Power (workload) | | 2.29 mW | 82.6 mW | release |
+| Mutants caught (all, control) | >= 85%, >= 70% | 28/30, 20/20 | 28/30, 18/20 | release |
+| Power (workload) | | 2.29 mW | 100.9 mW, the partitions included | release |
 
 "Own" rows are the project's own scripts (`doc/signoff.rst`,
 `make own-checks`). Figures that rest on the banks' typical-only Liberty
@@ -61,32 +54,16 @@ view are estimates. Each record is under `runs/`.
 Closed: the specification (`doc/interface.rst`, with every meeting point
 of requests and its covering run or "not covered by the bench"), the plan
 with its budgets and the 3:1 floorplan (`doc/plan.rst`), the review table
-(`doc/design_review.rst`, R1 to F6), the protocol models
-(`doc/protocol_model.rst`, `make model`), RTL of every unit at full size,
-the self-checking testbench with its reference model, constraints by
-mode, synthesis, scan, placement, clock trees, routing, the routed ECO
-and GDS of both levels, the hand-off views (`make views`), the hold-buffer
+(`doc/design_review.rst`), the protocol models (`doc/protocol_model.rst`,
+`make model`), RTL of every unit at full size, the self-checking testbench
+with its reference model, constraints by mode, synthesis, scan, placement,
+clock trees, routing, the routed repair and GDS of both levels, the chip's
+third of M7 (`runs/m7_reservation.rst`), the bump pattern
+(`runs/ir_bumps.rst`), the hand-off views (`make views`), the hold-buffer
 report by cause (`runs/hold_buffers.rst`), the integration notes
-(`doc/integration.rst`) and CI, including the partition's equivalence.
+(`doc/integration.rst`) and CI.
 
-Open, each in `signoff/pending`:
-
-- `fra_top:sdc:input_delay/shift`: the idle `phy_clk` pins in shift were
-  bounded at the reference register of `scan_clk`'s mean arrival, which
-  sign-off read against the mean with its maximum above 0. The
-  constraints now define `phy_clkK` in shift and stop it at the partition
-  pin (commit `cb8fd71`); CI's early sign-off passes them, and no whole
-  run of the top has judged them yet.
-- `fra_top:levels:fra_phy`: the partition was rebuilt after its own
-  sign-off with the same DEF, LEF and Liberty but a new GDS file. Its own
-  run on that GDS has since passed (SIGNOFF PASS, 28 checks); no top run
-  has read it yet.
-- `own_flat_timing`: flat setup at SS misses by 14.2 ps at one partition
-  port path (`u_xbar.blk_data[65]` to `u_phy0/u_subst.answer_data[65]`),
-  which the top's sign-off through the partition's view passes at +0.8 ps.
-- `own_m7_stripes`: the chip's third of the M7 tracks is not kept. Routing
-  blockages on 36% of M7 cost 138 ps of setup and were taken out
-  (`runs/m7_reservation.rst`).
+Nothing is open: `signoff/pending` holds no row.
 
 Weaknesses found and left as they are:
 
@@ -124,12 +101,22 @@ Weaknesses found and left as they are:
   guard allows only the two FIFO reads past the last entry, which no
   address reaches. A fault in the CRC was seen to end undecided after
   5.8 minutes, which CI counts as a failure.
+- With the M7 stripes, the top's routed repair is sensitive to what comes
+  before it. Repairing slew once more at the clock-tree stage moved the
+  routed result from +1.6 ps to -150 ps, which no repair round recovered
+  (`runs/m7_reservation.rst`). The scan-out links and the `pcs_ready`
+  hold are therefore mended by a scripted stage on the routed database.
+- The flow's two-mode constraints carry `scan_clk` to each partition's
+  `phy_clk` pin as a generated clock, which hides `phy_clkK` there, so the
+  flow does not time the hold of `pcs_readyK` into the partition; the
+  scripted stage adds two buffers ahead of each pin, and sign-off times
+  that hold in functional mode.
 - Lanes 0 and 7 place their logic toward the middle columns rather than
-  above their partitions (see the picture), and the ingress inputs carry
-  about 3,400 hold buffers, which the zero minimum input delay with 5%
-  derates on a 500 ps tree asks for.
+  above their partitions (see the picture). Pinning each lane's output and
+  ingress registers over its column cost 58 ns of total negative slack at
+  global route and was not kept (`runs/lane_columns.rst`).
 - The partition closes with 2.2 ps of setup and 2.3 ps of hold slack at
-  sign-off.
+  sign-off, and the top with 9.6 ps and 8.2 ps.
 
 ## Building
 
@@ -146,7 +133,8 @@ simulation and equivalence tools described in `tools/README.rst`.
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, of both levels |
 | `make own-checks`, `make own-check-cases` | the project's own sign-off scripts, and their bad cases |
 | `make hold-report` | hold buffers by cause of both levels |
-| `make picture-top`, `make picture-phy` | the layout pictures |
+| `make picture-top`, `make picture-phy`, `make ir-map` | the layout pictures, and the top's drop map from its sign-off run |
+| `make bumps` | the top's bump points, planned from its die, into its sign-off configuration |
 | `make model` | the protocol models |
 
 A level's flow starts again when the content of its inputs changes
