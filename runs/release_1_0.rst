@@ -15,9 +15,9 @@ report. ``signoff run signoff/fra_phy.toml --release`` and ``signoff run
 signoff/fra_top.toml --release`` then ran in the same checkout, each with
 its own output folder. Every own check passed (``make own-checks`` inside
 the run), and ``make own-check-cases`` on the byte-identical layouts of
-the 57600df run below saw every bad
-case fail as it should once the sparse-partition case skipped the kept
-port buffers (a test-case fix after 5dce4f4).
+the 57600df run below saw every bad case fail as it should, once the
+sparse-partition case skipped the kept port buffers (a test-case fix after
+5dce4f4).
 
 .. code-block:: text
 
