@@ -300,6 +300,7 @@ module fra_queue (
 
     fra_bank u_bank (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable[l]),
       .read_address  (read_address[l]),
       .read_data     (read_data[l]),
