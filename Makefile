@@ -10,6 +10,7 @@ include tools/tools.mk
 include ci.mk
 include model/model.mk
 include picture.mk
+include formal/formal.mk
 
 .PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top signoff grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
