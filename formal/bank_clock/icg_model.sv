@@ -1,4 +1,4 @@
-// Behavioural stand-in for the kit's integrated clock gate, for the bank clock proof.
+// Behavioural stand-in for the kit's integrated clock gate, for the bank clock proof and the bank rate count.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
