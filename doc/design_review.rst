@@ -8,9 +8,11 @@ check in a stage of its own (P1), and the interface specification were
 then read by a reviewer who had only the requirements and those two
 documents, which gave V1 to V10. The floorplan revised at RTL freeze for
 the 3:1 outline, with its reset distribution and shift-mode clocking, was
-read the same way, which gave F1 to F6. Each row gives the failing case, its
-severity, the fix now in the plan or the specification, and the run that
-covers it. Runs are named by their testbench plusargs.
+read the same way, which gave F1 to F6. The clock gates on the bank ports,
+added after release 1.0 for power, were worked through the same way,
+which gave G1 to G3. Each row gives the failing case, its severity, the
+fix now in the plan or the specification, and the run that covers it.
+Runs are named by their testbench plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +273,43 @@ covers it. Runs are named by their testbench plusargs.
      - minor
      - Both are in the table, at the north centre beside ``core_clk``.
      - the floorplan check in CI
+   * - G1
+     - ``read_enable`` rises after edge n and the macro samples it at edge
+       n+1. The gate's latch is open in the low half of cycle n and closes
+       at edge n+1, so the gate passes edge n+1. A read gate driven from
+       ``read_enable_next``, which would give the gate a whole cycle of
+       setup, passes edge n instead, where ``ren_in`` is still low, and
+       holds edge n+1: the read is lost and the crossbar sends the word
+       read before. ``write_enable`` is decoded in its own cycle and meets
+       the gate's setup at the gate's clock pin, which is earlier than the
+       macro's pin by the gate's delay.
+     - serious
+     - Each gate takes the net on the macro's own enable pin. The write
+       enable's path is timed to the gate by the clock gating check.
+     - ``make formal-bank``, whose bad case ``read_gate_late`` (a gate a
+       cycle late) fails on ``same_read_data``; gating slack in the top's
+       sign-off timing, which needs a layout with the gates
+   * - G2
+     - Bank 2 reads word 5 at edge n, and ``ren_in`` is low at edge n+1,
+       so the read gate holds ``rclk`` low. The bank's data register in
+       ``fra_queue`` loads ``read_data`` at every edge, word 5 at edge n+1
+       and again at edge n+2, as it did when the macro ignored edge n+1.
+       The contents change only at an edge that the write gate passes.
+     - none
+     - No change. ``ren_in`` and ``wen_in`` stay on the macro.
+     - ``make formal-bank``: read data and contents equal to a bank
+       clocked on every edge at every step, with the case reached by a
+       cover
+   * - G3
+     - In shift, ``read_enable`` holds whatever the chain shifts into it.
+       With the test enable low, the read port would see a ``scan_clk``
+       edge only where that bit is 1. No data would differ, since the
+       macro ignores an edge with its enable low, but the bank's clock in
+       shift would follow the pattern, unlike every other gated clock of
+       the design.
+     - minor
+     - Both gates take ``scan_en`` as test enable, so every edge passes in
+       shift and the enables on the macro decide, as before the gates.
+     - ``make formal-bank`` (``open_in_shift``, and the bad case
+       ``write_gate_no_test_enable`` fails on it); the top's shift mode
+       at sign-off

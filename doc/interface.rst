@@ -255,6 +255,16 @@ full.
 A block written in core cycle n can be taken by a slot whose credit step
 is in cycle n+1 or later.
 
+Bank clocks
+~~~~~~~~~~~
+
+A bank's read port and write port each take a ``core_clk`` edge only in a
+cycle in which they read or write, through a clock gate of their own. A
+port without an edge keeps its read data and contents as it would at an
+edge with its enable low, so the queues behave as with free-running bank
+clocks, and the read data after a cycle with no read is the word last
+read. While ``scan_en`` is high both gates of every bank are open.
+
 Pacing rule
 ~~~~~~~~~~~
 
@@ -835,6 +845,16 @@ Slots, banks and the FIFO
        edge at which its read samples the macro, so the two never meet on
        one word.
      - every run with traffic; RTL assertion ``no_read_write_collision``
+   * - A bank cycle with no read after a cycle with one
+     - The read port takes no edge and its read data holds the word read.
+       The contents change only by a write.
+     - every run with traffic; ``make formal-bank`` proves read data and
+       contents equal to a bank clocked on every edge
+   * - A shift cycle (``scan_en`` high)
+     - Both gates of every bank pass the edge, and the bank reads or
+       writes as its enables say.
+     - ``make formal-bank``; not covered by the bench, which never raises
+       ``scan_en``
    * - Partitions that demand clients of different banks in one cycle
      - Each demand is served.
      - every run with traffic on several PHYs (``test=workload,phy_clocks=8``)

@@ -53,7 +53,7 @@ Units
      - per-client pointers and counts, bank writes and reads, flag flops
    * - fra_top
      - ``fra_bank`` (x8)
-     - wrapper around one ``fakeregfile_64x64``
+     - one ``fakeregfile_64x64`` with a clock gate on each port
    * - fra_top
      - ``fra_credit``
      - 32 sigma-delta credits with A and B increments
@@ -195,12 +195,56 @@ Memories
 
 Each bank is a ``fakeregfile_64x64``: 64 words of 64 bits, one write port
 on ``wclk`` and one read port on ``rclk``, 8.36 x 28 um, with every pin on
-M4 on its west edge. Both clocks are the core clock. The read is
-registered inside the macro, and data follows the clock edge by 0.227 ns
-in its Liberty view. The kit's Verilog model has other pin names than
+M4 on its west edge. Both clocks are the core clock, each through a clock
+gate of its own beside the bank, which passes an edge only when that
+port's enable is high (see Bank clock gating). The read is registered
+inside the macro, and data follows the clock edge by 0.227 ns in its
+Liberty view. The kit's Verilog model has other pin names than
 the abstract, so ``fra_bank`` is simulated with our own model. The
 Liberty view is typical only, so it carries a 10% derate, and figures
 that rest on it are estimates.
+
+Bank clock gating
+~~~~~~~~~~~~~~~~~
+
+A bank's clock pins cost 1.345 pJ on each rising and each falling edge in
+its Liberty view, whether the port is used in that cycle or not. Clocked
+on every edge, the 16 pins take 45.7 mW at 1.0625 GHz, and release 1.0's
+sign-off power run gave them 45.8 mW of the top's 100.87 mW. A bank reads
+and writes in only a quarter of the workload's cycles on average, so each
+port has its own ``fra_clock_gate`` in ``fra_bank``: ``u_read_gate`` on
+``rclk`` and ``u_write_gate`` on ``wclk``.
+
+* The gate's enable is the net on the macro's own enable pin. The ICG's
+  latch is open while the clock is low and closes at the rising edge, so
+  it passes exactly the edge at which the macro samples that enable.
+* ``read_enable`` is a register in ``fra_queue``, set a cycle ahead of the
+  read. ``write_enable`` is decoded in the cycle of the write. The
+  latch is closed while the clock is high, and the gated clock stays low
+  while it is open, so neither can pass a glitch. The write enable must
+  now also meet the gate's setup at the gate's clock pin, which is
+  earlier than the macro's pin by the gate's own delay.
+* ``ren_in`` and ``wen_in`` stay connected. A macro edge with its enable
+  low changes nothing, so a held port keeps its read data and contents
+  as a free-running one would. In shift ``scan_en`` opens both gates and
+  the enables keep their role.
+
+``make formal-bank`` proves this equivalence on a gated bank against a
+bank clocked on every edge (``formal/bank_clock``), and runs the bad
+cases that must fail it.
+
+We count the enables with ``make bank-rates``, which runs the bench's
+``test=workload,phy_clocks=8`` under a probe. Over its 13,962 core
+cycles bank 0 reads in 38.3% and writes in 38.2% of cycles, and bank 7 in
+11.3% and 11.2%. All banks together read in 27,776 and write in 27,688
+bank-cycles, 24.9% and 24.8% of the 111,696. A gated pin toggles only in
+those cycles, 24.8% of the pin-cycles, so the pins should take about
+11.4 mW instead of 45.8 mW, a saving of about 34.4 mW. Each gate costs
+1 to 2 fJ a cycle in its typical Liberty view (below 0.1 mW for all
+16), so the top's workload power should fall from 100.87 mW to about
+66.5 mW, inside the 75 mW target. This is an estimate from the bank's
+typical Liberty view and the release run's figures. The sign-off power
+run needs a layout with the gates, and has not been run.
 
 Clocks and modes
 ----------------
@@ -299,10 +343,12 @@ domain, so no lockup latches are needed, and every chain starts and ends
 at a port of its level. Clock gates are ``fra_clock_gate`` around the
 ASAP7 ICG, with the test enable on ``scan_en``. We gate the FIFO entries
 six at a time, each calendar table, the client-table and configuration
-registers, the credits, the counters, the ingress buffers and the flag
-rows sixteen words at a time. Each gated clock costs simulation time, so
-the FIFO and calendar gates are grouped; the kit's flops have no enable,
-so a finer gate saves a hold multiplexer on every flop behind it.
+registers, the credits, the counters, the ingress buffers, the flag rows
+sixteen words at a time, and each bank port. Each gated clock costs
+simulation time, so the FIFO and calendar gates are grouped; the kit's
+flops have no enable, so a finer gate saves a hold multiplexer on every
+flop behind it. In shift every gate is open, so the bank ports see each
+``scan_clk`` edge as they did before their gates were added.
 
 Floorplan
 ---------
@@ -518,3 +564,7 @@ Power and IR drop
 The IR-drop limit of 3% is shared as 1.0% inside a partition and 2.0% at
 the top, since the drops add. The top is fed at bump points on M9 every
 50 um on each rail, and each bank counts 2.0 mW.
+
+The top's workload power must be 75 mW or less. Release 1.0 gave
+100.87 mW, and the bank clock gates should bring it to about 66.5 mW
+(see Bank clock gating).

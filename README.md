@@ -84,7 +84,10 @@ Weaknesses found and left as they are:
   address with the enable high two edges before, so the extra reads change
   only data that no output uses. With each of them applied, every run gave
   a trace of all ports equal to the RTL's. The RTL assertion
-  `no_read_write_collision` catches the two in `fra_queue`.
+  `no_read_write_collision` catches the two in `fra_queue`. Since the bank
+  ports are gated, the fault at bank 3 sits on the macro's `ren_in` alone,
+  and the read gate still passes only the edges with `read_enable` high,
+  so it reads nothing extra outside shift.
 - The fourth reads the first flop of the core reset synchronizer in
   `u_phy0`, so that partition enters and leaves the core reset one cycle
   earlier, together with the top. In the port traces its output sent one
@@ -136,6 +139,8 @@ simulation and equivalence tools described in `tools/README.rst`.
 | `make picture-top`, `make picture-phy`, `make ir-map` | the layout pictures, and the top's drop map from its sign-off run |
 | `make bumps` | the top's bump points, planned from its die, into its sign-off configuration |
 | `make model` | the protocol models |
+| `make formal-bank` | the proof that the bank port clock gates keep read data and contents, and its bad cases |
+| `make bank-rates` | each bank's read and write cycles over the workload run, for the bank clock power |
 
 A level's flow starts again when the content of its inputs changes
 (netlist, constraints, settings, scripts, the partition's views), through
