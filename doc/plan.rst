@@ -412,13 +412,13 @@ height that 3:1 leaves.
      - 47.1 x 65.3 um (core 44.9 x 63.2 um at 58%)
    * - row width, 8 partitions, 7 channels of 5 um, 5.4 um margins
      - 391.8 um
-     - 422.5 um
+     - 422.5 um, rounded up to 422.9 um, a multiple of 0.432 um
    * - die
      - 391.8 x 151.2 um, 2.59:1
-     - 422.5 x 140.4 um, 3.01:1, 59,319 um2
+     - 422.9 x 140.4 um, 3.01:1, 59,379 um2
    * - strip above the row
      - 73.4 um
-     - 68.6 um, 28,800 um2 of core
+     - 68.6 um, 28,860 um2 of core
    * - banks (8.36 x 28 um)
      - one per column, pin edge west
      - unchanged
