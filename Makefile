@@ -76,7 +76,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_WORK)/inputs.sha
 	rm -f $(@D)/[1-6]_*
 	rm -rf $(TOP_WORK)/results/asap7/fra_top/eco
 	cp $(TOP_SYNTH_DIR)/fra_top.v $@
-	cp constraints/fra_top.sdc $(@D)/1_2_yosys.sdc
+	echo "source $(FRA_ROOT)/constraints/fra_top_func.sdc" > $(@D)/1_2_yosys.sdc
 
 place-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) place

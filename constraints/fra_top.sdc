@@ -1,8 +1,8 @@
 # MODE
-# The flow reads this file alone and times both modes at once, so that shift
-# paths get hold repair. The mode files set sdc_mode and hold the pins constant.
-if {![info exists sdc_mode]} {
-    set sdc_mode both
+# Each mode's file sets sdc_mode and holds the mode pins, and then reads
+# this one. The flow times the two modes as scenes of their own.
+if {![info exists sdc_mode] || $sdc_mode ni {func shift}} {
+    error "fra_top.sdc: read it through fra_top_func.sdc or fra_top_shift.sdc"
 }
 set_units -time ps -capacitance fF
 
@@ -53,21 +53,12 @@ if {$sdc_mode ne "func" && [info exists ::clock_tree_built] && $::clock_tree_bui
     set_clock_uncertainty -hold 8.0 [get_clocks $scan_phy_clocks]
 }
 
-if {$sdc_mode eq "both"} {
-    # The clock muxes pass either the functional clocks or scan_clk, never
-    # both, so no register launches on one group and captures on the other.
-    set_clock_groups -logically_exclusive -group [get_clocks {core_clk reg_clk phy_clk*}] \
-        -group [get_clocks [concat scan_clk $scan_phy_clocks]]
-}
-
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
 # Clocks per interface in this mode. In shift only the scan ports carry a
-# budget, as in the specification's limits, so the flow times the other
-# ports on their functional clocks alone. On scan_clk they would ask for
-# hold buffers that no mode needs.
+# budget, as in the specification's limits.
 switch $sdc_mode {
     func {
         set core_clocks core_clk
@@ -77,11 +68,6 @@ switch $sdc_mode {
     shift {
         set core_clocks {}
         set reg_clocks {}
-        set phy_clocks {}
-    }
-    default {
-        set core_clocks core_clk
-        set reg_clocks reg_clk
         set phy_clocks {}
     }
 }
@@ -180,13 +166,6 @@ if {$sdc_mode eq "func"} {
 if {$sdc_mode eq "shift"} {
     bound_idle_ports scan_clk [concat $ingress_inputs $register_inputs [get_ports pcs_ready*]] \
         [concat [get_ports ing_ready*] $register_outputs [get_ports phy_data*]]
-}
-
-if {$sdc_mode eq "both"} {
-    # The enable changes only between shift and capture, on the scan clock.
-    set outside [at_mean_arrival scan_clk]
-    set_input_delay {*}$outside -max 2000.0 [get_ports scan_en]
-    set_input_delay {*}$outside -add_delay -min 0.0 [get_ports scan_en]
 }
 
 # RESETS

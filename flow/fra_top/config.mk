@@ -14,8 +14,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS) $(PARTITION_VIEWS)/fr
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 export SYNTH_NETLIST_FILES = $(FRA_ROOT)/build/synth/fra_top/fra_top.v
-export SDC_FILE = $(FRA_ROOT)/constraints/fra_top.sdc
-export FRA_SDC_FILE = $(SDC_FILE)
+# Each stage times func and shift as scenes of their own, read by the
+# script that the flow sources in place of its wire values.
+export SDC_FILE = $(FRA_ROOT)/constraints/fra_top_func.sdc
+export FRA_FUNC_SDC = $(SDC_FILE)
+export FRA_SHIFT_SDC = $(FRA_ROOT)/constraints/fra_top_shift.sdc
+export LAYER_PARASITICS_FILE = $(FRA_ROOT)/flow/scripts/mode_scenes.tcl
 
 # Registers map to DFFHQN only, whose scan twin SDFH is swapped in after the
 # floorplan; the platform's list is replaced because it is set after this file.

@@ -98,20 +98,12 @@ if {[info exists bank_clock_pins]} {
 
 # SCAN ORDER AND CONSTRAINTS
 # The chains are ordered by leaf, so that neighbours on a chain share their
-# clock path and need no hold buffers for its derates. Port delays from
-# before the tree are then cleared, because a second read of the
-# constraints replaces only the edge that each command names, and a minimum
-# delay without the tree's reference pin would stay and ask for thousands of
-# hold buffers at the ingress inputs.
+# clock path and need no hold buffers for its derates. Both modes' constraints
+# are then read again, so that port budgets count from the tree.
 source $::env(FRA_ROOT)/flow/scripts/scan_order.tcl
 
-foreach clock [all_clocks] {
-    unset_input_delay -clock $clock [all_inputs]
-    unset_output_delay -clock $clock [all_outputs]
-}
-
 set ::clock_tree_built 1
-read_sdc $::env(FRA_SDC_FILE)
+read_modes
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 detailed_placement

@@ -1,15 +1,9 @@
 # LAST FIXES ON THE ROUTED TOP
-# Two faults outlast the routed repair, and are mended here with the rest of
-# the layout kept as it is.
 # The clock-tree stage orders the scan chains again and leaves each chain's
 # last link to its output port without buffers, up to 370 um long. The
 # routed repair's buffers on them did not route among the M7 stripes and
-# were put back, so slew and load stayed over their limits.
-# The flow's two-mode constraints carry scan_clk to each partition's phy_clk
-# pin as a generated clock, which hides phy_clkK there, so the hold of
-# pcs_readyK into partition K is timed only in functional mode. It missed
-# by 1.6 ps at FF. Two buffers ahead of the pin add about 20 ps, against
-# 770 ps of setup slack.
+# were put back, so slew and load stayed over their limits. They are
+# mended here with the rest of the layout kept as it is.
 # The flow sources this file inside a procedure.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -81,22 +75,6 @@ foreach port [$block getBTerms] {
         [[$source getInst] getName] $count]
 }
 
-# PCS_READY HOLD
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fra_phy" || ![regexp {(\d)} [$inst getName] -> lane]} {
-        continue
-    }
-    set pin [$inst findITerm pcs_ready]
-    lappend changed [$pin getNet]
-    set location [pin_xy $pin]
-    foreach step {1 2} {
-        set name pcs_ready_hold${lane}_$step
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$inst getName]/pcs_ready] \
-            -location $location -buffer_name $name -net_name $name
-        incr inserted
-    }
-    lappend changed [$pin getNet]
-}
 puts "eco: $inserted buffers inserted"
 
 # PLACEMENT AND ROUTES
@@ -105,7 +83,7 @@ puts "eco: $inserted buffers inserted"
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        if {[string match *_link* [$inst getName]] || [string match pcs_ready_hold* [$inst getName]]} {
+        if {[string match *_link* [$inst getName]]} {
             continue
         }
         $inst setPlacementStatus LOCKED
@@ -117,14 +95,6 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
-    if {[string match pcs_ready_hold* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-                lappend changed [$iterm getNet]
-            }
-        }
-    }
     if {[string match *_link* [$inst getName]]} {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
