@@ -9,8 +9,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set routed [file join [file dirname $::env(RESULTS_DIR)] base]
 read_db $routed/5_2_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(FRA_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FRA_ROOT)/flow/scripts/mode_scenes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(FRA_ROOT)/flow/scripts/via_resistance.tcl

@@ -24,12 +24,12 @@ $(PHY_SYNTH_DIR)/fra_phy.v: $(PHY_SOURCES) constraints/fra_phy.sdc tools/synth.t
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	tools/cell_counts.sh $(@D)/cells.txt | tee $(@D)/summary.txt
 
-$(TOP_SYNTH_DIR)/fra_top.v: $(TOP_SOURCES) constraints/fra_top.sdc tools/synth.tcl
+$(TOP_SYNTH_DIR)/fra_top.v: $(TOP_SOURCES) $(wildcard constraints/fra_top*.sdc) tools/synth.tcl
 	mkdir -p $(@D)
 	SYNTH_TOP=fra_top SYNTH_OUT=$(@D) SYNTH_DEPTH="" \
 	SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_BLACKBOXES="fra_phy fakeregfile_64x64" \
 	SYNTH_MACRO_LIBS="$(TOP_BOX_LIBS) $(MACRO_LIBS)" \
-	SYNTH_SDC=constraints/fra_top.sdc SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_SDC=constraints/fra_top_func.sdc SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	tools/cell_counts.sh $(@D)/cells.txt | tee $(@D)/summary.txt
 
