@@ -1,6 +1,7 @@
 # MODE
-# The flow reads this file alone and times both modes at once, so that shift
-# paths get hold repair. The mode files set sdc_mode and hold the pins constant.
+# The mode files set sdc_mode, hold the mode pins and then read this file,
+# and the layout stages time the two modes as scenes of their own. Read
+# alone, as synthesis reads it, it holds both modes at once.
 if {![info exists sdc_mode]} {
     set sdc_mode both
 }
