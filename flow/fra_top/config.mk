@@ -55,8 +55,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # The core reset's buffer tree is placed before setup repair and the clock
-# tree, and repair leaves it alone.
-export POST_DETAIL_PLACE_TCL = $(FRA_ROOT)/flow/scripts/reset_tree_top.tcl
+# tree, and repair leaves it alone. The test control nets, which are
+# constant in both mode scenes, get their buffers there too.
+export POST_DETAIL_PLACE_TCL = $(FRA_ROOT)/flow/scripts/place_post_top.tcl
 
 # CLOCK TREE
 # The constraints are read again after the tree, so that port budgets count

@@ -1,38 +1,23 @@
 # BANK CLOCK ARRIVAL ON THE ROUTED TREE
-# Each bank takes its clock from a buffer of its own, placed at the clock
-# tree stage from estimates, which price its 50 fF and its wire low, so on
-# extracted wires some banks took their edge over 100 ps ahead of the
-# registers of their column. Here each bank's arrival at the slow corner is
-# compared with the mean arrival of the registers within 30 um of it, and
-# delay buffers go in front of its clock pins until it arrives about 20 ps
-# ahead of them, which keeps the bank inputs' hold easy and the skew across
-# the hierarchy small. The nets that change are routed again.
+# Each bank takes its clock through a read gate and a write gate fed by a
+# buffer of their own, placed at the clock tree stage from estimates, which
+# price the wire and the bank's 50 fF low. Here each bank's arrival at the
+# slow corner is compared with the mean arrival of the registers that launch
+# its write data, and delay buffers go in front of both gates' clock pins
+# until the bank takes its edge about bank_lead ahead of them, which eases
+# the 50 ps hold at its inputs within the skew limit. The nets that change
+# are routed again.
 # Expects timing annotated with extracted wires.
+source $::env(FRA_ROOT)/flow/scripts/clock_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-set lead 20.0
-set tolerance 8.0
+set bank_lead 10.0
+set tolerance 6.0
 set most_buffers 10
-set near [expr {30.0 * $dbu}]
 
-proc pin_arrival {iterm} {
-    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
-}
-
-# Register clock pins with their places
-set registers {}
-foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock [$inst findITerm CLK]
-    set arrival [pin_arrival $clock]
-    if {$arrival eq "" || $arrival < 300.0} {
-        continue
-    }
-    set box [$inst getBBox]
-    lappend registers [list [$box xCenter] [$box yCenter] $arrival]
+proc bank_arrival {bank} {
+    scene_arrival [get_pins "[$bank getName]/rclk"] slow core_clk
 }
 
 set changed {}
@@ -40,27 +25,29 @@ foreach bank [$block getInsts] {
     if {[[$bank getMaster] getName] ne "fakeregfile_64x64"} {
         continue
     }
-    set pins [list [$bank findITerm rclk] [$bank findITerm wclk]]
-    set box [$bank getBBox]
-    set sum 0.0
-    set count 0
-    foreach register $registers {
-        lassign $register x y arrival
-        if {$x > [$box xMin] - $near && $x < [$box xMax] + $near &&
-            $y > [$box yMin] - $near && $y < [$box yMax] + $near} {
-            set sum [expr {$sum + $arrival}]
-            incr count
+    # The clock pins of the bank's two gates
+    set pins {}
+    foreach name {rclk wclk} {
+        set gate [[net_driver [[$bank findITerm $name] getNet]] getInst]
+        lappend pins [$gate findITerm CLK]
+    }
+    set launch {}
+    foreach iterm [$bank getITerms] {
+        if {[string match wdata_in* [[$iterm getMTerm] getName]]} {
+            lappend launch {*}[launch_registers $iterm]
         }
     }
-    if {$count == 0} {
-        error "bank clock: no registers near [$bank getName]"
+    if {![llength $launch]} {
+        error "bank clock: no registers launch the write data of [$bank getName]"
     }
-    set target [expr {$sum / $count - $lead}]
-    set before [pin_arrival [lindex $pins 0]]
+    set count [llength [lsort -unique $launch]]
+    set launch_pins [lmap inst [lsort -unique $launch] { iterm_pin [$inst findITerm CLK] }]
+    set target [expr {[mean_arrival $launch_pins slow core_clk] - $bank_lead}]
+    set before [bank_arrival $bank]
 
-    # One buffer at a time between the bank buffer and the pins, beside them
+    # One buffer at a time between the bank buffer and the gates, beside them
     set added 0
-    while {[pin_arrival [lindex $pins 0]] < $target - $tolerance && $added < $most_buffers} {
+    while {[bank_arrival $bank] < $target - $tolerance && $added < $most_buffers} {
         incr added
         # The buffer and its net take different names, which extraction
         # and the netlist's readers need.
@@ -82,8 +69,13 @@ foreach bank [$block getInsts] {
         dict set changed [$source getName] 1
         dict set changed ${name}_net 1
     }
-    puts [format "bank clock: %s at %.1f ps, target %.1f (%d registers near), %d buffers added, now %.1f ps" \
-        [$bank getName] $before $target $count $added [pin_arrival [lindex $pins 0]]]
+    puts [format "bank clock: %s at %.1f ps, target %.1f (%d write registers), %d buffers added, now %.1f ps" \
+        [$bank getName] $before $target $count $added [bank_arrival $bank]]
+}
+
+# The register port's scan_clk delay, matched again on the routed tree
+foreach name [match_register_port_shift 0] {
+    dict set changed $name 1
 }
 
 # ROUTING OF THE CHANGED NETS

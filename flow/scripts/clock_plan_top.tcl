@@ -69,16 +69,35 @@ $mux setLocation [$pin xMin] [expr {[$pin yMin] - round(3.0 * $dbu)}]
 $mux setPlacementStatus PLACED
 
 # BANKS
-# Taken off the tree here and joined to its leaves afterwards.
+# Each bank's read and write clocks come from a gate of their own, placed
+# beside the bank's clock pins. The gates' clock pins are taken off the tree
+# here and joined to its leaves afterwards, because the tree builder would
+# put them on a macro tree of their own.
 set bank_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
         continue
     }
     foreach name {rclk wclk} {
-        set iterm [$inst findITerm $name]
-        lappend bank_clock_pins [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+        set pin [$inst findITerm $name]
+        set gate ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+            error "clock plan: [$inst getName]/$name is not driven by a clock gate"
+        }
+        # The bank's pin loads 25 fF, which the smallest gate drives some
+        # 190 ps late at SS.
+        $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_R]
+        set clock [$gate findITerm CLK]
+        lappend bank_clock_pins [list $clock [$inst getName]]
+        $clock disconnect
+        set box [$pin getBBox]
+        $gate setLocation [expr {[$box xMin] - round(4.0 * $dbu)}] [$box yMin]
+        $gate setPlacementStatus PLACED
     }
 }
 
