@@ -121,5 +121,8 @@ read_modes
 source $::env(FRA_ROOT)/flow/scripts/clock_taps_top.tcl
 read_modes
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
-repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+# Routing took 30 to 40 ps from the long paths between the demand table and
+# the queue pointers, which the routed repair could not all win back, so
+# setup is repaired here with that much in hand.
+repair_timing -setup_margin 30 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 detailed_placement
