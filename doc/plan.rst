@@ -283,6 +283,16 @@ pin, which receives the top's muxed clock, at each partition's
 Setup is timed at SS (0.63 V, 100 C) with 5% on-chip variation, and hold
 at SS, TT and FF.
 
+The layout flow times the two modes as scenes of their own at SS and FF,
+each from its mode's constraints with that mode's case analysis, through
+placement, the clock-tree stage and every repair. The generated
+``scan_clk`` at each partition's ``phy_clk`` pin exists in the shift scene
+only, so in the func scene ``phy_clkK`` reaches the pin and the flow repairs
+the ``pcs_readyK`` hold itself. Capture, with ``test_mode`` at 1 and
+``scan_en`` at 0, is not one of the specification's modes, so it has no
+scene of its own and is not timed in the flow or at sign-off. Its hold on
+the ``scan_clk`` tree is therefore unchecked.
+
 Crossings are the register handshake between ``reg_clk`` and
 ``core_clk`` (address and data held stable), the FIFO's Gray pointers and
 reset-status flags between ``core_clk`` and each ``phy_clk`` (storage read
@@ -492,16 +502,53 @@ configuration registers in each column) are clocked from the branch that
 feeds that partition's ``core_clk`` pin, so that they sit within about
 10 ps of the partition's port registers.
 
+Inside the partition, the core-side input registers hang on an early
+branch of their own, a trunk buffer from the root buffer's net and one
+buffer for each group of at most 12 registers, sized at SS so that each
+group's earliest register takes its edge 41 ps before the mean. The
+routed stage reads the offsets again on extracted parasitics and brings
+any group that comes more than 44 ps early back inside the 47 ps window.
+The output registers stay on the tree, where output hold is met.
+
 Each ``phy_clkK`` enters at the south edge below partition K and feeds
 that partition alone, within 350 ps of insertion and 80 ps of skew.
 
-The banks hang on the register tree through a clock buffer each, beside
-their pins. Their arrival is set on extracted parasitics after routing,
-within 30 ps ahead of the registers of their own column, so that the bank
-inputs need little hold repair and the skew across the hierarchy stays
-under 100 ps. Extraction in the flow uses the same via resistances as
-sign-off, because without them the router's figures put the leaves up to
-170 ps early.
+Each bank takes its clocks through its read and write gates, which stand
+beside the bank's clock pins as ``ICGx5`` cells, since the smallest gate
+drives the bank's 25 fF pin some 190 ps late at SS. Both gates hang on one
+clock buffer, which is taken off the register tree before the tree is
+built and joined to it afterwards at the point where the bank takes its
+edge about 25 ps ahead of the registers that launch its write data, at SS
+on estimates. On extracted parasitics after routing, delay buffers ahead of
+the gates then bring it to about 10 ps ahead of those registers. The bank's
+50 ps input hold then needs few buffers, and the skew across the hierarchy
+stays under 100 ps. Extraction in the flow uses the same via resistances
+as sign-off, because without them the router's figures put the leaves up
+to 170 ps early.
+
+The ingress ports' data counts from the mean arrival with a minimum delay
+of 0, and at FF it reached each lane's entry registers 37 ps before their
+edge, which cost 3,480 hold buffers in release 1.0. Once the tree stands,
+each lane's first and second entry gates are moved to a point of the tree
+where their registers take their edge 38 ps ahead of the mean at SS. That
+is inside the 47 ps that the specification allows registers on port paths,
+and above the earliest sink that the 100 ps skew allows. The point is found
+by query, up or down the gate's own path, with the tap buffer's size as
+the last trim.
+
+In shift ``scan_clk`` reaches the register-port flops through the
+``reg_clk`` mux and the core_clk flops that they feed through the
+``core_clk`` mux. The clock-tree stage and the routed stage each compare
+the two groups' mean arrivals in the shift scene at SS and add delay
+buffers ahead of the ``reg_clk`` mux's ``scan_clk`` input while the
+register-port flops come more than 6 ps early. Matching the functional
+trees' difference instead would move the hold onto the paths back into
+``reg_clk``.
+
+``scan_en`` and ``test_mode`` are constant in both timing modes, so the
+repairs leave their nets alone. They get a buffer tree after placement,
+with each level's partition pins on a chain of their own, and the buffers
+are kept from later repairs.
 
 In shift mode both sides of a partition run on ``scan_clk``, and the
 FIFO pointers and flush flags cross between them, so both must see the
@@ -557,6 +604,13 @@ core-side ports covers the residual skew to the top's port registers and
 the 4 to 6 ps by which flat timing is worse than the partition alone. The
 top does not fix partition-port hold that the partition's own margin
 should have covered.
+
+Release 1.1 meets each class at its cause, in the clock plan (see Clock
+trees). The partition's core-side inputs and the top's ingress entry
+registers take their edge early, inside the port window. The banks take
+theirs about 10 ps ahead of the registers that write them, and the
+register port's flops in shift about when the core_clk flops that they
+feed do. The margins and uncertainties stay as they were.
 
 Power and IR drop
 -----------------
