@@ -1,7 +1,7 @@
 # ROUTED REPAIR
-# Setup, hold and the slew and capacitance limits are repaired at both
-# corners in both mode scenes on extracted parasitics, and the nets that
-# change are routed again. The routed database
+# The routed clock tree is evened out on extracted parasitics, and then
+# setup, hold and the slew and capacitance limits are repaired at both
+# corners in both mode scenes, and the nets that change are routed again. The routed database
 # of the base run stays as it is; this one is written to the variant's
 # results, where filling and the final steps take it up.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -14,11 +14,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(FRA_ROOT)/flow/scripts/via_resistance.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-# The routed tree is kept as built. The clock-tree stage now sets the
-# ingress registers and the banks early on purpose, and evening the routed
-# tree by skew alone took that back: on one layout it cut the skew from
-# 117.5 to 76.2 ps, but hold went from -4.8 to -40.7 ps and the repair then
-# added 3,118 hold buffers.
+# The routed tree is evened out by skew alone. Routing leaves the branches
+# that feed the partition pins and their port registers some 100 ps after
+# the rest at SS, which kept 133 ps of setup from the demand table that the
+# repair could not win back when the tree was kept as built. Evening it
+# costs hold buffers where it takes back the early ingress taps.
+repair_clock_tree -max_skew 40 -useful_skew 0 -no_timing -judge_by skew -rounds 4 -more_rounds \
+    -extract_args [list -ext_model_file $rules]
 extract_parasitics -ext_model_file $rules -for_timing
 source $::env(FRA_ROOT)/flow/scripts/bank_clock_eco.tcl
 repair_routed_timing -rounds 6 -hold_margin 10 \
