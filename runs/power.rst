@@ -120,7 +120,7 @@ Gains
 
 Each later step that changes power adds a row here with its run and its
 change by group against the release run above, from ``make power-record
-POWER_BEFORE=...``. No step has been recorded yet.
+POWER_BEFORE=...``.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +133,26 @@ POWER_BEFORE=...``. No step has been recorded yet.
      - release run of 5dce4f4, ``make signoff``
      - none
      - 84.87
+   * - bank port clock gates (release 1.1 attempt)
+     - ``make signoff`` from a clean clone of 83d6520
+     - banks' clock pins -34.38, partitions -0.12, top cells +0.30 (clock +0.15, logic +0.16)
+     - 50.67
+
+The gated bank ports took the top from 100.87 mW to 66.67 mW, the bank
+figure of the limits included, inside the 75 mW target. The banks' clock
+pins fell from 45.73 mW to 11.35 mW, which matches the 11.4 mW that the
+enable counts of ``make bank-rates`` gave beforehand. That run did not sign
+off the top (``runs/release_1_1.rst``), so the figure is not released.
+
+.. code-block:: text
+
+   make power-record POWER_BEFORE=<release 1.0 build>/signoff POWER_AFTER=<83d6520 build>/signoff
+
+   group                           before mW  after mW  change mW
+   total as signed off               100.867    66.668    -34.199
+   budget beyond Liberty              16.000    16.000     +0.000
+   measured                           84.867    50.668    -34.199
+   banks, clock pins                  45.730    11.354    -34.375
+   banks, other pins and leakage       1.276     1.270     -0.006
+   fra_phy, all copies                18.285    18.167     -0.118
+   top cells                          19.576    19.877     +0.300

@@ -37,3 +37,7 @@ m7_second_fixed,fra_top,57600df flow in a trial clone,ECO with the last fixes (s
 release_57600df,fra_top,57600df,sign-off (whole run),+9.6,0,+8.2,,0,11340.3,60052,release_1_0.rst
 release_1_0,fra_phy,5dce4f4,sign-off (whole run and --release),+2.2,0,+2.3,0,0,1632.8,8357,release_1_0.rst
 release_1_0,fra_top,5dce4f4,sign-off (whole run and --release),+9.6,0,+8.2,,0,11340.3,60052,release_1_0.rst
+phy_hold_1_1,fra_phy,91e5398,sign-off (whole run),+26.9,0,+1.0,,0,1608.7,8357,phy_hold.rst
+release_1_1_091a56b,fra_top,091a56b,sign-off (power clocks electrical slack),-122.4,-4064,,,,,59876,release_1_1.rst
+release_1_1,fra_phy,83d6520,sign-off (whole run),+26.9,0,+1.0,0,0,1608.7,8357,release_1_1.rst
+release_1_1,fra_top,83d6520,sign-off (whole run; fails setup clocks electrical),-124.6,-4017,+3.5,,0,11366.2,59876,release_1_1.rst

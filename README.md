@@ -12,14 +12,24 @@ elastic FIFO into its PHY clock.
 
 ![fra_top layout](runs/fra_top_final.png)
 
-**Status: release 1.0, signed off at commit `5dce4f4`.** One
+**Status: release 1.0, signed off at commit `5dce4f4`, stays the
+release. Release 1.1 is not signed off.** One
 `make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8` from a clean
 checkout of that commit, with an empty build folder, gave SIGNOFF PASS on
 `fra_phy` and on `fra_top`, and every own check passed. `signoff run
 --release` then passed on each level in the same checkout
-(`runs/release_1_0.rst`). Every figure below comes from that run unless
-its row names another record. RTL freeze is declared at commit `3e82e3a`;
-each RTL change since names its reason in its commit.
+(`runs/release_1_0.rst`). Every figure in the table below comes from that
+run unless its row names another record. Checking out `5dce4f4` gives the
+released sources. RTL freeze is declared at commit `3e82e3a`; each RTL change
+since names its reason in its commit.
+
+The work toward release 1.1 (bank port clock gates, each mode as a scene
+of its own in the layout flow, hold fixed at its causes) is in. Its
+release run, `make signoff` from a clean checkout of `83d6520`, signed off
+`fra_phy` and met the power and hold-buffer targets at the top, but the
+top failed setup at SS (-124.6 ps), the port-register window and the slew
+limit, so it is not released (`runs/release_1_1.rst`, and
+[Release 1.1](#release-11) below).
 
 ## Targets and results
 
@@ -49,6 +59,49 @@ each RTL change since names its reason in its commit.
 `make own-checks`). Figures that rest on the banks' typical-only Liberty
 view are estimates. Each record is under `runs/`.
 
+## Release 1.1
+
+Release 1.1 is to take the top to 75 mW or less and the hold buffers to
+2.0% of the cell area at the top and 1.0% in the partition, with no larger
+cell area and every target of the specification met. Figures of 1.0 are
+from its release run at `5dce4f4`, those of 1.1 from the run at `83d6520`
+(`runs/release_1_1.rst`).
+
+| figure | 1.0 | 1.1 attempt | 1.1 target |
+|---|---|---|---|
+| Top power, partitions counted | 100.87 mW | 66.67 mW | <= 75 mW |
+| of which the banks' clock pins | 45.73 mW | 11.35 mW | |
+| of which the partitions, the top's cells | 18.29, 19.58 mW | 18.17, 19.88 mW | |
+| Top hold buffers | 5,089, 3.60% | 2,236, 1.55% | <= 2.0% |
+| of which ports, banks, shift boundaries, other | 68, 951, 304, 3,766 | 47, 466, 72, 1,651 | |
+| Partition hold buffers | 370, 1.94% | 171, 0.86% | <= 1.0% |
+| Cell area, top and partition | 11,340.3, 1,632.8 um2 | 11,366.2, 1,608.7 um2 | no larger |
+| Setup at SS, top and partition | +9.6, +2.2 ps | **-124.6**, +26.9 ps | met |
+| Hold, top and partition | +8.2, +2.3 ps | +3.5, +1.0 ps | met |
+| core_clk skew at SS, TT, FF (own) | 72.0, 50.6, 39.7 ps | 88.1, 66.9, 64.9 ps | <= 100 ps |
+| core_clk insertion, worst at SS (own) | 520.6 ps | 445.6 ps | <= 595 ps |
+| Top port registers off the mean at SS | within 47.06 ps | **50.8 ps** | <= 47.06 ps |
+| Top pins over the slew limit | none | **12** | none |
+| Static IR drop at the top | 1.36% | 1.01% | <= 2.0% |
+
+- Power: each bank's read and write clocks pass through a clock gate of
+  their own (`doc/plan.rst`, Bank clock gating; `make formal-bank`
+  proves that a gated bank reads and holds as a free-running one).
+  `runs/power.rst` splits the figure by group (`make power-record`).
+- Modes: the layout flow times func and shift as scenes of their own
+  through every stage (`flow/scripts/mode_scenes.tcl`), so `phy_clkK`
+  reaches the partition's `pcs_ready` pin in func and the flow repairs
+  that hold itself; the fixed buffers of 1.0 are gone.
+- Hold: the partition's core-side input registers hang on an early branch
+  (`runs/phy_hold.rst`); at the top the ingress entry gates move to early
+  taps, the banks take their edge just ahead of the registers that write
+  them, and the register port's shift clock is matched to the core side
+  (`runs/top_hold_1_1.rst`, `runs/hold_buffers.rst`).
+- Open: the top's setup, its port-register window and its slew limit, and
+  the top's cell area (0.2% over 1.0), each a row of `signoff/pending`
+  with its cause. The setup miss comes from the routed tree, which leaves
+  the registers of the partition branches some 100 ps late at SS.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, with every meeting point
@@ -61,9 +114,11 @@ clock trees, routing, the routed repair and GDS of both levels, the chip's
 third of M7 (`runs/m7_reservation.rst`), the bump pattern
 (`runs/ir_bumps.rst`), the hand-off views (`make views`), the hold-buffer
 report by cause (`runs/hold_buffers.rst`), the integration notes
-(`doc/integration.rst`) and CI.
+(`doc/integration.rst`), CI, and release 1.0.
 
-Nothing is open: `signoff/pending` holds no row.
+Open: release 1.1. `signoff/pending` holds its rows: the top's setup at
+SS, its port-register window and slew limit, the own flat timing that
+shares the setup miss, and the top's cell area against 1.0.
 
 Weaknesses found and left as they are:
 
@@ -107,19 +162,24 @@ Weaknesses found and left as they are:
 - With the M7 stripes, the top's routed repair is sensitive to what comes
   before it. Repairing slew once more at the clock-tree stage moved the
   routed result from +1.6 ps to -150 ps, which no repair round recovered
-  (`runs/m7_reservation.rst`). The scan-out links and the `pcs_ready`
-  hold are therefore mended by a scripted stage on the routed database.
-- The flow's two-mode constraints carry `scan_clk` to each partition's
-  `phy_clk` pin as a generated clock, which hides `phy_clkK` there, so the
-  flow does not time the hold of `pcs_readyK` into the partition; the
-  scripted stage adds two buffers ahead of each pin, and sign-off times
-  that hold in functional mode.
+  (`runs/m7_reservation.rst`). The scan-out links are therefore mended by
+  a scripted stage on the routed database.
+- Capture (`test_mode` 1, `scan_en` 0, on `scan_clk`) is not one of the
+  specification's modes, so neither the flow nor sign-off times it; its
+  hold on the `scan_clk` tree is unchecked.
+- How well the gated top routes follows synthesis: netlists of the same
+  RTL gave 7,664 to 16,980 congested cells at global route, and the worst
+  did not route cleanly (`runs/top_hold_1_1.rst`).
+- The top's ingress taps are set on placement estimates, and routing moved
+  them by up to 13 ps; the partition trims its early branch on extracted
+  wires, the top does not yet.
 - Lanes 0 and 7 place their logic toward the middle columns rather than
   above their partitions (see the picture). Pinning each lane's output and
   ingress registers over its column cost 58 ns of total negative slack at
   global route and was not kept (`runs/lane_columns.rst`).
 - The partition closes with 2.2 ps of setup and 2.3 ps of hold slack at
-  sign-off, and the top with 9.6 ps and 8.2 ps.
+  release 1.0's sign-off, and the top with 9.6 ps and 8.2 ps. In the 1.1
+  run the partition's hold slack is 1.0 ps.
 
 ## Building
 
@@ -141,6 +201,7 @@ simulation and equivalence tools described in `tools/README.rst`.
 | `make model` | the protocol models |
 | `make formal-bank` | the proof that the bank port clock gates keep read data and contents, and its bad cases |
 | `make bank-rates` | each bank's read and write cycles over the workload run, for the bank clock power |
+| `make power-record` | power by group and instance class from both levels' sign-off runs, or two runs compared (`POWER_BEFORE=`) |
 
 A level's flow starts again when the content of its inputs changes
 (netlist, constraints, settings, scripts, the partition's views), through
