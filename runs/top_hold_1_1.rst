@@ -86,8 +86,10 @@ The release attempt at ``091a56b`` then ended the routed stage at
 had left some 100 ps after the rest of the tree at SS, into the demand
 table (``u_demand.demand_client[37]`` to ``u_demand.step_table[21]``, 112
 endpoints). Commit ``83d6520`` restored the evening of the tree. On that
-layout each of its rounds was undone, since rerouting the tree left over
-a thousand DRC violations, and the routed stage again ended at -134.5 ps.
+layout it kept no round, nor did a copy with more router iterations, and
+the routed stage again ended at -134.5 ps. On an earlier trial layout its
+round had been undone because rerouting the tree left 1,054 DRC
+violations.
 
 Routing with the bank gates
 ---------------------------
