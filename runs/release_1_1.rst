@@ -89,7 +89,11 @@ Causes of the misses
   455 ps and 351 ps. The paths from those registers into the demand table
   and the queue pointers then missed by up to 125 ps. The routed stage's
   evening of the tree kept no round on this layout, and the routed repair
-  could not win the setup back by sizing or buffering. Release 1.0 had
+  could not win the setup back by sizing or buffering. A trial that took
+  the port-facing registers off the partition branches, so that each
+  branch feeds its partition pin alone, routed to -130.4 ps and left the
+  routed stage at -102.2 ps, so the branches are not the whole cause.
+  Release 1.0 had
   169 ps of routed skew, which the evening brought to 119 ps before its
   repair met setup. The global router listed 7,664 congested cells against
   5,772 in release 1.0.
