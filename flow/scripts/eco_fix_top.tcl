@@ -2,9 +2,12 @@
 # The clock-tree stage orders the scan chains again and leaves each chain's
 # last link to its output port without buffers, up to 370 um long. The
 # routed repair's buffers on them did not route among the M7 stripes and
-# were put back, so slew and load stayed over their limits. They are
+# were put back, so slew and load stayed over their limits. The same befell
+# a few short nets in the middle columns, whose wires the router took up to
+# M6 and M7 and round the stripes at five times their length. Both are
 # mended here with the rest of the layout kept as it is.
-# The flow sources this file inside a procedure.
+# Expects timing annotated with extracted wires. The flow sources this file
+# inside a procedure.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set link_step 80.0
@@ -77,13 +80,60 @@ foreach port [$block getBTerms] {
 
 puts "eco: $inserted buffers inserted"
 
+# NETS OVER THE SLEW LIMIT
+# A net whose pins still pass their slew limit gets a strong driver, which
+# carries the detour that the crowded columns force on its wire: a buffer
+# driver takes the largest size of its threshold, any other driver gets
+# such a buffer beside it. Pins are read in every scene.
+set strong BUFx12f_ASAP7_75t
+set over {}
+with_output_to_variable slews {report_check_types -max_slew -violators}
+foreach line [split $slews \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+        set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        if {![dict exists $over $net]} {
+            dict set over $net [list $name $slew]
+        }
+    }
+}
+set movable {}
+dict for {name worst} $over {
+    set net [$block findNet $name]
+    set source [driver_of $net]
+    if {$source eq ""} {
+        error "eco: no driver of $name over the slew limit"
+    }
+    set driver [$source getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> vt] && $master ne "${strong}_$vt"} {
+        $driver swapMaster [[ord::get_db] findMaster ${strong}_$vt]
+        set new_driver $driver
+    } else {
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            }
+        }
+        set buffer_name [string map {. _ [ _ ] "" \\ "" $ _} [$driver getName]]_slew
+        set buffer [insert_buffer -buffer_cell ${strong}_R -load_pins $loads -location [pin_xy $source] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net]
+        set new_driver [$block findInst [get_full_name $buffer]]
+        lappend changed [[$new_driver findITerm Y] getNet]
+    }
+    lappend changed $net
+    lappend movable $new_driver
+    puts [format "eco: %s at %.0f ps, net %s of %s %s gets a %s driver" {*}$worst $name [$driver getName] $master \
+        [[$new_driver getMaster] getName]]
+}
+
 # PLACEMENT AND ROUTES
-# Only the new buffers move. Every net that gained or lost a pin is routed
-# again.
+# Only the new buffers and the drivers of a new size move. Every net that
+# gained or lost a pin, or touches a cell that moved, is routed again.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        if {[string match *_link* [$inst getName]]} {
+        if {[string match *_link* [$inst getName]] || $inst in $movable} {
             continue
         }
         $inst setPlacementStatus LOCKED
@@ -95,7 +145,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
-    if {[string match *_link* [$inst getName]]} {
+    if {[string match *_link* [$inst getName]] || $inst in $movable} {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
                 lappend changed [$iterm getNet]
