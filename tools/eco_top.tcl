@@ -22,11 +22,14 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_clock_tree -max_skew 40 -useful_skew 0 -no_timing -judge_by skew -rounds 4 -more_rounds \
     -extract_args [list -ext_model_file $rules]
 extract_parasitics -ext_model_file $rules -for_timing
+source $::env(FRA_ROOT)/flow/scripts/ingress_trim_eco.tcl
 source $::env(FRA_ROOT)/flow/scripts/bank_clock_eco.tcl
 repair_routed_timing -rounds 6 -hold_margin 10 \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter 30]
 
+# The fixes read slews on extracted wires, not the repair's own.
+extract_parasitics -ext_model_file $rules -for_timing
 source $::env(FRA_ROOT)/flow/scripts/eco_fix_top.tcl
 # The scan-out links lose their wire load, so a flop's functional branch on
 # the same output gets faster: one more round repairs the hold that this
@@ -44,5 +47,8 @@ extract_parasitics -ext_model_file $rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+foreach scene $::env(CORNERS) {
+    ingress_report $scene final
+}
 source $::env(FRA_ROOT)/flow/scripts/port_buffers.tcl
 check_port_buffers {core_clk reg_clk scan_clk phy_clk0 phy_clk1 phy_clk2 phy_clk3 phy_clk4 phy_clk5 phy_clk6 phy_clk7}
