@@ -35,7 +35,7 @@ SS on the release's ``eco/5_2_route.odb`` is 401.5 ps against sign-off's
 399.1 ps, and lane 7's first group leads by 50.1 ps against 50.8 ps.
 
 In the routed stage from the release's ``base/5_2_route.odb`` the trim
-changed five taps in one round:
+changed five taps in one round (leads after routing and extraction):
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +49,12 @@ changed five taps in one round:
      - BUFx3
      - 45.2
      - BUFx4
-     - 41.2
+     - 41.1
    * - lane 0 second
      - BUFx4f
      - 51.6
      - BUFx3
-     - 41.0
+     - 41.1
    * - lane 3 first
      - BUFx3
      - 45.0
