@@ -133,7 +133,7 @@ top-gds: synth-top
 
 # Core_clk arrivals by group and hold buffers by cause, of a stage of the top
 clock-top:
-	CORNER=slow DB=$(TOP_RESULTS)/$(STAGE).odb MACRO_VIEWS="$(TOP_VIEWS)" $(LAYOUT_SHELL) flow/scripts/clock_report_top.tcl
+	DB=$(TOP_RESULTS)/$(STAGE).odb MACRO_VIEWS="$(TOP_VIEWS)" $(LAYOUT_SHELL) flow/scripts/clock_report_top.tcl
 
 # Floorplan and scan check, and hold buffers by cause, of a level's stage
 STAGE ?= 3_place

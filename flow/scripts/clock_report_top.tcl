@@ -1,25 +1,22 @@
 # CORE_CLK ARRIVALS
-# Late clock arrival at every core_clk sink of the top, by group: the top's
+# Clock arrival at every core_clk sink of the top, by group: the top's
 # registers on each partition's branch, the other registers, the banks'
 # clock pins, and each partition's core_clk pin plus the insertion that its
 # timing view gives, which stands for the partition's flops in flat timing.
-source $::env(FRA_ROOT)/flow/scripts/libraries.tcl
-set corner $::env(CORNER)
-read_db $::env(DB)
-read_libraries $corner
-set ::clock_tree_built 1
-read_sdc $::env(FRA_ROOT)/constraints/fra_top_func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# Every arrival is midway between early and late, in the func scene of the
+# slow corner. A clock-tree database is timed on the tree builder's own
+# estimates and a routed one on its extraction, unless PARASITICS names the
+# source or SPEF gives a file.
+source $::env(FRA_ROOT)/flow/scripts/top_scenes.tcl
+source $::env(FRA_ROOT)/flow/scripts/clock_procs.tcl
+set scene [expr {[info exists ::env(SCENE)] ? $::env(SCENE) : "slow"}]
+set corner [regsub {_shift$} $scene ""]
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
-} elseif {[info exists ::env(ROUTED)]} {
-    source $::env(FRA_ROOT)/flow/scripts/via_resistance.tcl
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    # Extraction reaches the timer through SPEF.
-    write_spef [file join [pwd] build clock_report.spef]
-    read_spef [file join [pwd] build clock_report.spef]
+} elseif {[info exists ::env(PARASITICS)]} {
+    top_parasitics $::env(PARASITICS)
 } else {
-    estimate_parasitics -placement
+    top_parasitics [expr {[is_routed] ? "extraction" : "placement"}]
 }
 set block [ord::get_db_block]
 
@@ -91,36 +88,25 @@ proc branch {net} {
     return $result
 }
 
-proc arrival {pin kind} {
-    set value [get_property $pin arrival_${kind}_rise]
-    if {$value eq "INF" || $value eq "-INF" || $value eq ""} {
-        return ""
-    }
-    return $value
-}
-
 # GROUPS
 set groups {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "fra_phy"} {
         set pin [get_pins -quiet "[$inst getName]/core_clk"]
-        set late [arrival $pin max]
-        set early [arrival $pin min]
-        if {$late eq ""} {
+        set at [scene_arrival $pin $scene core_clk]
+        if {$at eq ""} {
             continue
         }
-        set slew [get_property $pin slew_max]
-        set insertion [view_insertion $partition_view $slew]
-        dict lappend groups "partition pins" [list $early $late]
+        set insertion [view_insertion $partition_view [get_property $pin slew_max]]
+        dict lappend groups "partition pins" $at
         dict lappend groups "partition flops (view)" \
-            [list [expr {$early + [dict get $insertion min]}] [expr {$late + [dict get $insertion max]}]]
+            [expr {$at + ([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
     } elseif {$master eq "fakeregfile_64x64"} {
         foreach name {rclk wclk} {
-            set pin [get_pins -quiet "[$inst getName]/$name"]
-            set late [arrival $pin max]
-            if {$late ne ""} {
-                dict lappend groups "bank pins" [list [arrival $pin min] $late]
+            set at [scene_arrival [get_pins -quiet "[$inst getName]/$name"] $scene core_clk]
+            if {$at ne ""} {
+                dict lappend groups "bank pins" $at
             }
         }
     } elseif {[regexp {^SDFH|^DFF} $master]} {
@@ -128,30 +114,25 @@ foreach inst [$block getInsts] {
         if {[$clock getNet] eq "NULL"} {
             continue
         }
-        set pin [get_pins -quiet "[$inst getName]/CLK"]
-        set late [arrival $pin max]
-        if {$late eq ""} {
-            continue
+        set at [scene_arrival [get_pins -quiet "[$inst getName]/CLK"] $scene core_clk]
+        if {$at ne ""} {
+            dict lappend groups "registers, [branch [$clock getNet]]" $at
         }
-        set group "registers, [branch [$clock getNet]]"
-        dict lappend groups $group [list [arrival $pin min] $late]
     }
 }
 
 # REPORT
-puts "core_clk arrivals at $corner (ps)"
+puts "core_clk arrivals in $scene, midway between early and late (ps)"
 puts [format "%-26s %6s %8s %8s %8s" group sinks earliest mean latest]
 set flat_low ""
 set flat_high ""
 foreach group [lsort [dict keys $groups]] {
-    set items [dict get $groups $group]
-    set lows [lmap item $items {lindex $item 1}]
-    set highs [lmap item $items {lindex $item 1}]
-    set low [tcl::mathfunc::min {*}$lows]
-    set high [tcl::mathfunc::max {*}$highs]
-    set mean [expr {[tcl::mathop::+ {*}$highs] / [llength $highs]}]
-    puts [format "%-26s %6d %8.1f %8.1f %8.1f" $group [llength $items] $low $mean $high]
-    if {$group in {"partition pins" "registers, reg_clk"}} {
+    set values [dict get $groups $group]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "%-26s %6d %8.1f %8.1f %8.1f" $group [llength $values] $low $mean $high]
+    if {$group eq "partition pins"} {
         continue
     }
     if {$flat_low eq "" || $low < $flat_low} {
