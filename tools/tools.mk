@@ -79,3 +79,11 @@ equivalence-phy-case:
 	cp $(EQ_DIR)/job.yaml $(EQ_CASE_DIR)/job.yaml
 	cd $(EQ_CASE_DIR) && eqcheck --config job.yaml > equivalence.log 2>&1; status=$$?; tail -1 equivalence.log; \
 		if [ $$status -ne 1 ]; then echo "$(EQ_CASE) ended with exit $$status, not 1"; exit 1; fi
+
+# FAILING PATHS
+# Setup ends that miss at SS in func, by cause and register group, on the
+# routed ECO database or another given as DB.
+failing-paths-top:
+	mkdir -p build/reports
+	DB=$(or $(DB),$(TOP_ECO)/5_2_route.odb) MACRO_VIEWS="$(TOP_VIEWS)" OUT=build/reports/failing_paths_top \
+		$(LAYOUT_SHELL) tools/failing_paths_top.tcl
