@@ -14,7 +14,7 @@ include formal/formal.mk
 include tests/bank_rates/bank_rates.mk
 include power.mk
 
-.PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top signoff grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
+.PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top net-table-top signoff grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -134,6 +134,23 @@ top-gds: synth-top
 # Core_clk arrivals by group and hold buffers by cause, of a stage of the top
 clock-top:
 	DB=$(TOP_RESULTS)/$(STAGE).odb MACRO_VIEWS="$(TOP_VIEWS)" $(LAYOUT_SHELL) flow/scripts/clock_report_top.tcl
+
+# Clock and data nets of the top at the clock-tree stage, global route,
+# routing and ECO, side by side. The data nets are picked on the routed ECO
+# database, which is read first.
+NET_TABLE_DIR = build/net_table
+NET_TABLE ?= $(NET_TABLE_DIR)/top_clock_nets.rst
+RUN ?= $(shell git rev-parse --short HEAD)
+net-table-top:
+	rm -rf $(NET_TABLE_DIR) && mkdir -p $(NET_TABLE_DIR)
+	for stage in "eco extraction $(TOP_ECO)/5_2_route" "route extraction $(TOP_RESULTS)/5_2_route" \
+		"grt global_routing $(TOP_RESULTS)/5_1_grt" "cts placement $(TOP_RESULTS)/4_cts"; do \
+		set -- $$stage; \
+		PARASITICS=$$2 DB=$$3.odb OUT=$(NET_TABLE_DIR)/$$1.csv DATA_NETS=$(NET_TABLE_DIR)/data_nets.txt \
+		MACRO_VIEWS="$(TOP_VIEWS)" $(LAYOUT_SHELL) flow/scripts/net_table_top.tcl > $(NET_TABLE_DIR)/$$1.log 2>&1 \
+		|| { tail -5 $(NET_TABLE_DIR)/$$1.log; exit 1; }; \
+	done
+	NET_TABLE_DIR=$(NET_TABLE_DIR) TABLE=$(NET_TABLE) RUN=$(RUN) $(LAYOUT_SHELL) flow/scripts/net_table_merge.tcl
 
 # Floorplan and scan check, and hold buffers by cause, of a level's stage
 STAGE ?= 3_place
