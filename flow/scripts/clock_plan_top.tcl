@@ -159,6 +159,5 @@ dict for {lane partition} $partitions {
 # together, within the skew bound that the tools' settings give. Named nets
 # would each get a tree of their own, and the nets behind their gates none.
 global_connect
-source $::env(FRA_ROOT)/flow/scripts/clock_wire_rc.tcl
 set limits [expr {[info exists ::env(FRA_CTS_LIMITS)] ? $::env(FRA_CTS_LIMITS) : ""}]
 set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets $limits]

@@ -5,8 +5,11 @@
 # the functional constraints are read again here from the project's file.
 # The flow's corners keep their names as the func scenes, and shift gets
 # CORNER_shift. The flow sources this file in place of its wire values, so
-# those come first.
+# those come first: the platform's values, and then the extraction rules
+# that the routed stage extracts with, which every estimate follows from
+# here on.
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FRA_ROOT)/tools/estimates.tcl
 
 proc mode_names {} {
     lmap mode [get_modes] { get_property $mode name }

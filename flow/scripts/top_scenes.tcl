@@ -20,8 +20,8 @@ read_sdc $::env(FRA_FUNC_SDC)
 source $::env(FRA_ROOT)/flow/scripts/mode_scenes.tcl
 
 # PARASITICS
-# placement: the clock-tree stage's estimates, clock wires as the tree
-# builder took them. global_routing: the global routes with the layers'
+# placement: the estimates of the placement and clock-tree stages, which
+# follow the extraction rules as in the flow. global_routing: the global routes with the layers'
 # and vias' values. extraction: the routed metal, cuts included.
 proc is_routed {} {
     foreach net [[ord::get_db_block] getNets] {
@@ -35,7 +35,6 @@ proc is_routed {} {
 proc top_parasitics {kind} {
     switch $kind {
         placement {
-            source $::env(FRA_ROOT)/flow/scripts/clock_wire_rc.tcl
             estimate_parasitics -placement
         }
         global_routing {
