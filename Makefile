@@ -34,7 +34,7 @@ PHY_FLOW = $(FLOW) DESIGN_CONFIG=$(FRA_ROOT)/flow/fra_phy/config.mk WORK_HOME=$(
 # constraints, the settings and the scripts. It is written again only when
 # that content changes, so the flow starts again for a real change and not
 # for a new date.
-FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/*.tcl)) tools/tools.mk tools/estimates.tcl
+FLOW_SCRIPTS = $(sort $(wildcard flow/scripts/*.tcl)) tools/tools.mk tools/estimates.tcl tools/clock_routing.tcl
 PHY_FLOW_INPUTS = $(PHY_SYNTH_DIR)/fra_phy.v $(sort $(wildcard constraints/fra_phy*.sdc)) \
 	flow/fra_phy/config.mk $(FLOW_SCRIPTS)
 define content_stamp

@@ -36,6 +36,11 @@ export MACRO_ROWS_HALO_X = 2.5
 export MACRO_ROWS_HALO_Y = 2.5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The clock tree's upper levels, up to the nets that reach registers, the
+# partitions and the banks, keep to M5 and M6, the low-resistance pair below
+# the M7 stripes, from the first estimate on. Routed anywhere from M2 to
+# M7, their delay after routing followed no estimate.
+export CLOCK_TRUNK_LAYERS = M5-M6
 export FASTROUTE_TCL = $(FRA_ROOT)/flow/scripts/route_layers_top.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FRA_ROOT)/flow/scripts/route_layers_top.tcl
 # The middle columns, where every lane's crossbar bus and demand meet,

@@ -1,6 +1,10 @@
 # AFTER THE TREE
 source $::env(FRA_ROOT)/flow/scripts/clock_procs.tcl
 
+# The partition branches, which stand before the tree, take the trunk layers
+# now that the tree builder has given them its double-spacing rule.
+source $::env(FRA_ROOT)/tools/clock_routing.tcl
+
 # Nets from a register's clock net up to the root, through buffers alone;
 # empty where a gate or mux other than the root's stands in the way
 proc clock_path {net} {

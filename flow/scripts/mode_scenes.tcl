@@ -10,6 +10,10 @@
 # here on.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FRA_ROOT)/tools/estimates.tcl
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
+    source $::env(FRA_ROOT)/tools/clock_routing.tcl
+}
 
 proc mode_names {} {
     lmap mode [get_modes] { get_property $mode name }

@@ -5,5 +5,5 @@
 # trial did, left the router about a third of the M7 tracks.
 source $::env(FRA_ROOT)/flow/scripts/m7_stripes_top.tcl
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
