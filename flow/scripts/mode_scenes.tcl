@@ -10,7 +10,7 @@
 # here on.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FRA_ROOT)/tools/estimates.tcl
-if {[info exists ::env(CLOCK_TRUNK_LAYERS)]} {
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && [info exists ::env(MIN_ROUTING_LAYER)]} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
     source $::env(FRA_ROOT)/tools/clock_routing.tcl
 }
