@@ -7,7 +7,9 @@
 # leaves the largest lead under the limit, so that the lead that holds the
 # ingress ports is given up no more than needed. The registers' clock slew
 # at SS stays under ingress_slew. Taps on one net load each other, so the
-# groups are measured again after each round.
+# groups are measured again after each round. A group that no size brings
+# under the limit, since its tap is already the weakest, gets a buffer in
+# front of its tap, and the sizes are tried again.
 # Expects timing annotated with extracted wires. The nets of the changed
 # taps are routed again and extracted, and the script stops with an error
 # where a group is still over the limit.
@@ -56,6 +58,25 @@ proc ingress_lead {pins scene mean} {
         [expr {$mean - [tcl::mathfunc::min {*}$times]}] $slew
 }
 
+# A buffer between a tap and its net of the tree, beside the tap
+proc ingress_add_stage {tap name} {
+    set block [ord::get_db_block]
+    set input [[$tap findITerm A] getNet]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$stage findITerm A] connect $input
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    [$stage findITerm Y] connect $net
+    set box [$tap getBBox]
+    $stage setLocation [$box xMin] [$box yMin]
+    $stage setPlacementStatus PLACED
+    $stage setDoNotTouch 1
+    global_connect
+    list [$input getName] [$net getName]
+}
+
 proc ingress_report {scene label} {
     set mean [mean_arrival [ingress_mean_pins] $scene core_clk]
     set worst 0.0
@@ -75,66 +96,82 @@ set scene [lindex $::env(CORNERS) 0]
 ingress_report $scene before
 set groups [ingress_groups]
 
-# SIZES
-set changed {}
-for {set round 1} {$round <= $ingress_rounds} {incr round} {
-    set mean [mean_arrival [ingress_mean_pins] $scene core_clk]
-    set over 0
-    dict for {key pins} $groups {
-        lassign $key lane group
-        lassign [ingress_lead $pins $scene $mean] average earliest slew
-        if {$earliest <= $ingress_limit} {
-            continue
+# SIZES AND ROUTING
+# A second pass takes the groups that routing the first left over the limit.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    # SIZES
+    set changed {}
+    for {set round 1} {$round <= $ingress_rounds} {incr round} {
+        set mean [mean_arrival [ingress_mean_pins] $scene core_clk]
+        set over 0
+        dict for {key pins} $groups {
+            lassign $key lane group
+            lassign [ingress_lead $pins $scene $mean] average earliest slew
+            if {$earliest <= $ingress_limit} {
+                continue
+            }
+            incr over
+            set tap [$block findInst ingress_tap_${lane}_$group]
+            set kept [[$tap getMaster] getName]
+            $tap setDoNotTouch 0
+            for {set stages 0} {$stages < 2} {incr stages} {
+                set best {}
+                foreach master $ingress_masters {
+                    $tap swapMaster [[ord::get_db] findMaster $master]
+                    lassign [ingress_lead $pins $scene $mean] trial_average trial_earliest trial_slew
+                    if {$trial_earliest <= $ingress_limit && $trial_slew <= $ingress_slew &&
+                        (![llength $best] || $trial_earliest > [lindex $best 0])} {
+                        set best [list $trial_earliest $master]
+                    }
+                }
+                if {[llength $best] || $stages > 0 || [$block findInst ingress_stage_${lane}_$group] ne "NULL"} {
+                    break
+                }
+                foreach name [ingress_add_stage $tap ingress_stage_${lane}_$group] {
+                    dict set changed $name 1
+                }
+                puts [format "ingress trim: round %d lane %d %s gets a buffer ahead of its tap" $round $lane $group]
+            }
+            if {![llength $best]} {
+                $tap swapMaster [[ord::get_db] findMaster $kept]
+                $tap setDoNotTouch 1
+                error [format "ingress trim: no size of %s brings lane %d %s within %.1f ps of the mean (%.1f ps)" \
+                    [$tap getName] $lane $group $ingress_limit $earliest]
+            }
+            $tap swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            $tap setDoNotTouch 1
+            foreach name {A Y} {
+                dict set changed [[[$tap findITerm $name] getNet] getName] 1
+            }
+            puts [format "ingress trim: round %d lane %d %s from %.1f to %.1f ps ahead, %s to %s" \
+                $round $lane $group $earliest [lindex $best 0] $kept [lindex $best 1]]
         }
-        incr over
-        set tap [$block findInst ingress_tap_${lane}_$group]
-        set kept [[$tap getMaster] getName]
-        set best {}
-        $tap setDoNotTouch 0
-        foreach master $ingress_masters {
-            $tap swapMaster [[ord::get_db] findMaster $master]
-            lassign [ingress_lead $pins $scene $mean] trial_average trial_earliest trial_slew
-            if {$trial_earliest <= $ingress_limit && $trial_slew <= $ingress_slew &&
-                (![llength $best] || $trial_earliest > [lindex $best 0])} {
-                set best [list $trial_earliest $master]
+        if {$over == 0} {
+            break
+        }
+    }
+
+    # ROUTING OF THE CHANGED NETS
+    # A new size moves the tap's pins, so its two nets lose their wires.
+    if {[dict size $changed]} {
+        detailed_placement
+        global_route -start_incremental
+        foreach name [dict keys $changed] {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
             }
         }
-        if {![llength $best]} {
-            $tap swapMaster [[ord::get_db] findMaster $kept]
-            $tap setDoNotTouch 1
-            error [format "ingress trim: no size of %s brings lane %d %s within %.1f ps of the mean (%.1f ps)" \
-                [$tap getName] $lane $group $ingress_limit $earliest]
-        }
-        $tap swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-        $tap setDoNotTouch 1
-        foreach name {A Y} {
-            dict set changed [[[$tap findITerm $name] getNet] getName] 1
-        }
-        puts [format "ingress trim: round %d lane %d %s from %.1f to %.1f ps ahead, %s to %s" \
-            $round $lane $group $earliest [lindex $best 0] $kept [lindex $best 1]]
+        global_route -end_incremental
+        detailed_route
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        # Extraction reaches the timer through SPEF.
+        write_spef $::env(RESULTS_DIR)/5_2_ingress.spef
+        read_spef $::env(RESULTS_DIR)/5_2_ingress.spef
     }
-    if {$over == 0} {
+    if {[ingress_report $scene "pass $pass"] <= $ingress_limit} {
         break
     }
-}
-
-# ROUTING OF THE CHANGED NETS
-# A new size moves the tap's pins, so its two nets lose their wires.
-if {[dict size $changed]} {
-    detailed_placement
-    global_route -start_incremental
-    foreach name [dict keys $changed] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    # Extraction reaches the timer through SPEF.
-    write_spef $::env(RESULTS_DIR)/5_2_ingress.spef
-    read_spef $::env(RESULTS_DIR)/5_2_ingress.spef
 }
 
 # CHECK
