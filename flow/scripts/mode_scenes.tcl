@@ -12,7 +12,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FRA_ROOT)/tools/estimates.tcl
 # Routing layers need the floorplan's tracks.
 if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && [llength [[ord::get_db_block] getTrackGrids]]} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
+    set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)
     source $::env(FRA_ROOT)/tools/clock_routing.tcl
 }
 
