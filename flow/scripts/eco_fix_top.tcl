@@ -83,8 +83,9 @@ puts "eco: $inserted buffers inserted"
 # NETS OVER THE SLEW LIMIT
 # A net whose pins still pass their slew limit gets a strong driver, which
 # carries the detour that the crowded columns force on its wire: a buffer
-# driver takes the largest size of its threshold, any other driver gets
-# such a buffer beside it. Pins are read in every scene.
+# driver takes the largest size of its threshold, any other driver, or a
+# buffer that the repair keeps, gets such a buffer beside it. Pins are read
+# in every scene.
 set strong BUFx12f_ASAP7_75t
 set over {}
 with_output_to_variable slews {report_check_types -max_slew -violators}
@@ -105,7 +106,8 @@ dict for {name worst} $over {
     }
     set driver [$source getInst]
     set master [[$driver getMaster] getName]
-    if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> vt] && $master ne "${strong}_$vt"} {
+    if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> vt] && $master ne "${strong}_$vt" &&
+        ![$driver isDoNotTouch]} {
         $driver swapMaster [[ord::get_db] findMaster ${strong}_$vt]
         set new_driver $driver
     } else {
