@@ -110,6 +110,70 @@ Causes of the misses
 * Cell area at the top. 11,366.2 um2 against 11,340.3 um2 in 1.0, 0.2%
   over, from the bank gates, the taps and the test-net buffers.
 
+Attempts on the top's setup
+---------------------------
+
+The setup miss was split into logic, wire and clock skew in
+``runs/top_paths_1_1.rst``. Its main finding was that the failing data nets
+ran 1.3 to 6.6 times their spanning tree on M6 and M7 while placement had
+priced them with the kit's stock wire values, and that the tree was built
+on one clock value for every net. Each attempt below was routed and
+extracted on its own layout, and its clock-tree stage compared with its own
+extraction, midway between early and late in func at SS
+(``make clock-top``). The flow's own figures after the routed stage are
+from its extraction with via resistance, not from sign-off.
+
+1. Estimates from the extraction rules (flow of ``b4cb5d5``, on the
+   netlist and partition views of ``83d6520``, routed stage of
+   ``7ebcd40``). Placement, the clock tree and every repair estimate wires
+   from the rules that the routed stage extracts with, and the M5 clock
+   value is gone from both clock plans. The global router's report listed
+   4,328 lines against 6,996 for ``83d6520``. Setup on the routed
+   database before any routed repair was -22.7 ps. The launch registers of the worst paths came 18 to
+   25 ps later than their clock-tree estimate and the capture registers 4
+   to 6 ps later, so the attempt missed the 10 ps bar. Over the
+   clock-tree registers, the largest gap was in the net below the second
+   trunk level (``clkbuf_leaf_2``), whose wire took 17.5 ps more than its
+   estimate. The routed stage closed setup (+0.25 ps) and hold (+10.1 ps)
+   but spent 5,028 hold buffers (3.68% of 11,033.7 um2), and left five
+   ``scan_en`` pins of the configuration's clock gates over the slew limit
+   (up to 363 ps). Not taken to sign-off.
+2. Clock trunk layers (clean run of ``4efe57c`` to the routed stage). On
+   top of attempt 1, the tree's upper levels keep to M5 and M6 from the
+   first estimate on (``set_routing_layers -clock``), and the eight
+   partition branch nets get the same layers by a rule of their own. They
+   already carry the tree builder's double-spacing rule, as do 865 of the
+   1,802 clock nets. The global router's report listed 4,456 lines. The
+   registers of the worst routed paths landed 7 to 17 ps after their
+   clock-tree estimate, one ingress register 26 ps, and the mean of all
+   registers 10 ps. The routed stage ended at +1.8 ps of setup and
+   +6.8 ps of hold, with no pin over a limit, and the ingress groups at
+   most 43.7 ps ahead of the mean at SS (27.3 ps at FF). It added 2,615
+   hold buffers, 2.00% of 10,807.8 um2 of cells. The partition, which
+   took the same estimates, routed at +21.0 ps of setup and +4.6 ps of
+   hold with no routed trim of its early branch, and 201 hold buffers
+   (0.97% of 1,598.4 um2). This attempt went on to sign-off.
+
+==========================================  ==============  ==============  ==============
+figure, top, func at SS                     ``83d6520``     attempt 1       attempt 2
+==========================================  ==============  ==============  ==============
+register mean, clock-tree stage             400 ps          479.8 ps        451.6 ps
+register mean, routed                       not read        490.9 ps        461.7 ps
+core_clk sinks, routed, earliest to latest  not read        441.4-516.8     411.3-489.7
+worst setup, routed, before routed repair   not read        -22.7 ps        -100.2 ps
+worst setup after the routed stage          -134.5 ps       +0.25 ps        +1.8 ps
+hold after the routed stage                 +10.0 ps        +10.1 ps        +6.8 ps
+hold buffers, share of cell area            2,236, 1.55%    5,028, 3.68%    2,615, 2.00%
+cell area                                   11,343.7 um2    11,033.7 um2    10,807.8 um2
+==========================================  ==============  ==============  ==============
+
+The hold-buffer counts and areas in this table are our own count of the
+cells named as hold buffers in the routed stage's database, which gives
+the same 1.55% as the hold report for ``83d6520``. The worst setup of
+attempt 2 before its routed stage is on the write address of bank 1,
+ahead of the bank clock's routed trim. The third attempt of the plan,
+evening the tree on global routes, was not run.
+
 Not run
 -------
 
