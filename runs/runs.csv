@@ -41,3 +41,6 @@ phy_hold_1_1,fra_phy,91e5398,sign-off (whole run),+26.9,0,+1.0,,0,1608.7,8357,ph
 release_1_1_091a56b,fra_top,091a56b,sign-off (power clocks electrical slack),-122.4,-4064,,,,,59876,release_1_1.rst
 release_1_1,fra_phy,83d6520,sign-off (whole run),+26.9,0,+1.0,0,0,1608.7,8357,release_1_1.rst
 release_1_1,fra_top,83d6520,sign-off (whole run; fails setup clocks electrical),-124.6,-4017,+3.5,,0,11366.2,59876,release_1_1.rst
+setup_attempt_1,fra_top,83d6520,routed stage (flow extraction; estimates from extraction rules),+0.25,0,+10.1,,,11033.7,,release_1_1.rst
+setup_attempt_2,fra_top,4efe57c,routed stage (flow extraction; trunk layers on top of attempt 1),+1.8,0,+6.8,,,10807.8,,release_1_1.rst
+setup_attempt_2,fra_phy,4efe57c,final (flow extraction),+21.0,,+4.6,,,1598.4,,release_1_1.rst
