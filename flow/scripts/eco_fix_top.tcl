@@ -83,12 +83,45 @@ puts "eco: $inserted buffers inserted"
 # NETS OVER THE SLEW LIMIT
 # A net whose pins still pass their slew limit gets a strong driver, which
 # carries the detour that the crowded columns force on its wire: a buffer
-# driver takes the largest size of its threshold, any other driver, or a
-# buffer that the repair keeps, gets such a buffer beside it. Pins are read
-# in every scene.
+# driver takes the largest size of its threshold, kept ones too, and any
+# other driver gets such a buffer beside it. Pins are read in every scene.
 set strong BUFx12f_ASAP7_75t
 set over {}
-with_output_to_variable slews {report_check_types -max_slew -violators}
+
+# Sign-off also reads slews on the test nets, which case analysis holds
+# constant in both scenes, so the modes' case values are lifted for the
+# reading and set again from the constraints after it.
+proc case_values {} {
+    set values {}
+    foreach {mode file} [list func $::env(FRA_FUNC_SDC) shift $::env(FRA_SHIFT_SDC)] {
+        set text [read [open $file]]
+        foreach {line value port} [regexp -all -inline {set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} $text] {
+            dict lappend values $mode [list $port $value]
+        }
+    }
+    return $values
+}
+
+proc slew_violators {} {
+    set values [case_values]
+    dict for {mode cases} $values {
+        set_mode $mode
+        foreach case $cases {
+            unset_case_analysis [get_ports [lindex $case 0]]
+        }
+    }
+    with_output_to_variable slews {report_check_types -max_slew -violators}
+    dict for {mode cases} $values {
+        set_mode $mode
+        foreach case $cases {
+            set_case_analysis [lindex $case 1] [get_ports [lindex $case 0]]
+        }
+    }
+    set_mode func
+    return $slews
+}
+
+set slews [slew_violators]
 foreach line [split $slews \n] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name slew]} {
         set net [get_full_name [get_nets -of_objects [get_pins $name]]]
@@ -106,9 +139,11 @@ dict for {name worst} $over {
     }
     set driver [$source getInst]
     set master [[$driver getMaster] getName]
-    if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> vt] && $master ne "${strong}_$vt" &&
-        ![$driver isDoNotTouch]} {
+    if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> vt] && $master ne "${strong}_$vt"} {
+        set kept [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
         $driver swapMaster [[ord::get_db] findMaster ${strong}_$vt]
+        $driver setDoNotTouch $kept
         set new_driver $driver
     } else {
         set loads {}
