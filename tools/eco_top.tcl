@@ -24,6 +24,7 @@ repair_clock_tree -max_skew 40 -useful_skew 0 -no_timing -judge_by skew -rounds 
 extract_parasitics -ext_model_file $rules -for_timing
 source $::env(FRA_ROOT)/flow/scripts/ingress_trim_eco.tcl
 source $::env(FRA_ROOT)/flow/scripts/bank_clock_eco.tcl
+source $::env(FRA_ROOT)/flow/scripts/partition_clock_eco.tcl
 repair_routed_timing -rounds 6 -hold_margin 10 \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter 30]
@@ -47,6 +48,13 @@ extract_parasitics -ext_model_file $rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
+# The test nets count as sign-off reads them.
+set slews [slew_violators]
+set remaining [regexp -all -line {\(VIOLATED\)$} $slews]
+if {$remaining} {
+    puts $slews
+    error "eco: $remaining pins over the slew limit, test nets included"
+}
 foreach scene $::env(CORNERS) {
     ingress_report $scene final
 }
