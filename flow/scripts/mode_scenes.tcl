@@ -5,11 +5,13 @@
 # the functional constraints are read again here from the project's file.
 # The flow's corners keep their names as the func scenes, and shift gets
 # CORNER_shift. The flow sources this file in place of its wire values, so
-# those come first: the platform's values, and then the extraction rules
-# that the routed stage extracts with, which every estimate follows from
-# here on.
+# those come first: the platform's values, and then, where the level asks
+# for them, the extraction rules that the routed stage extracts with, which
+# every estimate follows from here on.
 source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FRA_ROOT)/tools/estimates.tcl
+if {[info exists ::env(ESTIMATES_FROM_RULES)]} {
+    source $::env(FRA_ROOT)/tools/estimates.tcl
+}
 # Routing layers need the floorplan's tracks.
 if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && [llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -clock $::env(CLOCK_TRUNK_LAYERS)

@@ -5,7 +5,9 @@ read_db $::env(RESULTS)/3_place.odb
 read_libraries slow
 read_sdc $::env(FRA_ROOT)/constraints/${level}_func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-source $::env(FRA_ROOT)/tools/estimates.tcl
+if {$level eq "fra_top"} {
+    source $::env(FRA_ROOT)/tools/estimates.tcl
+}
 estimate_parasitics -placement
 
 # SUMMARY

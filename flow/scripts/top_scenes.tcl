@@ -6,6 +6,7 @@ set ::env(CORNERS) {slow fast}
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 set ::env(FRA_FUNC_SDC) $::env(FRA_ROOT)/constraints/fra_top_func.sdc
 set ::env(FRA_SHIFT_SDC) $::env(FRA_ROOT)/constraints/fra_top_shift.sdc
+set ::env(ESTIMATES_FROM_RULES) 1
 
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
