@@ -33,9 +33,11 @@ repair_routed_timing -rounds 6 -hold_margin 10 \
 extract_parasitics -ext_model_file $rules -for_timing
 source $::env(FRA_ROOT)/flow/scripts/eco_fix_top.tcl
 # The scan-out links lose their wire load, so a flop's functional branch on
-# the same output gets faster: one more round repairs the hold that this
-# takes away (-9 ps at FF in shift on a 170 um link).
-repair_routed_timing -rounds 1 -hold_margin 10 \
+# the same output gets faster, and a strong driver's buffer adds a stage to
+# the data paths behind it: up to three more rounds repair the hold and
+# setup that these move (-9 ps of hold at FF in shift on a 170 um link; one
+# round that mended -5.2 ps of setup was undone for the hold it broke).
+repair_routed_timing -rounds 3 -hold_margin 10 \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -droute_end_iter 30]
 
