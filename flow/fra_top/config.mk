@@ -27,10 +27,7 @@ export ESTIMATES_FROM_RULES = 1
 
 # Registers map to DFFHQN only, whose scan twin SDFH is swapped in after the
 # floorplan; the platform's list is replaced because it is set after this file.
-# Of the fractional cells that the platform bars, the delay cells (HB) stay
-# free for hold repair, which pads with them at four fifths of a BUFx2's area.
-override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
-	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
 
 # FLOORPLAN
 # Rows stop 2.5 um from every macro, so the 5 um channels between partitions
