@@ -167,6 +167,60 @@ hold buffers, share of cell area            2,236, 1.55%    5,028, 3.68%    2,61
 cell area                                   11,343.7 um2    11,033.7 um2    10,807.8 um2
 ==========================================  ==============  ==============  ==============
 
+Attempt 2 at sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8`` ran once from a
+clean clone of ``7ebcd40``, whose flow inputs are those of ``4efe57c`` for
+both levels, with an empty build folder. The layouts came out identical to
+the trial's.
+
+.. code-block:: text
+
+   SIGNOFF PASS fra_phy: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL fra_top (not signed off): 26 passed; failed: slack, clocks; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  slack   fail pending/setup/func/SS: nothing fails under the pending row fra_top:slack:setup/func/SS: remove the row
+   FAIL  clocks  fail pending/port_skew/func/SS/core_clk: nothing fails under the pending row ...: remove the row
+   OPEN  electrical  fail slew/func/SS: 3 pins over; worst u_credit.g_client[30].u_credit_gate.u_icg/SE 0.3669 ns (at most 0.32)
+   figures: cell_area_um2=10830 power_mw=66.393 setup_slack_ns=0.015576 hold_slack_ns=0.004157
+
+   FAIL: core_clk skew 103.5 ps across the hierarchy at slow is over 100 ps
+   FAIL: partition utilization 57.0% is not 58% within a point
+
+Setup at the top met at +15.6 ps, hold at +4.2 ps, and the ingress port
+registers stayed inside the 47.06 ps window, so the pending rows of those
+misses failed as stale. Three misses were new.
+
+* The three pins over the slew limit are ``scan_en`` inputs of the credit
+  clock gates, on a net whose kept BUFx2 drives 157 um of wire to gates
+  that the clock tree had moved up to 115 um away. Case analysis holds
+  ``scan_en`` constant in both scenes, so the flow's slew report did not
+  list them, while sign-off reads them. The routed stage now lifts the
+  case values for its slew reading, gives such a driver the strong size
+  even where it is kept, and stops where any pin, test nets included,
+  stays over the limit.
+* The skew across the hierarchy ran from 392.1 ps, the early input branch
+  of ``u_phy1``, to 495.6 ps, lane 7's write registers. The clock pins of
+  ``u_phy0`` and ``u_phy1`` came 15 and 23 ps before the median of the
+  eight after routing, each behind a driver of its own. The routed stage
+  now sizes such a driver to bring its pin within 12 ps of the median
+  (``flow/scripts/partition_clock_eco.tcl``). On the trial layout that
+  took the earliest partition flop, read through the partition's view,
+  from 411.3 to 429.2 ps.
+* The partition, estimated from the extraction rules, left 1,617.5 um2 of
+  cells in 2,838.6 um2, 56.98% against the 58% of the plan within a point,
+  where its stock estimates had met it. The partition's timing did not
+  need the new estimates (setup +26.9 ps at sign-off in the 83d6520 run),
+  so it keeps its stock estimates and the M5 clock value, and only the
+  top estimates from the extraction rules. Its layout is then that of
+  ``83d6520``.
+
+The hold report of that run counted 2,615 hold buffers at the top, 1.99%
+of 10,830.2 um2, and 201 in the partition, 0.97%. Freeing the delay cells
+(HB) for the top's hold repair was tried and dropped, because the
+placement repair then put one on the core reset net ahead of a partition
+pin.
+
 The hold-buffer counts and areas in this table are our own count of the
 cells named as hold buffers in the routed stage's database, which gives
 the same 1.55% as the hold report for ``83d6520``. The worst setup of
