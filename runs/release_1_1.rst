@@ -193,7 +193,7 @@ misses failed as stale. Three misses were new.
 
 * The three pins over the slew limit are ``scan_en`` inputs of the credit
   clock gates, on a net whose kept BUFx2 drives 157 um of wire to gates
-  that the clock tree had moved up to 115 um away. Case analysis holds
+  up to 115 um from it. Case analysis holds
   ``scan_en`` constant in both scenes, so the flow's slew report did not
   list them, while sign-off reads them. The routed stage now lifts the
   case values for its slew reading, gives such a driver the strong size
@@ -212,8 +212,8 @@ misses failed as stale. Three misses were new.
   where its stock estimates had met it. The partition's timing did not
   need the new estimates (setup +26.9 ps at sign-off in the 83d6520 run),
   so it keeps its stock estimates and the M5 clock value, and only the
-  top estimates from the extraction rules. Its layout is then that of
-  ``83d6520``.
+  top estimates from the extraction rules. Its flow inputs are then those
+  of ``83d6520``.
 
 The hold report of that run counted 2,615 hold buffers at the top, 1.99%
 of 10,830.2 um2, and 201 in the partition, 0.97%. Freeing the delay cells
