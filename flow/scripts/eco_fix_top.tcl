@@ -200,3 +200,91 @@ foreach net [lsort -unique $changed] {
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental
 detailed_route -droute_end_iter 30 -verbose 0
+
+# REPEATERS ON NETS STILL OVER
+# A strong driver does not carry every such net. Where a pin is still over
+# the limit on the new wires, a repeater halfway between the net's driver
+# and its farthest such pin takes the loads beyond the half.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Extraction reaches the timer through SPEF.
+write_spef $::env(RESULTS_DIR)/5_2_slew.spef
+read_spef $::env(RESULTS_DIR)/5_2_slew.spef
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set farthest {}
+foreach line [split [slew_violators] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+        continue
+    }
+    set pin [get_pins $name]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set source [driver_of $net]
+    if {$source eq ""} {
+        error "eco: no driver of the net of $name over the slew limit"
+    }
+    set load ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] &&
+            [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] eq [get_full_name $pin]} {
+            set load $iterm
+        }
+    }
+    if {$load eq ""} {
+        error "eco: $name not found on its net"
+    }
+    set reach [distance [pin_xy $source] [pin_xy $load]]
+    if {![dict exists $farthest [$net getName]] || $reach > [lindex [dict get $farthest [$net getName]] 1]} {
+        dict set farthest [$net getName] [list $load $reach $slew]
+    }
+}
+set movable {}
+set changed {}
+if {[dict size $farthest]} {
+    global_route -start_incremental
+}
+dict for {name entry} $farthest {
+    lassign $entry far reach slew
+    set net [$block findNet $name]
+    set source [driver_of $net]
+    set from [pin_xy $source]
+    set to [pin_xy $far]
+    set half [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [distance $from [pin_xy $iterm]] >= $reach / 2.0} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set buffer_name [string map {. _ [ _ ] "" \\ "" $ _} [[$source getInst] getName]]_repeat
+    set buffer [insert_buffer -buffer_cell ${strong}_R -load_pins $loads -location $half \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    set repeater [$block findInst [get_full_name $buffer]]
+    lappend movable $repeater
+    lappend changed $net [[$repeater findITerm Y] getNet]
+    puts [format "eco: %s at %.0f ps, %d loads of %s beyond %.0f um get a repeater" \
+        [[$far getInst] getName]/[[$far getMTerm] getName] $slew [llength $loads] $name [expr {$reach / 2.0}]]
+}
+if {[llength $movable]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movable} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $changed] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [llength [lsort -unique $changed]] nets routed again for repeaters"
+    global_route -end_incremental
+    detailed_route -droute_end_iter 30 -verbose 0
+}
