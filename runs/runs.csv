@@ -44,3 +44,6 @@ release_1_1,fra_top,83d6520,sign-off (whole run; fails setup clocks electrical),
 setup_attempt_1,fra_top,83d6520,routed stage (flow extraction; estimates from extraction rules),+0.25,0,+10.1,,,11033.7,,release_1_1.rst
 setup_attempt_2,fra_top,4efe57c,routed stage (flow extraction; trunk layers on top of attempt 1),+1.8,0,+6.8,,,10807.8,,release_1_1.rst
 setup_attempt_2,fra_phy,4efe57c,final (flow extraction),+21.0,,+4.6,,,1598.4,,release_1_1.rst
+release_1_1_7ebcd40,fra_top,7ebcd40,sign-off (whole run; fails stale pending rows electrical own skew and partition utilization),+15.6,0,+4.2,,0,10830.2,60024,release_1_1.rst
+release_1_1_f578868,fra_phy,f578868,sign-off (whole run),+26.9,0,+1.0,0,0,1608.7,8357,release_1_1.rst
+release_1_1_f578868,fra_top,f578868,sign-off (whole run; recorded run fails levels by run order),+15.7,0,+5.1,,0,11141.3,59876,release_1_1.rst

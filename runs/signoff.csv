@@ -14,16 +14,16 @@ fra_phy,synth_cells,8357
 fra_phy,timed_endpoints,9322
 fra_phy,wire_length_um,58603.8
 fra_top,bench_group_blocks_per_us,6250
-fra_top,cell_area_um2,11340.3
+fra_top,cell_area_um2,11141.3
 fra_top,core_area_um2,58167
 fra_top,die_area_um2,59379.1
 fra_top,excepted_endpoints,3952
 fra_top,exceptions,20
-fra_top,hold_slack_ns,0.008208
+fra_top,hold_slack_ns,0.005108
 fra_top,max_delays_ns,17.1471
 fra_top,period_ns,0.94118
-fra_top,power_mw,100.867
-fra_top,setup_slack_ns,0.009551
-fra_top,synth_cells,60052
-fra_top,timed_endpoints,54644
-fra_top,wire_length_um,968018
+fra_top,power_mw,48.5633
+fra_top,setup_slack_ns,0.015655
+fra_top,synth_cells,59876
+fra_top,timed_endpoints,54676
+fra_top,wire_length_um,981215
