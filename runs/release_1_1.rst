@@ -1,17 +1,81 @@
-Release 1.1 attempt
-===================
+Release 1.1
+===========
 
 Release 1.1 is to cut the top's power to 75 mW or less and the hold-buffer
 area to 2.0% at the top and 1.0% in the partition, with no larger cell
 area and every target of the specification still met. Its changes are the
 bank port clock gates (``runs/power.rst``), func and shift as scenes of
-their own in the layout flow, and hold fixed at its causes in both levels'
-clock plans (``runs/phy_hold.rst``, ``runs/top_hold_1_1.rst``).
+their own in the layout flow, hold fixed at its causes in both levels'
+clock plans (``runs/phy_hold.rst``, ``runs/top_hold_1_1.rst``), and, at the
+top, wire estimates from the extraction rules, clock trunks on M5 and M6,
+and a routed stage that trims the ingress taps and the partition clock
+pins and mends slews on the test nets (below).
+
+Release run
+-----------
+
+The release candidate is commit ``f578868``. It is not yet signed off. From a clean clone with an
+empty build folder, ``make signoff SIGNOFF_ARGS="--record --release -j 8"
+THREADS=8`` built both levels to GDS and their hand-off views; its
+sign-off steps stopped at once, since the sign-off command takes
+``--record`` and ``--release`` only in runs of their own. In the same
+checkout and build we then ran ``signoff run signoff/fra_top.toml --record
+-j 8`` and, five seconds later, ``signoff run signoff/fra_phy.toml
+--record -j 4``, then the own checks (``make own-checks``) and the hold
+report (``make hold-report``), and then ``signoff run ... --release`` on
+each level with its own ``--out``.
+
+.. code-block:: text
+
+   SIGNOFF PASS fra_phy: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL fra_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   FAIL  levels  fail fra_phy: no run of its own has judged this GDS
+   figures: cell_area_um2=11141 power_mw=48.563 setup_slack_ns=0.015655 hold_slack_ns=0.005108
+
+The top's recorded run failed only on ``levels``: it judged the partition's
+GDS at its start, when the partition's own run, started after it, had not
+yet passed. Every other check of the top passed there. The ``--release``
+runs, made after the partition's run had passed, are below.
+
+Then, with the partition's run passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS fra_phy: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF FAIL fra_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults   (--release)
+   FAIL  record  fail power_mw: 66.73, recorded as 48.563 (within 0.971)
+
+The top's release run passed every check but the comparison with the
+record. Its power, 66.73 mW, counts the eight partitions (18.17 mW in the
+``83d6520`` run); the recorded 48.56 mW is 18.17 mW less, since the
+recorded top run read the partition's power before the partition's own
+run had written it, the same run-order fault that failed ``levels``
+there. The recorded figures in ``runs/signoff.csv`` therefore hold a top
+power without the partitions. Release 1.1 is not signed off: the top
+must be recorded again after the partition's run, as ``make signoff``
+orders them, and then pass ``--release``.
+
+Own checks of that build, all passed: flat timing at SS, TT and FF in both
+modes (worst setup +15.4 ps at SS in func, worst hold +4.8 ps at SS in
+func); core_clk skew across the hierarchy 76.3, 60.1 and 50.0 ps at SS, TT
+and FF, worst insertion 460.1 ps at SS; partition utilization 57.3%;
+IR drop 1.139% VDD and 1.202% VSS summed over both levels; hold buffers
+2,456 at the top (1.80% of 11,141.3 um2) and 171 in the partition (0.86%
+of 1,608.7 um2), from ``make hold-report`` (``runs/hold_buffers.rst``).
+
+The partition's inputs are those of ``83d6520``, and its layout and
+figures came out the same as in that run.
+
+The top's sign-off power in the release run is 66.73 mW against
+66.67 mW in the ``83d6520`` attempt, on the same netlist. ``make
+power-record`` was not run on this build.
+
+Attempt at ``83d6520``
+----------------------
 
 We ran ``make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8`` once from a
 clean clone of commit ``83d6520`` with an empty build folder. It signed
-off the partition and not the top, so release 1.0 (``5dce4f4``) stays the
-release. No ``signoff run --release`` was made.
+off the partition and not the top.
 
 .. code-block:: text
 
@@ -29,51 +93,47 @@ failed the same way (setup -122.4 ps at SS, 13 pins over the slew limit).
 Its partition signed off with the same figures, since the partition's
 inputs did not change between the two commits.
 
-Release 1.0 against the 1.1 attempt
------------------------------------
+Release 1.0 against 1.1
+-----------------------
 
-Figures of 1.0 are from its release run at ``5dce4f4``, and those of 1.1
-from the run at ``83d6520`` above.
+Figures of 1.0 are from its release run at ``5dce4f4``, those of the 1.1
+attempt from the run at ``83d6520`` above, and those of 1.1 from the
+build of ``f578868``, power from its ``--release`` run. That power is not
+split by group (``make power-record`` was not run on it).
 
-==============================================  ===================  ===================  ===============
-figure                                          1.0                  1.1 attempt          1.1 target
-==============================================  ===================  ===================  ===============
-top power, partitions counted                   100.87 mW            66.67 mW             75 mW or less
-  banks, clock pins                             45.73 mW             11.35 mW
-  banks, other pins and leakage                 1.28 mW              1.27 mW
-  bank figure of the limits (8 x 2.0 mW)        16.00 mW             16.00 mW
-  partitions, eight copies                      18.29 mW             18.17 mW
-  top cells, clock                              5.93 mW              6.08 mW
-  top cells, registers                          7.50 mW              7.49 mW
-  top cells, logic                              6.15 mW              6.30 mW
-top hold buffers                                5,089, 3.60%         2,236, 1.55%         2.0% or less
-  partition ports                               68                   47
-  macro pins                                    951                  466
-  shift-mode domain boundaries                  304                  72
-  other (mostly ingress ports)                  3,766                1,651
-partition hold buffers                          370, 1.94%           171, 0.86%           1.0% or less
-  partition ports                               354                  157
-  shift-mode domain boundaries                  14                   0
-  other                                         2                    14
-top cell area                                   11,340.3 um2         11,366.2 um2         no larger
-partition cell area                             1,632.8 um2          1,608.7 um2          no larger
-top setup, SS                                   +9.6 ps              -124.6 ps            met
-top hold                                        +8.2 ps              +3.5 ps              met
-partition setup, SS                             +2.2 ps              +26.9 ps             met
-partition hold                                  +2.3 ps              +1.0 ps              met
-core_clk skew, SS / TT / FF (own)               72.0 / 50.6 / 39.7   88.1 / 66.9 / 64.9   100 ps or less
-core_clk insertion, worst at SS (own)           520.6 ps, bank rclk  445.6 ps, register   595 ps or less
-top port registers off the mean, SS             within 47.06 ps      50.8 ps              47.06 ps
-top slew over the limit                         none                 12 pins              none
-top static IR drop                              1.36%                1.01%                2.0%
-flat timing (own)                               met                  setup fails at SS    met
-==============================================  ===================  ===================  ===============
+=====================================  ==================  ==================  ==================  ==============
+figure                                 1.0                 1.1 at 83d6520      1.1 at f578868      1.1 target
+=====================================  ==================  ==================  ==================  ==============
+top power, partitions counted          100.87 mW           66.67 mW            66.73 mW            75 mW or less
+  banks, clock pins                    45.73 mW            11.35 mW            not split
+  partitions, eight copies             18.29 mW            18.17 mW            not split
+top hold buffers                       5,089, 3.60%        2,236, 1.55%        2,456, 1.80%        2.0% or less
+  partition ports                      68                  47                  65
+  macro pins                           951                 466                 489
+  shift-mode domain boundaries         304                 72                  142
+  other (mostly ingress ports)         3,766               1,651               1,760
+partition hold buffers                 370, 1.94%          171, 0.86%          171, 0.86%          1.0% or less
+top cell area                          11,340.3 um2        11,366.2 um2        11,141.3 um2        no larger
+partition cell area                    1,632.8 um2         1,608.7 um2         1,608.7 um2         no larger
+top setup, SS                          +9.6 ps             -124.6 ps           +15.7 ps            met
+top hold                               +8.2 ps             +3.5 ps             +5.1 ps             met
+partition setup, SS                    +2.2 ps             +26.9 ps            +26.9 ps            met
+partition hold                         +2.3 ps             +1.0 ps             +1.0 ps             met
+core_clk skew, SS / TT / FF (own)      72.0 / 50.6 / 39.7  88.1 / 66.9 / 64.9  76.3 / 60.1 / 50.0  100 ps or less
+core_clk insertion, worst at SS (own)  520.6 ps            445.6 ps            460.1 ps            595 ps or less
+top port registers off the mean, SS    within 47.06 ps     50.8 ps             within 47.06 ps     47.06 ps
+top slew over the limit                none                12 pins             none                none
+top static IR drop, worst rail         1.36%               1.01%               1.00%               2.0%
+flat timing (own)                      met                 setup fails at SS   met                 met
+=====================================  ==================  ==================  ==================  ==============
 
 Hold buffers are counted by ``make hold-report`` (``runs/hold_buffers.rst``)
 and power is split by ``make power-record`` (``runs/power.rst``).
 
-The layouts of that run are ``runs/fra_top_1_1.png`` and
-``runs/fra_phy_1_1.png`` (``make picture-top picture-phy``).
+The layouts of the release build are ``runs/fra_top_1_1.png`` and
+``runs/fra_phy_1_1.png``, drawn by ``make picture-top picture-phy``
+(which write ``runs/fra_top_final.png`` and ``runs/fra_phy_final.png``)
+and copied. The partition's layout is the same as in the ``83d6520`` run.
 
 .. image:: fra_top_1_1.png
 

@@ -10,26 +10,26 @@ banks over eight copies `u_phy0` to `u_phy7` of the hardened partition
 `fra_phy`, which holds the calendar, the overhead generator and the
 elastic FIFO into its PHY clock.
 
-![fra_top layout](runs/fra_top_final.png)
+![fra_top layout](runs/fra_top_1_1.png)
 
-**Status: release 1.0, signed off at commit `5dce4f4`, stays the
-release. Release 1.1 is not signed off.** One
-`make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8` from a clean
-checkout of that commit, with an empty build folder, gave SIGNOFF PASS on
-`fra_phy` and on `fra_top`, and every own check passed. `signoff run
---release` then passed on each level in the same checkout
-(`runs/release_1_0.rst`). Every figure in the table below comes from that
-run unless its row names another record. Checking out `5dce4f4` gives the
-released sources. RTL freeze is declared at commit `3e82e3a`; each RTL change
-since names its reason in its commit.
+**Status: release 1.0 stays the release; release 1.1 is not yet signed off.** Release 1.0, signed off at commit `5dce4f4`,
+keeps its record (`runs/release_1_0.rst`); checking out `5dce4f4` gives
+its sources, and the table below gives its figures. RTL freeze is declared
+at commit `3e82e3a`; each RTL change since names its reason in its commit.
 
-The work toward release 1.1 (bank port clock gates, each mode as a scene
-of its own in the layout flow, hold fixed at its causes) is in. Its
-release run, `make signoff` from a clean checkout of `83d6520`, signed off
-`fra_phy` and met the power and hold-buffer targets at the top, but the
-top failed setup at SS (-124.6 ps), the port-register window and the slew
-limit, so it is not released (`runs/release_1_1.rst`, and
-[Release 1.1](#release-11) below).
+Release 1.1 (bank port clock gates, each mode as a scene of its own in
+the layout flow, hold fixed at its causes, and at the top wire estimates
+from the extraction rules, clock trunks on M5 and M6 and a routed stage
+that trims the ingress taps and the partition clock pins) is at commit
+`f578868`. Its build met every target: `fra_phy` passed sign-off with
+`--record` and with `--release`, and `fra_top` passed every check of
+both runs but two run-order faults. Its recorded run started before the
+partition's and failed `levels`, and took the top's power without the
+partitions (48.56 mW), so its `--release` run (66.73 mW) failed the
+comparison with that record. The top must be recorded again after the
+partition and pass `--release` before 1.1 is signed off. Figures against
+1.0 are in [Release 1.1](#release-11) below and in `runs/release_1_1.rst`,
+which also records the attempt at `83d6520` that failed the top's setup.
 
 ## Targets and results
 
@@ -64,43 +64,45 @@ view are estimates. Each record is under `runs/`.
 Release 1.1 is to take the top to 75 mW or less and the hold buffers to
 2.0% of the cell area at the top and 1.0% in the partition, with no larger
 cell area and every target of the specification met. Figures of 1.0 are
-from its release run at `5dce4f4`, those of 1.1 from the run at `83d6520`
-(`runs/release_1_1.rst`).
+from its release run at `5dce4f4`, those of 1.1 from the build of
+`f578868` (`runs/release_1_1.rst`, Release run), which is not yet signed
+off.
 
-| figure | 1.0 | 1.1 attempt | 1.1 target |
+| figure | 1.0 | 1.1 | 1.1 target |
 |---|---|---|---|
-| Top power, partitions counted | 100.87 mW | 66.67 mW | <= 75 mW |
-| of which the banks' clock pins | 45.73 mW | 11.35 mW | |
-| of which the partitions, the top's cells | 18.29, 19.58 mW | 18.17, 19.88 mW | |
-| Top hold buffers | 5,089, 3.60% | 2,236, 1.55% | <= 2.0% |
-| of which ports, banks, shift boundaries, other | 68, 951, 304, 3,766 | 47, 466, 72, 1,651 | |
+| Top power, partitions counted | 100.87 mW | 66.73 mW | <= 75 mW |
+| Top hold buffers | 5,089, 3.60% | 2,456, 1.80% | <= 2.0% |
+| of which ports, banks, shift boundaries, other | 68, 951, 304, 3,766 | 65, 489, 142, 1,760 | |
 | Partition hold buffers | 370, 1.94% | 171, 0.86% | <= 1.0% |
-| Cell area, top and partition | 11,340.3, 1,632.8 um2 | 11,366.2, 1,608.7 um2 | no larger |
-| Setup at SS, top and partition | +9.6, +2.2 ps | **-124.6**, +26.9 ps | met |
-| Hold, top and partition | +8.2, +2.3 ps | +3.5, +1.0 ps | met |
-| core_clk skew at SS, TT, FF (own) | 72.0, 50.6, 39.7 ps | 88.1, 66.9, 64.9 ps | <= 100 ps |
-| core_clk insertion, worst at SS (own) | 520.6 ps | 445.6 ps | <= 595 ps |
-| Top port registers off the mean at SS | within 47.06 ps | **50.8 ps** | <= 47.06 ps |
-| Top pins over the slew limit | none | **12** | none |
-| Static IR drop at the top | 1.36% | 1.01% | <= 2.0% |
+| Cell area, top and partition | 11,340.3, 1,632.8 um2 | 11,141.3, 1,608.7 um2 | no larger |
+| Setup at SS, top and partition | +9.6, +2.2 ps | +15.7, +26.9 ps | met |
+| Hold, top and partition | +8.2, +2.3 ps | +5.1, +1.0 ps | met |
+| Flat timing, worst setup and hold (own) | +8.3, +3.8 ps | +15.4, +4.8 ps | met |
+| core_clk skew at SS, TT, FF (own) | 72.0, 50.6, 39.7 ps | 76.3, 60.1, 50.0 ps | <= 100 ps |
+| core_clk insertion, worst at SS (own) | 520.6 ps | 460.1 ps | <= 595 ps |
+| Top port registers off the mean at SS | within 47.06 ps | within 47.06 ps | <= 47.06 ps |
+| Top pins over the slew limit | none | none | none |
+| Static IR drop, summed over both levels (own) | 1.49% | 1.20% | <= 3% |
 
 - Power: each bank's read and write clocks pass through a clock gate of
   their own (`doc/plan.rst`, Bank clock gating; `make formal-bank`
-  proves that a gated bank reads and holds as a free-running one).
-  `runs/power.rst` splits the figure by group (`make power-record`).
+  proves that a gated bank reads and holds as a free-running one). The
+  1.1 figure, from the top's `--release` run, is not yet split by group
+  (`runs/power.rst` splits the earlier runs).
 - Modes: the layout flow times func and shift as scenes of their own
-  through every stage (`flow/scripts/mode_scenes.tcl`), so `phy_clkK`
-  reaches the partition's `pcs_ready` pin in func and the flow repairs
-  that hold itself; the fixed buffers of 1.0 are gone.
+  through every stage (`flow/scripts/mode_scenes.tcl`).
 - Hold: the partition's core-side input registers hang on an early branch
   (`runs/phy_hold.rst`); at the top the ingress entry gates move to early
   taps, the banks take their edge just ahead of the registers that write
   them, and the register port's shift clock is matched to the core side
   (`runs/top_hold_1_1.rst`, `runs/hold_buffers.rst`).
-- Open: the top's setup, its port-register window and its slew limit, and
-  the top's cell area (0.2% over 1.0), each a row of `signoff/pending`
-  with its cause. The setup miss comes from the routed tree, which leaves
-  the registers of the partition branches some 100 ps late at SS.
+- Setup at the top: the attempt at `83d6520` missed by 124.6 ps, from
+  data wires that routing took round the crowded columns at up to 6.6
+  times their length while placement priced them with stock values
+  (`runs/top_paths_1_1.rst`). The top now estimates every wire from the
+  extraction rules that its routed stage extracts with, and keeps the
+  clock tree's upper levels on M5 and M6 (`runs/release_1_1.rst`,
+  Attempts on the top's setup).
 
 ## What is closed and what is open
 
@@ -116,9 +118,14 @@ third of M7 (`runs/m7_reservation.rst`), the bump pattern
 report by cause (`runs/hold_buffers.rst`), the integration notes
 (`doc/integration.rst`), CI, and release 1.0.
 
-Open: release 1.1. `signoff/pending` holds its rows: the top's setup at
-SS, its port-register window and slew limit, the own flat timing that
-shares the setup miss, and the top's cell area against 1.0.
+Open: release 1.1. `signoff/pending` is empty, and every target was met
+in the build of `f578868`, but the top's recorded sign-off run started
+five seconds before the partition's own run: it failed `levels`, and its
+recorded power (48.56 mW) left out the partitions, so the top's
+`--release` run failed only its comparison with that record (66.73 mW).
+`runs/signoff.csv` holds that recorded power until the top is recorded
+again. The sign-off command refuses `--record` and `--release` in one
+run, so `make signoff` takes `SIGNOFF_ARGS=--record` alone.
 
 Weaknesses found and left as they are:
 
@@ -170,16 +177,25 @@ Weaknesses found and left as they are:
 - How well the gated top routes follows synthesis: netlists of the same
   RTL gave 7,664 to 16,980 congested cells at global route, and the worst
   did not route cleanly (`runs/top_hold_1_1.rst`).
-- The top's ingress taps are set on placement estimates, and routing moved
-  them by up to 13 ps; the partition trims its early branch on extracted
-  wires, the top does not yet.
+- The top's ingress taps and partition clock pins are trimmed on
+  extracted wires in the routed stage by resizing their drivers, or by a
+  buffer ahead of a tap; each trim stops the run where a group or pin
+  stays outside its bound. The routed evening of the tree kept no round
+  on any 1.1 layout: each round broke hold in shift (by 34 ps on one)
+  and was taken back.
+- The routed stage writes its database before its last slew check, so a
+  make run repeated after that check failed takes the stored database as
+  done. Delete `build/flow/fra_top/results/asap7/fra_top/eco` first.
+- The partition keeps the platform's stock wire values and an M5 clock
+  value. Estimated from the extraction rules, its repair left 8 um2 fewer
+  cells and its utilization fell to 56.98% against 58% within a point.
 - Lanes 0 and 7 place their logic toward the middle columns rather than
   above their partitions (see the picture). Pinning each lane's output and
   ingress registers over its column cost 58 ns of total negative slack at
   global route and was not kept (`runs/lane_columns.rst`).
 - The partition closes with 2.2 ps of setup and 2.3 ps of hold slack at
   release 1.0's sign-off, and the top with 9.6 ps and 8.2 ps. In the 1.1
-  run the partition's hold slack is 1.0 ps.
+  build the partition's hold slack is 1.0 ps and the top's 5.1 ps.
 
 ## Building
 
