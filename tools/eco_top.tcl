@@ -4,6 +4,13 @@
 # corners in both mode scenes, and the nets that change are routed again. The routed database
 # of the base run stays as it is; this one is written to the variant's
 # results, where filling and the final steps take it up.
+
+# The database is written under a working name and takes the stage's name
+# only once every check at the end has passed: a stage that stopped on a
+# check leaves no database that a later make could take as done.
+set routed_db $::env(RESULTS_DIR)/5_2_route.odb
+set unchecked_db $::env(RESULTS_DIR)/5_2_route_unchecked.odb
+file delete -force $routed_db $unchecked_db
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set routed [file join [file dirname $::env(RESULTS_DIR)] base]
@@ -42,10 +49,12 @@ repair_routed_timing -rounds 3 -hold_margin 10 \
     -route_args [list -droute_end_iter 30]
 
 file mkdir $::env(RESULTS_DIR)
-write_db $::env(RESULTS_DIR)/5_2_route.odb
-file copy -force $routed/5_1_grt.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+write_db $unchecked_db
 
-# Report after the round
+# CHECKS
+# Each check that the stage makes on its way is made again on the final
+# layout, after the last repair rounds, and the stage stops at the first
+# that fails.
 extract_parasitics -ext_model_file $rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
@@ -57,8 +66,21 @@ if {$remaining} {
     puts $slews
     error "eco: $remaining pins over the slew limit, test nets included"
 }
-foreach scene $::env(CORNERS) {
-    ingress_report $scene final
+set ingress_worst [ingress_report [lindex $::env(CORNERS) 0] final]
+ingress_report [lindex $::env(CORNERS) 1] final
+if {$ingress_worst > $ingress_limit} {
+    error [format "eco: an entry group leads the mean by %.1f ps on the final layout, over %.1f" $ingress_worst $ingress_limit]
+}
+set partition_worst [partition_report [lindex $::env(CORNERS) 0] final]
+partition_report [lindex $::env(CORNERS) 1] final
+if {$partition_worst > $partition_early} {
+    error [format "eco: a partition clock pin is %.1f ps before the median on the final layout, over %.1f" $partition_worst $partition_early]
 }
 source $::env(FRA_ROOT)/flow/scripts/port_buffers.tcl
-check_port_buffers {core_clk reg_clk scan_clk phy_clk0 phy_clk1 phy_clk2 phy_clk3 phy_clk4 phy_clk5 phy_clk6 phy_clk7}
+if {![check_port_buffers {core_clk reg_clk scan_clk phy_clk0 phy_clk1 phy_clk2 phy_clk3 phy_clk4 phy_clk5 phy_clk6 phy_clk7}]} {
+    error "eco: ports without a buffer on the final layout"
+}
+
+# Every check passed: the database takes the stage's name.
+file rename -force $unchecked_db $routed_db
+file copy -force $routed/5_1_grt.sdc $::env(RESULTS_DIR)/5_1_grt.sdc
