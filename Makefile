@@ -14,7 +14,7 @@ include formal/formal.mk
 include tests/bank_rates/bank_rates.mk
 include power.mk
 
-.PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top net-table-top signoff grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
+.PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top net-table-top signoff release grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -255,6 +255,17 @@ signoff:
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) hold-report || failed="$$failed hold-report"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+# RELEASE
+# The release bars on each level, after make signoff SIGNOFF_ARGS=--record
+# in the same build: the partition first, then the top, which reads the
+# partition's GDS verdict and power from the partition's recorded run. Each
+# has its own output folder, and the step stops at the first that fails.
+RELEASE_DIR = build/release
+RELEASE_ARGS ?=
+release:
+	signoff run signoff/fra_phy.toml --release --out $(RELEASE_DIR)/fra_phy $(RELEASE_ARGS)
+	signoff run signoff/fra_top.toml --release --out $(RELEASE_DIR)/fra_top $(RELEASE_ARGS)
 
 clean-flow:
 	rm -rf build/flow build/views
