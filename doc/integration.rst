@@ -6,11 +6,13 @@ eight ``fra_phy`` partitions and eight banks inside it. These notes are for
 the chip team that places it. The ports and registers are in the Interface
 specification, and the floorplan, clocks and budgets in the design plan.
 
-The figures below come from the release run, ``make signoff`` from a
-clean checkout of ``5dce4f4``. It builds both levels from their sources,
-writes the hand-off views, runs the sign-off command on each level and then
-``make own-checks`` and the hold report on the same layouts, with
-sign-off's parasitics. The sign-off command ended with:
+These notes describe release 1.1. The figures below come from the release
+run of ``f0359c4``, ``make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8``
+from a fresh clone of ``f0359c4`` with an empty build folder. It builds
+both levels from their sources, writes the hand-off views, runs the
+sign-off command on each level and then ``make own-checks`` and the hold
+report on the same layouts, with sign-off's parasitics. The sign-off
+command ended with:
 
 .. code-block:: text
 
@@ -18,10 +20,14 @@ sign-off's parasitics. The sign-off command ended with:
    SIGNOFF PASS fra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Every one of our own checks passed as well (see Own sign-off checks), and
-``make signoff`` ended with no failed step.
+``make signoff`` ended with no failed step. ``make release`` then ran the
+release bars on both levels in the same build. Its verdict is kept in the
+release record, Release 1.1, section Release run.
 
-Some tables keep the figures of the older 2.59:1 layouts of ``c3b9239``
-(top 391.8 x 151.2 um, partition 43.2 x 71.3 um) for comparison. Figures
+Where a figure changed, some tables give release 1.0's figure beside it,
+from the release run of 1.0 (``make signoff`` from a clean checkout of
+``5dce4f4``). Others keep the figures of the older 2.59:1 layouts of
+``c3b9239`` (top 391.8 x 151.2 um, partition 43.2 x 71.3 um). Figures
 that rest on the banks' typical-only Liberty view are estimates.
 
 Outline and keep-outs
@@ -31,8 +37,8 @@ Outline and keep-outs
    :header-rows: 1
 
    * - level
-     - die, release
-     - area, release
+     - die, 1.1
+     - area, 1.1
      - aspect
      - die, c3b9239
      - goal
@@ -49,9 +55,10 @@ Outline and keep-outs
      - 43.200 x 71.280 um
      - 3,100 um2
 
-Each core is inset 1.08 um from its die. Inside the top, the partitions
-stand in one row 5.4 um from the south, west and east edges, with 5 um
-channels between them, and the banks stand in the strip above, one at the
+Both outlines are those of release 1.0. Each core is inset 1.08 um from
+its die. Inside the top, the partitions stand in one row 5.4 um from the
+south and west edges and 5.8 um from the east edge, with channels of 4.9
+to 5.0 um between them, and the banks stand in the strip above, one at the
 east end of each column. Rows stop 2.5 um from every macro, so the channels
 hold no cells, and the top's supply straps keep 2.0 um from each bank,
 where the bank's own straps take over.
@@ -69,8 +76,8 @@ Every signal pin of both levels is on M5 and stands on the north or south
 edge. A top pin is 0.024 um wide and 0.084 um deep. The pin placer keeps
 each group together within its region, three tracks apart in the
 partition and two in the top. The positions below are the pin centres in
-the final DEF of each level of the release run, in um from the die's west
-edge.
+the final DEF of each level of the release run of ``f0359c4``, in um from
+the die's west edge.
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +98,8 @@ edge.
      - ``ing_valid[L]``, ``ing_client`` and ``ing_data`` of lane L,
        ``ing_ready[L]``
      - 73 a lane
-     - lane 0 at 39.0 to 45.9, lane 1 at 84.2, 2 at 135.5, 3 at 183.5,
-       4 at 252.9, 5 at 295.6, 6 at 347.1, 7 at 399.2, each 6.9 um long
+     - lane 0 at 37.1 to 44.0, lane 1 at 82.1, 2 at 136.3, 3 at 183.5,
+       4 at 252.9, 5 at 295.4, 6 at 346.8, 7 at 398.8, each 6.9 um long
    * - ``fra_top``
      - north centre
      - ``core_clk``, ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, the
@@ -123,6 +130,10 @@ edge.
      - 69
      - 13.1 to 37.5
 
+Against release 1.0, the ingress groups of lanes 0, 1, 2, 5, 6 and 7 moved
+by 0.3 to 2.0 um along the north edge. Every other pin of both levels is
+where it was.
+
 The partition has no ``scan_clk`` pin. In test mode its PHY side takes
 ``scan_clk`` from its ``core_clk`` pin, which the top drives with
 ``scan_clk`` through its root mux. The layouts of c3b9239 still had that
@@ -146,34 +157,36 @@ names the reference register of each budget.
    * - clock pin
      - frequency
      - budgets count from
-     - insertion, release, SS / TT / FF
+     - insertion, 1.1, SS / TT / FF
      - limit
-     - c3b9239
+     - release 1.0
    * - ``core_clk``
      - 1.0625 GHz
-     - mean arrival at the top's 12,408 ``core_clk`` registers: 482.4 /
-       345.1 / 266.8 ps
-     - every sink at most 520.6 / 368.3 / 282.8 ps (``rclk`` of
-       ``g_bank[1]`` at SS and TT, a top register at FF), partitions'
-       flops at most 494.3 / 356.9 / 279.0 ps, skew over all sinks 72.0 /
-       50.6 / 39.7 ps
+     - mean arrival at the top's 12,408 ``core_clk`` registers: 434.8 /
+       312.0 / 242.2 ps
+     - every sink at most 460.1 / 333.5 / 261.0 ps (a top register at
+       each corner), the banks' clock pins at most 447.9 / 319.9 /
+       247.4 ps, partitions' flops at most 451.1 / 326.5 / 257.0 ps, skew
+       over all sinks 76.3 / 60.1 / 50.0 ps
      - 595 ps at every sink, 100 ps skew
-     - at most 496.9 / 353.6 / 273.8 ps, skew 117.2 / 88.3 / 76.7 ps
+     - mean at the top's registers 482.4 / 345.1 / 266.8 ps, every sink
+       at most 520.6 / 368.3 / 282.8 ps, skew 72.0 / 50.6 / 39.7 ps
    * - ``phy_clkK``
      - 781.25 MHz, +/-100 ppm
      - the ``phy_clkK`` pin
-     - 107.3 to 109.7 / 77.4 to 79.3 / 60.8 to 62.7 ps at partition K's
-       100 flops, skew at most 2.1 ps
+     - 101.0 to 110.1 / 71.9 to 79.6 / 55.6 to 62.4 ps at partition K's
+       100 flops, skew at most 8.8 ps
      - 350 ps, 80 ps skew
-     - 111.5 to 114.6 / 80.3 to 83.0 / 63.1 to 65.5 ps, skew at most
-       2.8 ps
+     - 107.3 to 109.7 / 77.4 to 79.3 / 60.8 to 62.7 ps, skew at most
+       2.1 ps
    * - ``reg_clk``
      - 250 MHz
-     - mean arrival at the top's 88 ``reg_clk`` registers: 153.0 / 107.6 /
-       81.7 ps
-     - 152.1 to 154.0 / 107.0 to 108.3 / 80.8 to 82.6 ps
+     - mean arrival at the top's 88 ``reg_clk`` registers: 148.5 / 103.5 /
+       78.1 ps
+     - 147.8 to 149.3 / 102.9 to 104.1 / 77.5 to 78.7 ps
      - none
-     - 146.3 to 150.9 / 103.5 to 106.2 / 78.3 to 81.1 ps
+     - mean 153.0 / 107.6 / 81.7 ps, 152.1 to 154.0 / 107.0 to 108.3 /
+       80.8 to 82.6 ps
    * - ``scan_clk``
      - 100 MHz
      - mean arrival at the registers in shift mode
@@ -183,10 +196,27 @@ names the reference register of each budget.
      - not measured
 
 Insertion is the propagated arrival at each sink without derates, from the
-flat design with both levels' extracted parasitics. In the release run
-every tree is within its limits at each corner. The ``core_clk`` skew of
-c3b9239 was over its limit at SS because the banks' clock pins arrived
-early.
+flat design with both levels' extracted parasitics, as the clock-tree check
+of the release run of ``f0359c4`` printed it. Every tree is within its
+limits at each corner. The mean insertion that the ``core_clk`` budgets
+count from is 47.6 / 33.1 / 24.6 ps shorter than in release 1.0, and that
+of ``reg_clk`` 4.5 / 4.1 / 3.6 ps, so the chip's registers on those ports
+must be clocked earlier by as much.
+
+Two things changed in the top's ``core_clk`` tree in 1.1.
+
+* Each bank's ``rclk`` and ``wclk`` are gated at the bank's ports by a
+  clock gate of their own, which passes only the edges of cycles that
+  read or write. In shift mode ``scan_en`` opens both gates. The enables
+  still reach the bank's ``ren_in`` and ``wen_in``, so an edge passed with
+  its enable low changes nothing. A real SRAM in place of a bank must take
+  its clocks this way.
+* The tree's upper levels, up to the nets that reach registers, the
+  partitions and the banks, keep to M5 and M6 by a layer rule of the
+  layout flow. In the final DEF of the release run of ``f0359c4`` the
+  clock nets that drive no register or bank pin carry 82% of their wire
+  on M5 and M6 and 7% on M7, none of it in the chip's M7 stripes. Like
+  all of the top's wiring they lie under the abstract's obstruction.
 
 Ingress data may change from 0 ps and must be stable 420 ps after the
 edge, and ``ing_ready`` is valid 400 ps before the next edge. The register
@@ -279,7 +309,7 @@ The chains run from ``scan_in[N]`` to ``scan_out[N]``.
 
    * - chains
      - flops
-     - length, release
+     - length, 1.1 and 1.0
      - c3b9239
    * - 0 to 3
      - the top's ``core_clk`` flops
@@ -298,13 +328,14 @@ The chains run from ``scan_in[N]`` to ``scan_out[N]``.
      - 100
      - 100
 
-In the release run the 21 chains hold all 30,864 scan flops, and the
-flush through all of them passed on the final netlists. Every chain
-returns its pattern true, since each passes an even number of inverting
-stages (each ``SDFH`` drives ``QN`` only). In c3b9239 chain 3 returned it
-inverted. A full load of the longest chain takes 3,102 cycles, 31.0 us at
-100 MHz. The scan check traces the chains and shifts a pattern through all
-of them on every final netlist, and its last table is the one to use.
+In the release run of ``f0359c4`` the 21 chains hold all 30,864 scan
+flops, and the flush through all of them passed on the final netlists.
+Every chain returns its pattern true, since each passes an even number of
+inverting stages (each ``SDFH`` drives ``QN`` only). In c3b9239 chain 3
+returned it inverted. A full load of the longest chain takes 3,102 cycles,
+31.0 us at 100 MHz. The scan check traces the chains and shifts a pattern
+through all of them on every final netlist, and its last table is the one
+to use.
 
 Power
 -----
@@ -317,7 +348,8 @@ Power
    * - ``fra_top``
      - ``VDD`` and ``VSS`` on M9 straps 2.0 um wide across the whole
        height, alternating 3.0 um apart (69 ``VDD`` and 70 ``VSS`` in the
-       release run, 64 and 65 in c3b9239)
+       abstract of the release run of ``f0359c4``, as in release 1.0, and
+       64 and 65 in c3b9239)
    * - ``fra_phy``
      - ``VDD`` and ``VSS`` on M5 straps 0.12 um wide across the whole
        height, one pair every 5.4 um (nine of each), which the top's M6
@@ -327,11 +359,11 @@ The top is fed at bumps on M9 on a 50 um grid on each rail. Both rails
 share nine columns, centred on the die, and their rows alternate 25 um
 apart, so that both ends of the strip and its whole height have bumps of
 each rail. Each bump lands on the M9 strap of its net nearest its centre
-and feeds it at one point, which the table gives. ``make bumps`` writes
-them from the die into the sign-off configuration of the top
-(``flow/scripts/bumps_top.tcl``), and ``make signoff`` fails if the two
-differ. The chip must place its bumps at these points, or the drop figures
-below no longer hold.
+and feeds it at one point, which the table gives. The points are those of
+release 1.0. ``make bumps`` writes them from the die into the sign-off
+configuration of the top (``flow/scripts/bumps_top.tcl``), and ``make
+signoff`` fails if the two differ. The chip must place its bumps at these
+points, or the drop figures below no longer hold.
 
 .. list-table::
    :header-rows: 1
@@ -356,30 +388,70 @@ top, 3% in all, since a partition cell sees both. Each bank counts 2.0 mW.
    :header-rows: 1
 
    * - rail
-     - partition, release
-     - top, release
-     - sum, release
-     - partition, top and sum, c3b9239
+     - partition, 1.1
+     - top, 1.1
+     - sum, 1.1
+     - partition, top and sum, release 1.0
    * - ``VDD``
-     - 0.129%
-     - 1.281%
-     - 1.410%
-     - 0.171%, 1.894%, 2.064%
+     - 0.192%
+     - 0.989%
+     - 1.180%
+     - 0.129%, 1.281%, 1.410%
    * - ``VSS``
-     - 0.129%
-     - 1.358%
-     - 1.487%
-     - 0.158%, 1.533%, 1.691%
+     - 0.202%
+     - 1.050%
+     - 1.253%
+     - 0.129%, 1.358%, 1.487%
 
-The release figures are those of the two levels' sign-off reports at
-``5dce4f4``. The partition's drop is taken over its 21 pin shapes on each
-rail, and the top's at the 27 ``VDD`` and 27 ``VSS`` bump points, with
-100.9 mW of power in the sign-off workload. The top's worst points are at
-bank 3 on ``VDD`` and bank 4 on ``VSS``. The top counts each partition with
-the 2.286 mW of the partition's own sign-off run, and each bank with only
-what its Liberty view and the bank figure give, so the top's power and drop
-are estimates. The figures of c3b9239 were taken with the 48 bumps of that
-outline and 100.8 mW.
+The 1.1 figures are those of the two levels' sign-off reports in the
+release run of ``f0359c4``, as our IR check added them. The partition's
+drop is taken over its 21 pin shapes on each rail, and the top's at the 27
+``VDD`` and 27 ``VSS`` bump points, with 66.73 mW of power in the sign-off
+workload. The top's worst point on both rails is the same clock buffer of
+its ``core_clk`` tree, at about x 210.0 um and y 95 um. The top counts each
+partition with the 2.271 mW of the partition's own sign-off run, and each
+bank with only what its Liberty view and the bank figure give, so the
+top's power and drop are estimates. The figures of release 1.0 were taken
+with the same bumps and 100.87 mW.
+
+The top draws 66.73 mW in the sign-off workload (functional mode at TT,
+``core_clk`` at 1.0625 GHz), with the eight partitions counted. Of this,
+16.00 mW is the bank figure of the specification's limits, 2.0 mW for
+each bank, and 50.73 mW comes from Liberty and the workload's activity.
+``make power-record`` on the sign-off output of the release run of
+``f0359c4`` splits it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.1 (mW)
+     - release 1.0 (mW)
+   * - banks, clock pins
+     - 11.35
+     - 45.73
+   * - banks, other pins and leakage
+     - 1.28
+     - 1.28
+   * - partitions, eight copies
+     - 18.17
+     - 18.29
+   * - top cells
+     - 19.93
+     - 19.58
+   * - bank figure of the limits
+     - 16.00
+     - 16.00
+   * - total as signed off
+     - 66.73
+     - 100.87
+
+The banks' clock pins fell by 34.38 mW because their port clock gates (see
+Clocks) pass only the edges that the banks use. In the workload the
+gated clock pins toggle 0.24 to 0.81 G edges a second, against 2.125 G for
+every pin in release 1.0. The bank rows rest on the typical-only view and
+on the workload's enable rates, so they are estimates, and the chip should
+count its SRAM's own figures instead.
 
 M7 tracks for the chip
 ----------------------
@@ -400,7 +472,9 @@ edges as the LEF's obstruction gives them.
 The M7 check (``make own-m7``) finds the stripes in the top's final
 database, checks that they take a third of the width, that no M7 wire or
 via pad of the top's final DEF lies in them, and that the abstract leaves
-each of them open.
+each of them open. In the release run of ``f0359c4`` it found the same 73
+stripes as in release 1.0, 36.0% of the width, with the abstract
+obstructing M7 over the other 64.0%.
 
 Hand-off views
 --------------
@@ -462,11 +536,14 @@ Shift mode has no timing view, only its constraints. The top is signed off with
      - 0.77 V, 0 C
      - typical view (0.70 V, 25 C), an estimate
 
-In the release run both levels' views were made at ``5dce4f4`` in
+In the release run of ``f0359c4`` both levels' views were made in
 ``build/views``, with every file of the table above, and each read back
 clean. The partition's LEF and Liberty agree on 227 pins and the top's on
-1,268. The partition's GDS holds 142 cells under ``fra_phy``, 47.088 by
-65.34 um, and the top's 313 under ``fra_top``, 422.928 by 140.4 um.
+1,268. The partition's GDS holds 133 cells under ``fra_phy``, 47.088 by
+65.34 um, and the top's 303 under ``fra_top``, 422.928 by 140.4 um. The
+partition's LEF is the same as in release 1.0, while its netlist,
+parasitics and Liberty views follow its 1.1 layout, so the views of 1.0
+must not be mixed with those of 1.1.
 
 What the integrator has to do
 -----------------------------
@@ -486,6 +563,8 @@ What the integrator has to do
 * Connect the 21 chains with ``test_mode`` and ``scan_en``, and expect each
   chain's length and inversion from the last scan table.
 * Merge the real SRAM layout into the empty bank cells, and replace the
-  banks' typical-only timing by the SRAM's own corners.
+  banks' typical-only timing by the SRAM's own corners. The SRAM's
+  ``rclk`` and ``wclk`` come from the port clock gates, so it must accept
+  a gated clock with its enables still on its pins.
 * Route over the block on M7 only in the stripes that the abstract leaves
   open.
