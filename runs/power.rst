@@ -137,6 +137,10 @@ POWER_BEFORE=...``.
      - ``make signoff`` from a clean clone of 83d6520
      - banks' clock pins -34.38, partitions -0.12, top cells +0.30 (clock +0.15, logic +0.16)
      - 50.67
+   * - release 1.1
+     - release run of f0359c4, ``make signoff SIGNOFF_ARGS=--record``
+     - banks' clock pins -34.38, partitions -0.12, top cells +0.36 (clock +0.63, logic -0.28)
+     - 50.73
 
 The gated bank ports took the top from 100.87 mW to 66.67 mW, the bank
 figure of the limits included, inside the 75 mW target. The banks' clock
@@ -156,3 +160,99 @@ off the top (``runs/release_1_1.rst``), so the figure is not released.
    banks, other pins and leakage       1.276     1.270     -0.006
    fra_phy, all copies                18.285    18.167     -0.118
    top cells                          19.576    19.877     +0.300
+
+Release 1.1
+-----------
+
+The top draws 66.73 mW in the release run of f0359c4 (``make signoff
+SIGNOFF_ARGS="--record -j 8"`` from a clean checkout,
+``runs/release_1_1.rst``), with the eight partitions counted, 16.00 mW of
+it the bank figure of the limits. Against release 1.0, from ``make
+power-record`` on that build:
+
+.. code-block:: text
+
+   make power-record POWER_BEFORE=<release 1.0 build>/signoff POWER_AFTER=<release 1.1 build>/signoff
+
+   ==============================  =========  ========  =========
+   group                           before mW  after mW  change mW
+   ==============================  =========  ========  =========
+   total as signed off               100.867    66.730    -34.137
+   budget beyond Liberty              16.000    16.000     +0.000
+   measured                           84.867    50.730    -34.137
+   banks, clock pins                  45.730    11.354    -34.375
+   banks, other pins and leakage       1.276     1.275     -0.001
+   fra_phy, all copies                18.285    18.167     -0.118
+   fra_phy, all copies, clock          4.347     4.504     +0.157
+   fra_phy, all copies, registers      9.517     9.496     -0.021
+   fra_phy, all copies, logic          4.421     4.167     -0.254
+   top cells                          19.576    19.934     +0.358
+   top cells, clock                    5.934     6.567     +0.632
+   top cells, registers                7.497     7.499     +0.002
+   top cells, logic                    6.145     5.869     -0.277
+   top cells, leakage                  0.111     0.114     +0.003
+   ==============================  =========  ========  =========
+
+The banks' clock pins account for the whole fall: their gates pass only
+the edges of cycles that read or write. The top's clock cells draw
+0.63 mW more: its clock buffers and inverters 0.56 mW more although there
+are fewer of them (1,489 against 1,755), and its clock gates 0.07 mW more
+(364 against 348, the bank port gates among them). The top's logic draws
+0.28 mW less. In the partitions the clock draws 0.16 mW more over the
+eight copies (113 clock cells a copy against 125), and the logic 0.25 mW
+less (7,190 logic cells a copy against 7,403, with 171 hold buffers a
+copy against 370).
+
+The split of the release 1.1 run alone (``make power-record`` on that
+build):
+
+.. code-block:: text
+
+   fra_top with 8 x fra_phy and 8 x fakeregfile_64x64
+
+   ==================================================  =========  ===========  ============  ==========  ========
+   group                                               instances  internal mW  switching mW  leakage mW  total mW
+   ==================================================  =========  ===========  ============  ==========  ========
+   banks, clock pins (rclk, wclk)                              8       11.354         0.000       0.000    11.354
+   banks, other pins and leakage                               8        0.033         0.211       1.031     1.275
+   fra_phy, one copy, clock                                  113        0.202         0.361       0.000     0.563
+   fra_phy, one copy, registers                             2296        1.138         0.048       0.001     1.187
+   fra_phy, one copy, logic                                 7190        0.152         0.368       0.001     0.521
+   fra_phy, one copy, all                                   9599        1.492         0.776       0.003     2.271
+   fra_phy x8, clock                                         904        1.616         2.887       0.000     4.504
+   fra_phy x8, registers                                   18368        9.104         0.382       0.010     9.496
+   fra_phy x8, logic                                       57520        1.216         2.942       0.010     4.167
+   fra_phy x8, all                                         76792       11.936         6.211       0.020    18.167
+   top cells, clock buffers and inverters                   1489        2.612         3.707       0.000     6.320
+   top cells, clock gates                                    364        0.174         0.068       0.000     0.243
+   top cells, clock muxes and other                            2        0.002         0.002       0.000     0.004
+   top cells, clock                                         1855        2.788         3.778       0.001     6.567
+   top cells, registers                                    12496        7.216         0.278       0.005     7.499
+   top cells, logic                                        65054        1.721         4.039       0.109     5.869
+   top cells, all                                          79405       11.726         8.095       0.114    19.934
+   measured, Liberty and activity                                                                          50.730
+   budget beyond Liberty (2.0 mW a fakeregfile_64x64)          8                                           16.000
+   total as signed off                                                                                     66.730
+   ==================================================  =========  ===========  ============  ==========  ========
+
+   =================================  ======  =============
+   group, partitions counted              mW  % of measured
+   =================================  ======  =============
+   clock, banks' clock pins included  22.425           44.2
+   registers                          16.995           33.5
+   logic                              10.036           19.8
+   banks, other pins and leakage       1.275            2.5
+   measured                           50.730          100.0
+   =================================  ======  =============
+
+   fakeregfile_64x64 rclk: 1.345 pJ a rising edge, 1.345 pJ a falling edge
+   fakeregfile_64x64 wclk: 1.345 pJ a rising edge, 1.345 pJ a falling edge
+   clock pin activity: 0.23774 to 0.81413 G edges/s, each edge at the energy above
+   u_queue.g_bank[0].u_bank.u_macro: clock pins 2.1880 mW of 2.3580 mW
+   u_queue.g_bank[1].u_bank.u_macro: clock pins 1.9857 mW of 2.1572 mW
+   u_queue.g_bank[2].u_bank.u_macro: clock pins 1.7390 mW of 1.9088 mW
+   u_queue.g_bank[3].u_bank.u_macro: clock pins 1.5310 mW of 1.7082 mW
+   u_queue.g_bank[4].u_bank.u_macro: clock pins 1.3102 mW of 1.4790 mW
+   u_queue.g_bank[5].u_bank.u_macro: clock pins 1.1003 mW of 1.2477 mW
+   u_queue.g_bank[6].u_bank.u_macro: clock pins 0.8584 mW of 0.9929 mW
+   u_queue.g_bank[7].u_bank.u_macro: clock pins 0.6416 mW of 0.7772 mW

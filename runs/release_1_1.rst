@@ -14,7 +14,125 @@ pins and mends slews on the test nets (below).
 Release run
 -----------
 
-The release candidate is commit ``f578868``. It is not yet signed off. From a clean clone with an
+Release 1.1 is signed off at commit ``f0359c4``. From a fresh clone of
+that commit with an empty build folder, ``make signoff
+SIGNOFF_ARGS="--record -j 8" THREADS=8`` built both levels to GDS and
+their hand-off views, ran the sign-off command with ``--record`` on
+``fra_phy`` and, once that run had ended, on ``fra_top``, and then the own
+checks (``make own-checks``) and the hold report (``make hold-report``).
+It ended without a failed step. In the same build, ``make release
+RELEASE_ARGS="-j 8"`` then ran the sign-off command with ``--release`` on
+``fra_phy`` and then on ``fra_top``, each with its own output folder.
+
+Recorded runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS fra_phy: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: bench_group_blocks_per_us=6250 synth_cells=8357 die_area_um2=3076.7 core_area_um2=2838.6 cell_area_um2=1608.7 wire_length_um=58604 power_mw=2.2709 period_ns=0.94118 setup_slack_ns=0.026859 hold_slack_ns=0.000984 timed_endpoints=9322 exceptions=23 excepted_endpoints=740 max_delays_ns=5.6765
+   SIGNOFF PASS fra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_group_blocks_per_us=6250 synth_cells=59876 die_area_um2=59379 core_area_um2=58167 cell_area_um2=11141 wire_length_um=9.8121e+05 power_mw=66.73 period_ns=0.94118 setup_slack_ns=0.015655 hold_slack_ns=0.005108 timed_endpoints=54676 exceptions=20 excepted_endpoints=3952 max_delays_ns=17.147
+
+Release runs (``make release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS fra_phy: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS fra_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  levels       1 of 1 items passed
+   PASS  record       16 of 16 items passed
+
+Only the routed stage's closing lines separate this flow from that of
+``f578868`` (below): the stage now names its database only after its
+final checks. The final DEFs of both levels came out equal to those of
+the ``f578868`` build line for line, header aside. Every figure that the
+sign-off command reports for either level is equal too, except the RTL
+simulation times and the top's figures that follow from its power: the
+``f578868`` top record had taken its power without the partitions
+(48.56 mW, 28.63 mW of it macros), and this one counts them (66.73 mW,
+46.80 mW of macros, as the ``f578868`` ``--release`` run did). The top's
+workload energy (876.9 against 638.1 nJ) and its static IR drop, which
+the sign-off computes from that power, follow: 1.05% (7.35 mV) against
+the 1.00% of the ``f578868`` record, and equal to that of its
+``--release`` run. This record also gives the top ``all_levels_cells``
+(126,634), which the ``f578868`` record, taken before the partition's
+run, lacked.
+
+Own checks of this build, all passed: flat timing at SS, TT and FF in
+both modes (worst setup +15.4 ps at SS in func, worst hold +4.8 ps at SS
+in func); core_clk skew across the hierarchy 76.3, 60.1 and 50.0 ps at
+SS, TT and FF, worst insertion 460.1 ps at SS on a top register; phy_clk
+at 101.0 to 110.1 ps at SS with 8.8 ps of skew in each partition; clock
+slew in every mode and corner; partition utilization 57.3% and channels
+of 5.04 um at most; SLVT 0.6% in the partition and 9.1% at the top; the
+M7 stripes (73, 36.0% of the width); IR drop summed over both levels
+1.180% on VDD and 1.253% on VSS (0.192% and 0.202% in the partition,
+0.989% and 1.050% at the top; the ``f578868`` record summed 1.139% and
+1.202% with the partition-less top power); control outputs known after
+reset; every scan chain flushed. Hold buffers, from ``make hold-report``
+(``runs/hold_buffers.rst``): 2,456 at the top (1.80% of 11,141.3 um2)
+and 171 in the partition (0.86% of 1,608.7 um2).
+
+Power by group against release 1.0, from ``make power-record
+POWER_BEFORE=<release 1.0 build>/signoff`` on this build
+(``runs/power.rst``):
+
+.. code-block:: text
+
+   ==============================  =========  ========  =========
+   group                           before mW  after mW  change mW
+   ==============================  =========  ========  =========
+   total as signed off               100.867    66.730    -34.137
+   budget beyond Liberty              16.000    16.000     +0.000
+   measured                           84.867    50.730    -34.137
+   banks, clock pins                  45.730    11.354    -34.375
+   banks, other pins and leakage       1.276     1.275     -0.001
+   fra_phy, all copies                18.285    18.167     -0.118
+   fra_phy, all copies, clock          4.347     4.504     +0.157
+   fra_phy, all copies, registers      9.517     9.496     -0.021
+   fra_phy, all copies, logic          4.421     4.167     -0.254
+   top cells                          19.576    19.934     +0.358
+   top cells, clock                    5.934     6.567     +0.632
+   top cells, registers                7.497     7.499     +0.002
+   top cells, logic                    6.145     5.869     -0.277
+   top cells, leakage                  0.111     0.114     +0.003
+   ==============================  =========  ========  =========
+
+The layouts of the release build are ``runs/fra_top_1_1.png`` and
+``runs/fra_phy_1_1.png`` (``make picture-top picture-phy`` on this
+build; the images are byte for byte those drawn from ``f578868``).
+
+The routed stage's final checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's routed stage used to write its database before its last slew
+check, so that a ``make`` repeated after that check had stopped the stage
+found the database and took the stage as done. The stage now writes its
+database as ``5_2_route_unchecked.odb``, checks the final layout after
+its last repair rounds (no pin over the slew limit with the test nets'
+case values lifted, every ingress entry group within 44.0 ps of the mean
+core_clk arrival at SS, no partition clock pin more than 12.0 ps before
+the median of the eight at SS, a buffer at every port), and only then
+renames it ``5_2_route.odb``. It deletes both names when it starts. In
+the release build the final checks read 42.8 ps for the ingress groups,
+6.8 ps for the partition clock pins, no pin over the slew limit, and a
+buffer at every port.
+
+We saw the stage stop on a bad input once: on the routed database of the
+``f578868`` build, in a scratch copy whose final ingress bound was set to
+40.0 ps (below the 42.8 ps that the layout ends at), at 4 threads, the
+stage stopped with ``eco: an entry group leads the mean by 42.8 ps on the
+final layout, over 40.0``, its folder held only
+``5_2_route_unchecked.odb`` and the spef files, and ``make -n`` for the
+same target listed the stage's command again. No test of the build
+scripts was added.
+
+Build of ``f578868``
+--------------------
+
+Commit ``f578868`` was the first release candidate; it was not signed
+off, through the run order below. From a clean clone with an
 empty build folder, ``make signoff SIGNOFF_ARGS="--record --release -j 8"
 THREADS=8`` built both levels to GDS and their hand-off views; its
 sign-off steps stopped at once, since the sign-off command takes
@@ -50,10 +168,9 @@ record. Its power, 66.73 mW, counts the eight partitions (18.17 mW in the
 ``83d6520`` run); the recorded 48.56 mW is 18.17 mW less, since the
 recorded top run read the partition's power before the partition's own
 run had written it, the same run-order fault that failed ``levels``
-there. The recorded figures in ``runs/signoff.csv`` therefore hold a top
-power without the partitions. Release 1.1 is not signed off: the top
-must be recorded again after the partition's run, as ``make signoff``
-orders them, and then pass ``--release``.
+there. The recorded figures in ``runs/signoff.csv`` then held a top
+power without the partitions, until the release run above recorded the
+top again after the partition.
 
 Own checks of that build, all passed: flat timing at SS, TT and FF in both
 modes (worst setup +15.4 ps at SS in func, worst hold +4.8 ps at SS in
@@ -68,7 +185,8 @@ figures came out the same as in that run.
 
 The top's sign-off power in the release run is 66.73 mW against
 66.67 mW in the ``83d6520`` attempt, on the same netlist. ``make
-power-record`` was not run on this build.
+power-record`` was not run on this build; the release run above splits
+the same figure.
 
 Attempt at ``83d6520``
 ----------------------
@@ -97,16 +215,16 @@ Release 1.0 against 1.1
 -----------------------
 
 Figures of 1.0 are from its release run at ``5dce4f4``, those of the 1.1
-attempt from the run at ``83d6520`` above, and those of 1.1 from the
-build of ``f578868``, power from its ``--release`` run. That power is not
-split by group (``make power-record`` was not run on it).
+attempt from the run at ``83d6520`` above, and those of 1.1 from its
+release run at ``f0359c4`` above, power split by ``make power-record``.
 
 =====================================  ==================  ==================  ==================  ==============
-figure                                 1.0                 1.1 at 83d6520      1.1 at f578868      1.1 target
+figure                                 1.0                 1.1 at 83d6520      1.1 at f0359c4      1.1 target
 =====================================  ==================  ==================  ==================  ==============
 top power, partitions counted          100.87 mW           66.67 mW            66.73 mW            75 mW or less
-  banks, clock pins                    45.73 mW            11.35 mW            not split
-  partitions, eight copies             18.29 mW            18.17 mW            not split
+  banks, clock pins                    45.73 mW            11.35 mW            11.35 mW
+  partitions, eight copies             18.29 mW            18.17 mW            18.17 mW
+  top cells                            19.58 mW            19.88 mW            19.93 mW
 top hold buffers                       5,089, 3.60%        2,236, 1.55%        2,456, 1.80%        2.0% or less
   partition ports                      68                  47                  65
   macro pins                           951                 466                 489
@@ -123,7 +241,7 @@ core_clk skew, SS / TT / FF (own)      72.0 / 50.6 / 39.7  88.1 / 66.9 / 64.9  7
 core_clk insertion, worst at SS (own)  520.6 ps            445.6 ps            460.1 ps            595 ps or less
 top port registers off the mean, SS    within 47.06 ps     50.8 ps             within 47.06 ps     47.06 ps
 top slew over the limit                none                12 pins             none                none
-top static IR drop, worst rail         1.36%               1.01%               1.00%               2.0%
+top static IR drop, worst rail         1.36%               1.01%               1.05%               2.0%
 flat timing (own)                      met                 setup fails at SS   met                 met
 =====================================  ==================  ==================  ==================  ==============
 
@@ -133,7 +251,8 @@ and power is split by ``make power-record`` (``runs/power.rst``).
 The layouts of the release build are ``runs/fra_top_1_1.png`` and
 ``runs/fra_phy_1_1.png``, drawn by ``make picture-top picture-phy``
 (which write ``runs/fra_top_final.png`` and ``runs/fra_phy_final.png``)
-and copied. The partition's layout is the same as in the ``83d6520`` run.
+and copied. The partition's layout is the same as in the ``83d6520`` run,
+and both are the same as in the ``f578868`` build.
 
 .. image:: fra_top_1_1.png
 

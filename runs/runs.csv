@@ -47,3 +47,5 @@ setup_attempt_2,fra_phy,4efe57c,final (flow extraction),+21.0,,+4.6,,,1598.4,,re
 release_1_1_7ebcd40,fra_top,7ebcd40,sign-off (whole run; fails stale pending rows electrical own skew and partition utilization),+15.6,0,+4.2,,0,10830.2,60024,release_1_1.rst
 release_1_1_f578868,fra_phy,f578868,sign-off (whole run),+26.9,0,+1.0,0,0,1608.7,8357,release_1_1.rst
 release_1_1_f578868,fra_top,f578868,sign-off (whole run; recorded run fails levels by run order),+15.7,0,+5.1,,0,11141.3,59876,release_1_1.rst
+release_1_1_f0359c4,fra_phy,f0359c4,sign-off (recorded and release runs pass),+26.9,0,+1.0,0,0,1608.7,8357,release_1_1.rst
+release_1_1_f0359c4,fra_top,f0359c4,sign-off (recorded and release runs pass),+15.7,0,+5.1,,0,11141.3,59876,release_1_1.rst

@@ -22,7 +22,7 @@ fra_top,exceptions,20
 fra_top,hold_slack_ns,0.005108
 fra_top,max_delays_ns,17.1471
 fra_top,period_ns,0.94118
-fra_top,power_mw,48.5633
+fra_top,power_mw,66.7302
 fra_top,setup_slack_ns,0.015655
 fra_top,synth_cells,59876
 fra_top,timed_endpoints,54676

@@ -12,48 +12,46 @@ elastic FIFO into its PHY clock.
 
 ![fra_top layout](runs/fra_top_1_1.png)
 
-**Status: release 1.0 stays the release; release 1.1 is not yet signed off.** Release 1.0, signed off at commit `5dce4f4`,
-keeps its record (`runs/release_1_0.rst`); checking out `5dce4f4` gives
-its sources, and the table below gives its figures. RTL freeze is declared
-at commit `3e82e3a`; each RTL change since names its reason in its commit.
+**Status: release 1.1 is signed off at commit `f0359c4`.** From a clean
+clone of `f0359c4` with an empty build folder, `make signoff
+SIGNOFF_ARGS="--record -j 8" THREADS=8` gave SIGNOFF PASS on `fra_phy`
+(27 checks) and on `fra_top` (29 checks), run in that order, and every own
+check passed; `make release RELEASE_ARGS="-j 8"` in the same build then
+passed on both levels (`runs/release_1_1.rst`, Release run). The figures
+below are from that run. RTL freeze is declared at commit `3e82e3a`; each
+RTL change since names its reason in its commit.
 
-Release 1.1 (bank port clock gates, each mode as a scene of its own in
+Release 1.1 adds bank port clock gates, each mode as a scene of its own in
 the layout flow, hold fixed at its causes, and at the top wire estimates
 from the extraction rules, clock trunks on M5 and M6 and a routed stage
-that trims the ingress taps and the partition clock pins) is at commit
-`f578868`. Its build met every target: `fra_phy` passed sign-off with
-`--record` and with `--release`, and `fra_top` passed every check of
-both runs but two run-order faults. Its recorded run started before the
-partition's and failed `levels`, and took the top's power without the
-partitions (48.56 mW), so its `--release` run (66.73 mW) failed the
-comparison with that record. The top must be recorded again after the
-partition and pass `--release` before 1.1 is signed off. Figures against
-1.0 are in [Release 1.1](#release-11) below and in `runs/release_1_1.rst`,
-which also records the attempt at `83d6520` that failed the top's setup.
+that trims the ingress taps and the partition clock pins. Release 1.0,
+signed off at commit `5dce4f4`, keeps its record (`runs/release_1_0.rst`)
+and stays buildable from that commit; [Release 1.1](#release-11) compares
+the two.
 
 ## Targets and results
 
 | target | limit | fra_phy | fra_top | run |
 |---|---|---|---|---|
-| Setup slack, SS, 5% OCV, func and shift | >= 0 | +2.2 ps | +9.6 ps | release |
-| Hold slack, SS/TT/FF, both modes | >= 0 | +2.3 ps | +8.2 ps | release |
-| Flat timing across the hierarchy (own) | >= 0 | | setup +8.3 ps at SS func, hold +3.8 ps at FF shift; every mode and corner met | release |
-| Group throughput (bench) | >= 6249 blocks/us | 6250 | 6250 | release |
-| core_clk insertion at every sink (own) | <= 595 ps | | 520.6 ps at SS, a bank's rclk | release |
-| core_clk skew across the hierarchy (own) | <= 100 ps | | 72.0, 50.6, 39.7 ps at SS, TT, FF | release |
-| phy_clk insertion, skew (own) | <= 350 ps, <= 80 ps | 107.3 to 109.7 ps at SS, skew 2.1 ps at most | | release |
-| Hold buffers (own) | <= 8% of cell area | 370, 1.94% | 5,089, 3.60% | release |
-| SLVT share (own) | <= 35% | 1.2% | 8.6% | release |
-| Static IR drop | 1.0% partition, 2.0% top, 3% summed | 0.13% | 1.36% VSS, 1.28% VDD; sum 1.49% | release |
-| Partition utilization, channels (own) | 58%, <= 10 um | 58.1%, 5.04 um | | release |
-| Outline (own) | about 3:1 | | 3.01:1 | release |
-| Die area | <= 3,100 um2, <= 59,500 um2 | 3,076.7 um2 | 59,379 um2 | release |
-| Cells after synthesis | 120,000 at the top | 8,357 | 60,052 | release |
-| M7 tracks kept for the chip (own) | a third | | 36.0% of the width in 73 stripes, open in the abstract | release |
-| DRC, LVS, routing | clean | clean | clean | release |
-| Equivalence, RTL, crossings | pass | pass | pass | release |
-| Mutants caught (all, control) | >= 85%, >= 70% | 28/30, 20/20 | 28/30, 18/20 | release |
-| Power (workload) | | 2.29 mW | 100.9 mW, the partitions included | release |
+| Setup slack, SS, 5% OCV, func and shift | >= 0 | +26.9 ps | +15.7 ps | release 1.1 |
+| Hold slack, SS/TT/FF, both modes | >= 0 | +1.0 ps | +5.1 ps | release 1.1 |
+| Flat timing across the hierarchy (own) | >= 0 | | setup +15.4 ps at SS func, hold +4.8 ps at SS func; every mode and corner met | release 1.1 |
+| Group throughput (bench) | >= 6249 blocks/us | 6250 | 6250 | release 1.1 |
+| core_clk insertion at every sink (own) | <= 595 ps | | 460.1 ps at SS, a top register | release 1.1 |
+| core_clk skew across the hierarchy (own) | <= 100 ps | | 76.3, 60.1, 50.0 ps at SS, TT, FF | release 1.1 |
+| phy_clk insertion, skew (own) | <= 350 ps, <= 80 ps | 101.0 to 110.1 ps at SS, skew 8.8 ps at most | | release 1.1 |
+| Hold buffers (own) | <= 8% of cell area | 171, 0.86% | 2,456, 1.80% | release 1.1 |
+| SLVT share (own) | <= 35% | 0.6% | 9.1% | release 1.1 |
+| Static IR drop | 1.0% partition, 2.0% top, 3% summed | 0.20% | 1.05% VSS, 0.99% VDD; sum 1.25% | release 1.1 |
+| Partition utilization, channels (own) | 58%, <= 10 um | 57.3%, 5.04 um | | release 1.1 |
+| Outline (own) | about 3:1 | | 3.01:1 | release 1.1 |
+| Die area | <= 3,100 um2, <= 59,500 um2 | 3,076.7 um2 | 59,379 um2 | release 1.1 |
+| Cells after synthesis | 120,000 at the top | 8,357 | 59,876 | release 1.1 |
+| M7 tracks kept for the chip (own) | a third | | 36.0% of the width in 73 stripes, open in the abstract | release 1.1 |
+| DRC, LVS, routing | clean | clean | clean | release 1.1 |
+| Equivalence, RTL, crossings | pass | pass | pass | release 1.1 |
+| Mutants caught (all, control) | >= 85%, >= 70% | 28/30, 20/20 | 28/30, 18/20 | release 1.1 |
+| Power (workload) | | 2.27 mW | 66.73 mW, the partitions included | release 1.1 |
 
 "Own" rows are the project's own scripts (`doc/signoff.rst`,
 `make own-checks`). Figures that rest on the banks' typical-only Liberty
@@ -64,9 +62,8 @@ view are estimates. Each record is under `runs/`.
 Release 1.1 is to take the top to 75 mW or less and the hold buffers to
 2.0% of the cell area at the top and 1.0% in the partition, with no larger
 cell area and every target of the specification met. Figures of 1.0 are
-from its release run at `5dce4f4`, those of 1.1 from the build of
-`f578868` (`runs/release_1_1.rst`, Release run), which is not yet signed
-off.
+from its release run at `5dce4f4`, those of 1.1 from its release run at
+`f0359c4` (`runs/release_1_1.rst`, Release run).
 
 | figure | 1.0 | 1.1 | 1.1 target |
 |---|---|---|---|
@@ -82,13 +79,14 @@ off.
 | core_clk insertion, worst at SS (own) | 520.6 ps | 460.1 ps | <= 595 ps |
 | Top port registers off the mean at SS | within 47.06 ps | within 47.06 ps | <= 47.06 ps |
 | Top pins over the slew limit | none | none | none |
-| Static IR drop, summed over both levels (own) | 1.49% | 1.20% | <= 3% |
+| Static IR drop, summed over both levels (own) | 1.49% | 1.25% | <= 3% |
 
 - Power: each bank's read and write clocks pass through a clock gate of
   their own (`doc/plan.rst`, Bank clock gating; `make formal-bank`
-  proves that a gated bank reads and holds as a free-running one). The
-  1.1 figure, from the top's `--release` run, is not yet split by group
-  (`runs/power.rst` splits the earlier runs).
+  proves that a gated bank reads and holds as a free-running one). By
+  group against 1.0 (`make power-record`, `runs/power.rst`): the banks'
+  clock pins -34.38 mW, the eight partitions -0.12 mW, the top's cells
+  +0.36 mW (clock +0.63, logic -0.28), 34.14 mW less in all.
 - Modes: the layout flow times func and shift as scenes of their own
   through every stage (`flow/scripts/mode_scenes.tcl`).
 - Hold: the partition's core-side input registers hang on an early branch
@@ -116,16 +114,10 @@ clock trees, routing, the routed repair and GDS of both levels, the chip's
 third of M7 (`runs/m7_reservation.rst`), the bump pattern
 (`runs/ir_bumps.rst`), the hand-off views (`make views`), the hold-buffer
 report by cause (`runs/hold_buffers.rst`), the integration notes
-(`doc/integration.rst`), CI, and release 1.0.
+(`doc/integration.rst`), CI, and releases 1.0 and 1.1.
 
-Open: release 1.1. `signoff/pending` is empty, and every target was met
-in the build of `f578868`, but the top's recorded sign-off run started
-five seconds before the partition's own run: it failed `levels`, and its
-recorded power (48.56 mW) left out the partitions, so the top's
-`--release` run failed only its comparison with that record (66.73 mW).
-`runs/signoff.csv` holds that recorded power until the top is recorded
-again. The sign-off command refuses `--record` and `--release` in one
-run, so `make signoff` takes `SIGNOFF_ARGS=--record` alone.
+Open: no target of the specification, and `signoff/pending` is empty.
+The weaknesses below are open and listed as they stand.
 
 Weaknesses found and left as they are:
 
@@ -183,9 +175,6 @@ Weaknesses found and left as they are:
   stays outside its bound. The routed evening of the tree kept no round
   on any 1.1 layout: each round broke hold in shift (by 34 ps on one)
   and was taken back.
-- The routed stage writes its database before its last slew check, so a
-  make run repeated after that check failed takes the stored database as
-  done. Delete `build/flow/fra_top/results/asap7/fra_top/eco` first.
 - The partition keeps the platform's stock wire values and an M5 clock
   value. Estimated from the extraction rules, its repair left 8 um2 fewer
   cells and its utilization fell to 56.98% against 58% within a point.
@@ -194,8 +183,8 @@ Weaknesses found and left as they are:
   ingress registers over its column cost 58 ns of total negative slack at
   global route and was not kept (`runs/lane_columns.rst`).
 - The partition closes with 2.2 ps of setup and 2.3 ps of hold slack at
-  release 1.0's sign-off, and the top with 9.6 ps and 8.2 ps. In the 1.1
-  build the partition's hold slack is 1.0 ps and the top's 5.1 ps.
+  release 1.0's sign-off, and the top with 9.6 ps and 8.2 ps. At release
+  1.1 the partition's hold slack is 1.0 ps and the top's 5.1 ps.
 
 ## Building
 
@@ -207,7 +196,8 @@ simulation and equivalence tools described in `tools/README.rst`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the bench, coverage and mutants of both levels, the partition through global placement with its checks and equivalence, and early sign-off of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run` on `fra_phy` and `fra_top` (`SIGNOFF_ARGS=--record` records), the own checks and the hold-buffer report |
+| `make signoff` | both levels from a clean checkout to GDS, the hand-off views, `signoff run` on `fra_phy` and then `fra_top` (`SIGNOFF_ARGS=--record` records), the own checks and the hold-buffer report |
+| `make release` | after a recorded `make signoff` in the same build, `signoff run --release` on `fra_phy` and then `fra_top`, each with its own output folder under `build/release` |
 | `make phy-gds`, `make top-gds` | one level to GDS and DEF |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, of both levels |
 | `make own-checks`, `make own-check-cases` | the project's own sign-off scripts, and their bad cases |
