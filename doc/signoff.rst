@@ -292,3 +292,13 @@ failures below were seen on the layouts of c3b9239 at commit ``705afea``.
      - a partition flop on a chain with its scan enable tied low
      - the partitions' core-side chains (5, 7 and so on to 19) do not
        shift
+
+We ran the cases again on the release 1.1 layouts (the release run of
+``f0359c4``). Every case but one failed with the message that it is made
+for. ``own_clock_tree_bank_leaf.tcl`` did not. In 1.1 the driver of
+``g_bank[0]``'s ``wclk`` is the bank's write clock gate, and the case's
+200 ps replaces that gate's own delay instead of adding to it, so the pin
+arrives at 561.0 ps, under the 595 ps limit. The check still fails, but on
+skew (177.3 ps across the hierarchy at SS), so ``make own-check-cases``
+reports the case as failing otherwise and stops there. The case is kept as
+it is and listed as a miss. The cases after it were run with ``make -i``.

@@ -163,6 +163,12 @@ Weaknesses found and left as they are:
   routed result from +1.6 ps to -150 ps, which no repair round recovered
   (`runs/m7_reservation.rst`). The scan-out links are therefore mended by
   a scripted stage on the routed database.
+- `make own-check-cases` fails on the release 1.1 layouts at
+  `own_clock_tree_bank_leaf.tcl`. Its 200 ps now replaces the delay of the
+  bank's write clock gate, so the bank pin stays under the insertion limit
+  and the check fails on skew instead of the insertion that the case
+  expects. Every other case failed as it should (`doc/signoff.rst`, Bad
+  cases).
 - Capture (`test_mode` 1, `scan_en` 0, on `scan_clk`) is not one of the
   specification's modes, so neither the flow nor sign-off times it; its
   hold on the `scan_clk` tree is unchecked.
