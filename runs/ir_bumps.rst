@@ -58,3 +58,17 @@ bank 3), with the partitions' 0.129% on top of that, 1.49% summed
 (``make own-ir``). Its map, drawn the same way:
 
 .. image:: ir_map_top.png
+
+The release run of release 1.1 (f0359c4), with the same points and the
+bank port clock gates, read 1.050% on ``VSS`` (7.35 mV) and 0.989% on
+``VDD`` (6.92 mV), both at the same ``core_clk`` buffer near the middle of
+the die (210.0, 95.0 um), with the partitions' 0.202% and 0.192% on top of
+that, 1.25% summed (``make own-ir``). The gated banks no longer set the
+worst drop. Its map, drawn the same way:
+
+.. code-block:: text
+
+   pass drop/VDD: 0.98857 % (at most 2), 6.92 mV at clkbuf_2_0__f__013339_ (210.006, 95.31)
+   pass drop/VSS: 1.0504 % (at most 2), 7.35 mV at clkbuf_2_0__f__013339_ (210.006, 95.04)
+
+.. image:: ir_map_top_1_1.png
