@@ -13,7 +13,6 @@ include picture.mk
 include formal/formal.mk
 include tests/bank_rates/bank_rates.mk
 include power.mk
-include eco/rpf.mk
 
 .PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top net-table-top signoff release grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
@@ -270,3 +269,6 @@ release:
 
 clean-flow:
 	rm -rf build/flow build/views
+
+# RELEASE 1.2
+include eco/rpf.mk

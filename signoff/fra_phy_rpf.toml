@@ -3,8 +3,26 @@ design = "designs/fra_phy_rpf.json"
 
 [files]
 synth = "build/rpf/synth/fra_phy/fra_phy.v"
-def = "build/rpf/eco/fra_phy/6_final.def"
-gds = "build/rpf/eco/fra_phy/6_final.gds"
+def = "build/rpf/eco/fra_phy/results/asap7/fra_phy/rpf/6_final.def"
+gds = "build/rpf/eco/fra_phy/results/asap7/fra_phy/rpf/6_final.gds"
+
+# RELEASE 1.2
+# The ECO starts from the 1.1 routed layout, whose final DEF is the 1.1
+# release's. The new registers are the patch's own, and the two tie cells
+# that held the 1.1 constant registers at 0 leave with their constants.
+[frozen]
+start = "build/flow/fra_phy/results/asap7/fra_phy/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["rpf*", "cfg_wdata_in[16]*", "cfg_rdata[16]$_DFF_P__1064", "u_overhead.fixed_payload_ahead[24]$_DFF_P__1058"]
+reason = "rpf and its capture register are the new registers of OH_ID bit 16; the two tie cells held cfg_rdata[16] and fixed_payload_ahead[24] at 0 in 1.1, and those registers now load rpf"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 60
 
 [[mode]]
 name = "func"
