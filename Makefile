@@ -14,7 +14,7 @@ include formal/formal.mk
 include tests/bank_rates/bank_rates.mk
 include power.mk
 
-.PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top net-table-top signoff release grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
+.PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top net-table-top signoff-1.1 release-1.1 grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -229,22 +229,25 @@ own-checks:
 
 # SUPPLY BUMPS
 # The bump pattern follows the top's die. make bumps writes it into the
-# sign-off configuration, and make signoff checks it there.
+# top's sign-off configurations, and make signoff checks it there.
 BUMPS_DIR = build/bumps
 .PHONY: bumps bumps-check
 bumps bumps-check:
 	mkdir -p $(BUMPS_DIR)
 	DB=$(TOP_RESULTS)/2_floorplan.odb $(LAYOUT_SHELL) flow/scripts/bumps_top.tcl > $(BUMPS_DIR)/bumps.txt
-	python3 flow/scripts/update_bumps.py $(if $(filter bumps,$@),write,check) $(BUMPS_DIR)/bumps.txt signoff/fra_top.toml
+	for config in signoff/fra_top.toml signoff/fra_top_rpf.toml; do \
+		python3 flow/scripts/update_bumps.py $(if $(filter bumps,$@),write,check) $(BUMPS_DIR)/bumps.txt $$config || exit 1; \
+	done
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition first, the hand-off
-# views, then the sign-off command on each level, the project's own checks
-# and the hold-buffer report by cause. Each step runs, and the run fails at
-# the end if any of them failed. SIGNOFF_ARGS passes options such as
-# --record to the sign-off command.
+# Release 1.1: every level from its sources to GDS, the partition first,
+# the hand-off views, then the sign-off command on each level, the
+# project's own checks and the hold-buffer report by cause. Each step runs,
+# and the run fails at the end if any of them failed. SIGNOFF_ARGS passes
+# options such as --record to the sign-off command. make signoff, in
+# eco/rpf.mk, builds 1.1 the same way and signs off release 1.2 on it.
 SIGNOFF_ARGS ?=
-signoff:
+signoff-1.1:
 	$(MAKE) phy-gds
 	$(MAKE) top-gds
 	failed=""; \
@@ -257,13 +260,14 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 # RELEASE
-# The release bars on each level, after make signoff SIGNOFF_ARGS=--record
-# in the same build: the partition first, then the top, which reads the
-# partition's GDS verdict and power from the partition's recorded run. Each
-# has its own output folder, and the step stops at the first that fails.
+# The release bars on each level, after a recorded sign-off in the same
+# build: the partition first, then the top, which reads the partition's GDS
+# verdict and power from the partition's recorded run. Each has its own
+# output folder, and the step stops at the first that fails. make release,
+# in eco/rpf.mk, does the same for release 1.2.
 RELEASE_DIR = build/release
 RELEASE_ARGS ?=
-release:
+release-1.1:
 	signoff run signoff/fra_phy.toml --release --out $(RELEASE_DIR)/fra_phy $(RELEASE_ARGS)
 	signoff run signoff/fra_top.toml --release --out $(RELEASE_DIR)/fra_top $(RELEASE_ARGS)
 

@@ -24,8 +24,11 @@ ci:
 	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(cat $(CI_OUT)/failed $(CI_OUT)/open | wc -l) failed"
 	@test ! -s $(CI_OUT)/failed
 
+# The locked files, and the 1.1 configurations' own lock check
 ci-lock:
 	signoff lock
+	signoff run signoff/fra_phy.toml --only lock --out $(CI_OUT)/phy-lock
+	signoff run signoff/fra_top.toml --only lock --out $(CI_OUT)/top-lock
 
 # The placed partition's netlist against its RTL, then a copy with one gate
 # changed, which the check must find
@@ -33,12 +36,19 @@ ci-equivalence:
 	$(MAKE) equivalence-phy EQ_DIR=$(EQ_DIR) EQ_DB=$(EQ_DB)
 	$(MAKE) equivalence-phy-case EQ_DIR=$(EQ_DIR) EQ_DB=$(EQ_DB)
 
-# Bench, mutants and the design description of each level
-ci-bench-top:
-	signoff run signoff/fra_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-bench
+# Bench, coverage, mutants and the design description of each level, on
+# the patched copy of release 1.2. The 1.1 benches are left out to hold
+# the run's time; make ci-bench-1.1 runs them.
+ci-bench-top: rpf-sources
+	signoff run signoff/fra_top_rpf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-bench
 
-ci-bench-phy:
-	signoff run signoff/fra_phy.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/phy-bench
+ci-bench-phy: rpf-sources
+	signoff run signoff/fra_phy_rpf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/phy-bench
+
+.PHONY: ci-bench-1.1
+ci-bench-1.1:
+	signoff run signoff/fra_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-bench-1.1
+	signoff run signoff/fra_phy.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/phy-bench-1.1
 
 # Constraints in every mode and corner, on the placed partition and the
 # top's synthesized netlist

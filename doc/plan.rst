@@ -622,3 +622,54 @@ the top, since the drops add. The top is fed at bump points on M9 every
 The top's workload power must be 75 mW or less. Release 1.0 gave
 100.87 mW, and the bank clock gates should bring it to about 66.5 mW
 (see Bank clock gating).
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``rpf`` to ``OH_ID`` and the ``REVISION`` register (see
+the interface specification, Release 1.2). We take the change as a
+functional ECO on the 1.1 routed databases of both levels, so the 1.1 RTL,
+scripts and sign-off configurations stay as they are and make still
+rebuilds 1.1. The RTL and bench change is a patch in ``eco/`` that make
+applies to a copy in the build folder. Synthesis of the patched copy is
+only the reference for equivalence.
+
+The netlist patch is written by hand from the RTL change, because the
+patched synthesis would bring about a hundred new XOR2 cells into the CRC
+and replace the old cones.
+
+- Partition: a capture register for ``cfg_wdata[16]`` beside the other
+  capture registers, ``rpf`` behind the ``OH_ID`` clock gate with its
+  reset term, and one NOR2 that gives ``rpf`` with the overhead
+  generator's reset copy. That term loads ``fixed_payload_ahead[24]``,
+  which 1.1 tied to 0, and enters each of the nine CRC registers that
+  payload bit 24 reaches (mask 0x3B5A) through one XOR2 on its D input.
+  Because the CRC is linear, this adds exactly ``rpf``'s share of the CRC.
+  Taking ``rpf`` with the reset keeps the CRC registers at 0 in the first
+  cycle of a core reset, when ``rpf`` itself has not yet cleared. The
+  read-back is one AND2 of ``rpf`` with the ``OH_ID`` read select that
+  bits 15:8 already use, into ``cfg_rdata[16]``, which 1.1 also tied to 0.
+- Top: ``select_revision`` decodes 0x0002 from the same upper-bit terms as
+  ``select_id`` and ``select_scratch``, and while the access is decoded one
+  NOR2 and one OR2 per set bit add bits 8 and 1 to ``access_rdata``.
+
+The ECO stage holds every start cell in place. A patch cell starts at the
+mean position of the cells that it connects to, leaving out clock and
+reset nets, and is legalized into the nearest free sites. Each new
+register starts beside a register of its own clock and goes into the
+scan chain just ahead of it. Global routing runs incrementally, only the
+nets whose pins changed lose their wires, and detailed routing wires them
+again. Setup and hold are then repaired on the touched nets and the patch
+cells alone, by buffers and sizing. Where a start register's path is too
+long for the gate in front of it, cells of that path take the SLVT twin of
+their master, which has the same footprint, so nothing moves. The stage
+stops if a start cell moved, the cell count exceeds the goal (60 in the
+partition, 100 at the top), timing fails or routing leaves a violation,
+and fill and the final steps follow as in 1.1.
+
+The partition is done first. Its 1.2 views (LEF, Liberty at SS, TT and FF,
+netlist, SPEF) go to a views folder of their own, which the top's ECO and
+the top's 1.2 sign-off read. The 1.1 views folder and the top's flow stamp
+never see them, so the 1.1 top is neither retimed with 1.2 arcs nor
+rebuilt. Before the ECO, the final DEFs of the 1.1 build are compared with
+those of the 1.1 release run.

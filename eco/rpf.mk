@@ -47,11 +47,11 @@ RPF_PHY_START ?= $(PHY_RESULTS)/5_3_eco.odb
 RPF_PHY_FLOW = $(FLOW) DESIGN_CONFIG=$(FRA_ROOT)/flow/fra_phy/config.mk WORK_HOME=$(RPF_PHY_WORK) \
 	FLOW_VARIANT=rpf PRE_FILLCELL_TCL=
 
-$(RPF_PHY_RESULTS)/5_2_route.odb: $(RPF_PHY_START) flow/scripts/rpf_eco.tcl flow/scripts/rpf_patch_phy.tcl
+$(RPF_PHY_RESULTS)/5_2_route.odb: $(RPF_PHY_START) eco/rpf_eco.tcl eco/rpf_patch_phy.tcl
 	mkdir -p $(@D)
 	cp $(dir $(RPF_PHY_START))5_1_grt.sdc $(@D)/5_1_grt.sdc
-	RPF_START=$(RPF_PHY_START) RPF_PATCH=$(FRA_ROOT)/flow/scripts/rpf_patch_phy.tcl RPF_CELL_LIMIT=60 \
-		$(RPF_PHY_FLOW) RUN_SCRIPT=$(FRA_ROOT)/flow/scripts/rpf_eco.tcl RUN_LOG_NAME_STEM=5_2_rpf run > /dev/null
+	RPF_START=$(RPF_PHY_START) RPF_PATCH=$(FRA_ROOT)/eco/rpf_patch_phy.tcl RPF_CELL_LIMIT=60 \
+		$(RPF_PHY_FLOW) RUN_SCRIPT=$(FRA_ROOT)/eco/rpf_eco.tcl RUN_LOG_NAME_STEM=5_2_rpf run > /dev/null
 	grep "^eco:" $(RPF_PHY_WORK)/logs/asap7/fra_phy/rpf/5_2_rpf.log
 	test -s $@ || { grep -A3 "^Error\|ERROR" $(RPF_PHY_WORK)/logs/asap7/fra_phy/rpf/5_2_rpf.log | head; exit 1; }
 
@@ -60,3 +60,115 @@ $(RPF_PHY_RESULTS)/6_final.gds: $(RPF_PHY_RESULTS)/5_2_route.odb
 
 .PHONY: rpf-eco-phy
 rpf-eco-phy: $(RPF_PHY_RESULTS)/6_final.gds
+
+# PARTITION VIEWS
+# The ECO partition's views go to a folder of their own, which the top's
+# ECO and its 1.2 sign-off read. The 1.1 views and the top's 1.1 flow never
+# see them.
+RPF_VIEWS_DIR = $(RPF_DIR)/views
+RPF_PHY_VIEWS = $(RPF_VIEWS_DIR)/fra_phy
+
+.PHONY: rpf-views-phy rpf-views-top rpf-views
+rpf-views-phy: $(RPF_PHY_RESULTS)/6_final.gds
+	$(MAKE) views-phy VIEWS_DIR=$(RPF_VIEWS_DIR) VIEWS_PHY_DB=$(RPF_PHY_RESULTS)/6_final.odb
+
+$(RPF_PHY_VIEWS)/fra_phy_slow.lib: $(RPF_PHY_RESULTS)/6_final.gds
+	$(MAKE) rpf-views-phy
+
+# TOP
+RPF_TOP_WORK = $(FRA_ROOT)/$(RPF_DIR)/eco/fra_top
+RPF_TOP_RESULTS = $(RPF_TOP_WORK)/results/asap7/fra_top/rpf
+RPF_TOP_START ?= $(TOP_ECO)/5_2_route.odb
+RPF_TOP_FLOW = $(FLOW) DESIGN_CONFIG=$(FRA_ROOT)/flow/fra_top/config.mk WORK_HOME=$(RPF_TOP_WORK) \
+	FLOW_VARIANT=rpf PARTITION_VIEWS=$(FRA_ROOT)/$(RPF_PHY_VIEWS) ADDITIONAL_GDS=$(RPF_PHY_RESULTS)/6_final.gds
+
+$(RPF_TOP_RESULTS)/5_2_route.odb: $(RPF_TOP_START) $(RPF_PHY_VIEWS)/fra_phy_slow.lib eco/rpf_eco.tcl \
+		eco/rpf_patch_top.tcl
+	mkdir -p $(@D)
+	cp $(dir $(RPF_TOP_START))5_1_grt.sdc $(@D)/5_1_grt.sdc
+	RPF_START=$(RPF_TOP_START) RPF_PATCH=$(FRA_ROOT)/eco/rpf_patch_top.tcl RPF_CELL_LIMIT=100 \
+		$(RPF_TOP_FLOW) RUN_SCRIPT=$(FRA_ROOT)/eco/rpf_eco.tcl RUN_LOG_NAME_STEM=5_2_rpf run > /dev/null
+	grep "^eco:" $(RPF_TOP_WORK)/logs/asap7/fra_top/rpf/5_2_rpf.log
+	test -s $@ || { grep -A3 "^Error\|ERROR" $(RPF_TOP_WORK)/logs/asap7/fra_top/rpf/5_2_rpf.log | head; exit 1; }
+
+$(RPF_TOP_RESULTS)/6_final.gds: $(RPF_TOP_RESULTS)/5_2_route.odb $(RPF_PHY_RESULTS)/6_final.gds
+	$(RPF_TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+.PHONY: rpf-eco-top
+rpf-eco-top: $(RPF_TOP_RESULTS)/6_final.gds
+
+rpf-views-top: $(RPF_TOP_RESULTS)/6_final.gds
+	$(MAKE) views-top VIEWS_DIR=$(RPF_VIEWS_DIR) VIEWS_TOP_DB=$(RPF_TOP_RESULTS)/6_final.odb
+
+# The 1.2 hand-off views of both levels, beside the 1.1 views
+rpf-views: rpf-views-phy rpf-views-top
+.NOTPARALLEL: rpf-views
+
+# START CHECK
+# The ECO starts from the 1.1 layouts of this build, which must be those
+# of the 1.1 release run. Their final DEFs are compared with its
+# checksums, leaving out the comment line that names the router's build.
+RPF_START_SUMS = eco/release_1_1.sha256
+
+.PHONY: rpf-start-check
+rpf-start-check:
+	status=0; \
+	while read sum def; do \
+		test -s $$def || { echo "FAIL: $$def is missing"; status=1; continue; }; \
+		found=$$(grep -v '^#' $$def | sha256sum | cut -d ' ' -f 1); \
+		if [ "$$found" = "$$sum" ]; then echo "PASS: $$def equals the 1.1 release's"; \
+		else echo "FAIL: $$def differs from the 1.1 release's"; status=1; fi; \
+	done < $(RPF_START_SUMS); \
+	exit $$status
+
+# SIGN-OFF
+# Release 1.1 from the sources, its layouts checked against the 1.1
+# release, the ECO and the 1.2 sign-off of each level, the partition
+# first, the own checks on the ECO layouts and their hold-buffer report.
+# Each 1.2 step runs, and the run fails at the end if any of them failed.
+RPF_SIGNOFF_OUT = $(FRA_ROOT)/build/signoff
+RPF_OWN_VARS = OWN_DIR=$(FRA_ROOT)/build/own_rpf \
+	PHY_FINAL_NETLIST=$(RPF_SIGNOFF_OUT)/fra_phy_rpf/layout/final.v \
+	TOP_FINAL_NETLIST=$(RPF_SIGNOFF_OUT)/fra_top_rpf/layout/final.v \
+	PHY_PARASITICS=$(RPF_SIGNOFF_OUT)/fra_phy_rpf/parasitics \
+	TOP_PARASITICS=$(RPF_SIGNOFF_OUT)/fra_top_rpf/parasitics \
+	PHY_LAYOUT=$(RPF_PHY_RESULTS)/6_final.odb TOP_LAYOUT=$(RPF_TOP_RESULTS)/6_final.odb \
+	PHY_REPORT=$(RPF_SIGNOFF_OUT)/fra_phy_rpf/report.json TOP_REPORT=$(RPF_SIGNOFF_OUT)/fra_top_rpf/report.json \
+	TOP_ABSTRACT=$(FRA_ROOT)/$(RPF_VIEWS_DIR)/fra_top/fra_top.lef TOP_FINAL_DEF=$(RPF_TOP_RESULTS)/6_final.def \
+	PHY_ABSTRACT=$(RPF_PHY_VIEWS)
+RPF_HOLD_VARS = HOLD_DIR=$(FRA_ROOT)/build/hold_rpf HOLD_RECORD=runs/hold_buffers_1_2.rst \
+	HOLD_PHY_DB=$(RPF_PHY_RESULTS)/6_final.odb HOLD_TOP_DB=$(RPF_TOP_RESULTS)/6_final.odb \
+	HOLD_PHY_VIEWS=$(FRA_ROOT)/$(RPF_PHY_VIEWS) \
+	HOLD_PHY_PARASITICS=$(RPF_SIGNOFF_OUT)/fra_phy_rpf/parasitics HOLD_TOP_PARASITICS=$(RPF_SIGNOFF_OUT)/fra_top_rpf/parasitics
+
+.PHONY: signoff release rpf-own-checks rpf-hold-report
+signoff:
+	$(MAKE) phy-gds
+	$(MAKE) top-gds
+	$(MAKE) rpf-start-check
+	$(MAKE) rpf-synth
+	$(MAKE) rpf-views-phy
+	failed=""; \
+	$(MAKE) bumps-check || failed="$$failed bumps"; \
+	signoff run signoff/fra_phy_rpf.toml $(SIGNOFF_ARGS) || failed="$$failed fra_phy_rpf"; \
+	$(MAKE) rpf-views-top || failed="$$failed views"; \
+	signoff run signoff/fra_top_rpf.toml $(SIGNOFF_ARGS) || failed="$$failed fra_top_rpf"; \
+	$(MAKE) rpf-own-checks || failed="$$failed own-checks"; \
+	$(MAKE) rpf-hold-report || failed="$$failed hold-report"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+rpf-own-checks:
+	$(MAKE) own-checks $(RPF_OWN_VARS)
+
+rpf-hold-report:
+	$(MAKE) hold-report $(RPF_HOLD_VARS)
+
+# RELEASE
+release:
+	signoff run signoff/fra_phy_rpf.toml --release --out $(RELEASE_DIR)/fra_phy_rpf $(RELEASE_ARGS)
+	signoff run signoff/fra_top_rpf.toml --release --out $(RELEASE_DIR)/fra_top_rpf $(RELEASE_ARGS)
+
+# The own checks' bad cases, on the ECO layouts
+.PHONY: rpf-own-check-cases
+rpf-own-check-cases:
+	$(MAKE) own-check-cases $(RPF_OWN_VARS)

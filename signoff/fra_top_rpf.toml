@@ -3,8 +3,8 @@ design = "designs/fra_top_rpf.json"
 
 [files]
 synth = "build/rpf/synth/fra_top/fra_top.v"
-def = "build/rpf/eco/fra_top/6_final.def"
-gds = "build/rpf/eco/fra_top/6_final.gds"
+def = "build/rpf/eco/fra_top/results/asap7/fra_top/rpf/6_final.def"
+gds = "build/rpf/eco/fra_top/results/asap7/fra_top/rpf/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,7 +21,7 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fra_phy"
 lef = "build/rpf/views/fra_phy/fra_phy.lef"
-gds = "build/rpf/eco/fra_phy/6_final.gds"
+gds = "build/rpf/eco/fra_phy/results/asap7/fra_phy/rpf/6_final.gds"
 report = "build/signoff/fra_phy_rpf/report.json"
 lib = { slow = "build/rpf/views/fra_phy/fra_phy_slow.lib", typical = "build/rpf/views/fra_phy/fra_phy_typical.lib", fast = "build/rpf/views/fra_phy/fra_phy_fast.lib" }
 

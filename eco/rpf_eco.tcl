@@ -265,8 +265,8 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < 0)} {incr round} {
 }
 
 # THRESHOLD SWAPS
-# Where a start register's own path is too long for the XOR2 in front of
-# it, cells of that path take the SLVT twin of their master, which has the
+# Where a start register's own path is too long for the gate that the patch
+# puts in front of it, cells of that path take the SLVT twin of their master, which has the
 # same footprint, so nothing moves and no wire changes. Each step takes the
 # swap that gains the most on the worst path and keeps hold met.
 proc fast_twin {master} {
@@ -308,7 +308,10 @@ proc swap_worst_path {} {
     return 1
 }
 
-for {set step 0} {$step < 40 && [worst_slack -max] < 0} {incr step} {
+# The swaps go on to a small margin, since sign-off's extraction can read
+# a few ps more than the flow's.
+set setup_margin 5.0
+for {set step 0} {$step < 40 && [worst_slack -max] < $setup_margin} {incr step} {
     if {![swap_worst_path]} {
         break
     }
