@@ -13,9 +13,9 @@ set reset_overhead [inverted_output {core_reset_copies[2]$_DFF_P_}]
 set wdata [new_net rpf_net_wdata]
 new_cell rpf_eco_input BUFx2_ASAP7_75t_R [list A [[$block findBTerm {cfg_wdata[16]}] getNet] Y $wdata]
 set wdata_n [new_net rpf_net_wdata_n]
-new_cell {cfg_wdata_in[16]$_DFF_P_} SDFHx1_ASAP7_75t_R [list D $wdata QN $wdata_n \
+new_cell {cfg_wdata_in\[16\]$_DFF_P_} SDFHx1_ASAP7_75t_R [list D $wdata QN $wdata_n \
     CLK [pin_net {cfg_wdata_in[15]$_DFF_P_} CLK]]
-stitch_before {cfg_wdata_in[16]$_DFF_P_} {cfg_wdata_in[15]$_DFF_P_}
+stitch_before {cfg_wdata_in\[16\]$_DFF_P_} {cfg_wdata_in[15]$_DFF_P_}
 
 # OH_ID BIT 16
 set rpf_next [new_net rpf_net_next]

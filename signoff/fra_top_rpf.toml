@@ -6,6 +6,23 @@ synth = "build/rpf/synth/fra_top/fra_top.v"
 def = "build/rpf/eco/fra_top/results/asap7/fra_top/rpf/6_final.def"
 gds = "build/rpf/eco/fra_top/results/asap7/fra_top/rpf/6_final.gds"
 
+# RELEASE 1.2
+# The ECO starts from the 1.1 routed layout, whose final DEF is the 1.1
+# release's. The revision decode register is the patch's only new register.
+[frozen]
+start = "build/flow/fra_top/results/asap7/fra_top/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_config.select_revision*"]
+reason = "select_revision is the new decode register of REVISION at 0x0002"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fra_top_func.sdc"]
