@@ -28,13 +28,17 @@ $(addprefix $(RPF_SRC)/,$(sort $(wildcard rtl/*/*.sv tb/*.sv))): $(RPF_SRC)/sour
 # REFERENCE SYNTHESIS
 # The patched RTL synthesized as 1.1 was, the reference that the ECO
 # netlists are proved against. The ECO takes none of its cells.
-RPF_PHY_SYNTH = $(RPF_DIR)/synth/fra_phy/fra_phy.v
-RPF_TOP_SYNTH = $(RPF_DIR)/synth/fra_top/fra_top.v
+# The folders are given without a trailing slash, because make matches the
+# target against the rule's name as written.
+RPF_PHY_SYNTH_DIR = $(RPF_DIR)/synth/fra_phy
+RPF_TOP_SYNTH_DIR = $(RPF_DIR)/synth/fra_top
+RPF_PHY_SYNTH = $(RPF_PHY_SYNTH_DIR)/fra_phy.v
+RPF_TOP_SYNTH = $(RPF_TOP_SYNTH_DIR)/fra_top.v
 
 .PHONY: rpf-synth
 rpf-synth: rpf-sources
-	$(MAKE) $(RPF_PHY_SYNTH) PHY_SYNTH_DIR=$(dir $(RPF_PHY_SYNTH)) PHY_SOURCES="$(addprefix $(RPF_SRC)/,$(PHY_SOURCES))"
-	$(MAKE) $(RPF_TOP_SYNTH) TOP_SYNTH_DIR=$(dir $(RPF_TOP_SYNTH)) TOP_SOURCES="$(addprefix $(RPF_SRC)/,$(TOP_SOURCES))"
+	$(MAKE) $(RPF_PHY_SYNTH) PHY_SYNTH_DIR=$(RPF_PHY_SYNTH_DIR) PHY_SOURCES="$(addprefix $(RPF_SRC)/,$(PHY_SOURCES))"
+	$(MAKE) $(RPF_TOP_SYNTH) TOP_SYNTH_DIR=$(RPF_TOP_SYNTH_DIR) TOP_SOURCES="$(addprefix $(RPF_SRC)/,$(TOP_SOURCES))"
 
 # ECO
 # Each level's patch runs on its 1.1 routed database, before the filler
