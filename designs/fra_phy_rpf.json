@@ -69,7 +69,8 @@
       "+test=resets +seed=3",
       "+test=minimum_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=read_back",
-      "+test=rotation"
+      "+test=rotation",
+      "+test=rpf"
     ],
     "timescale": "1ns/1ps"
   },
