@@ -241,15 +241,18 @@
  
      // register port alone, with a request in progress
      start_reg_reset(20, 3, 0.0);
-@@ -1534,6 +1546,7 @@
-     reg_expect(client_address(5, 2), 32'h0, "INC_A after a core reset");
-     reg_expect(calendar_address(2, 0, 3), 32'h0, "CAL_A after a core reset");
-     reg_expect(overhead_id_address(6), 32'h0, "OH_ID after a core reset");
-+    reg_expect(overhead_id_address(7), 32'h0, "OH_ID with rpf set before a core reset");
-     reg_expect(lane_discard_address(0), 32'h1, "LANE_DISCARD of the block offered in the reset");
-     reg_expect(lane_discard_address(2), 32'h1, "LANE_DISCARD of the block in the first cycle");
-     #(500.0);
-@@ -1568,6 +1581,7 @@
+@@ -1513,6 +1525,10 @@
+       wait_part_ready(0);
+       reg_expect(calendar_address(0, 1, 8 + i), 32'h0, "CAL_B written as a core reset began");
+       reg_expect(calendar_address(0, 0, 0), 32'h0, "CAL_A after a core reset under traffic");
++      if (i == 0) begin
++        wait_part_ready(7);
++        reg_expect(overhead_id_address(7), 32'h0, "OH_ID set with rpf before a core reset");
++      end
+     end
+ 
+     // core alone; a block and a request wait through it, and more come in the first cycle after it
+@@ -1568,6 +1584,7 @@
      int transfer_cycles;
      int core_offsets;
      reg_expect(ID, 32'h46524131, "ID after the first reset");
@@ -257,7 +260,7 @@
      reg_expect(SCRATCH, 32'h0, "SCRATCH reset value");
      reg_expect(client_address(17, 0), 32'h0, "CLIENT_CFG reset value");
      reg_expect(calendar_address(4, 1, 7), 32'h0, "CAL_B reset value");
-@@ -1868,7 +1882,7 @@
+@@ -1868,7 +1885,7 @@
            sb.calendar_change_end[k][t][s] = $realtime;
          end
        overhead_values[k] = 32'(stimulus_random.next());
@@ -266,7 +269,7 @@
      end
  
      for (int c = 0; c < CLIENTS; c++)
-@@ -1879,12 +1893,118 @@
+@@ -1879,12 +1896,118 @@
          for (int s = 0; s < SLOTS; s++)
            reg_expect(calendar_address(k, t, s), calendar_values[k][t][s] & 32'h3F,
                       $sformatf("PHY %0d table %0d slot %0d read-back", k, t, s));
@@ -387,7 +390,7 @@
    // MAIN
    initial begin
      bit minimum;
-@@ -1996,6 +2116,7 @@
+@@ -1996,6 +2119,7 @@
        "minimum_resets": test_minimum_resets();
        "read_back": test_read_back();
        "rotation": test_rotation();
