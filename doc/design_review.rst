@@ -10,7 +10,9 @@ documents, which gave V1 to V10. The floorplan revised at RTL freeze for
 the 3:1 outline, with its reset distribution and shift-mode clocking, was
 read the same way, which gave F1 to F6. The clock gates on the bank ports,
 added after release 1.0 for power, were worked through the same way,
-which gave G1 to G3. Each row gives the failing case, its severity, the
+which gave G1 to G3. The plan for release 1.2, which adds ``rpf`` and
+``REVISION`` as an ECO on the 1.1 layouts, was read against the 1.1 RTL,
+flow and records, which gave E1 to E4. Each row gives the failing case, its severity, the
 fix now in the plan or the specification, and the run that covers it.
 Runs are named by their testbench plusargs.
 
@@ -313,3 +315,47 @@ Runs are named by their testbench plusargs.
      - ``make formal-bank`` (``open_in_shift``, and the bad case
        ``write_gate_no_test_enable`` fails on it); the top's shift mode
        at sign-off
+   * - E1
+     - ``crc_fixed_ahead`` steps the CRC over the whole fixed payload every
+       cycle, and payload bit 24 reaches nine of the sixteen CRC bits.
+       Placing the cells of the patched RTL's synthesis copies those nine
+       cones, about 100 XOR2 before sharing, and passes the partition's
+       cap of 60 added cells before any hold buffer.
+     - serious
+     - The netlist change is a minimal patch derived from the RTL change.
+       ``rpf`` enters through one XOR2 on the D input of each CRC
+       register that bit 24 reaches, and the registers that 1.1 held at a
+       constant are rewired. Equivalence to the synthesized patched RTL
+       proves it.
+     - ``equiv``, ``rtl`` and ``frozen`` in the sign-off of
+       ``fra_phy_rpf``, and its cells-added goal
+   * - E2
+     - An ``OH_ID`` write crosses the register port and the top's decode,
+       and an overhead slot starts on FIFO room from the asynchronous PHY
+       side. The ports show only the old or the new ``rpf``, so an RTL
+       that takes ``rpf`` from the slot's own cycle passes the bench.
+     - moderate
+     - A formal proof on the patched overhead generator that payload bit
+       24 and the CRC at an overhead slot follow ``rpf`` of the cycle
+       before. The bench keeps its old-or-new acceptance near a write.
+     - ``make formal-rpf`` and its bad case; ``test=rpf``
+   * - E3
+     - The top's flow stamp covers the partition's LEF and Liberty in the
+       views folder. ECO views written there either fail ``make signoff``
+       before the ECO exists, or time the 1.1 top against 1.2 arcs and
+       make the next top target delete the 1.1 routed databases that the
+       top's ECO starts from.
+     - serious
+     - The ECO's views go to a folder of their own, read by the top's ECO
+       stage and by ``fra_top_rpf``. The 1.1 views target, folder and
+       stamp stay as they are.
+     - the 1.1 final DEFs of the 1.2 run equal those of the 1.1 release
+       run, header aside
+   * - E4
+     - CI ran only lock, design and bench on the patched configurations,
+       so a drawn mutant on ``rpf`` or an uncovered branch of the new read
+       term would land green and show only in ``make signoff``.
+     - moderate
+     - CI runs coverage and mutants on the patched configurations too.
+     - CI runs lock, design, bench, coverage and mutants on
+       ``fra_phy_rpf`` and ``fra_top_rpf``

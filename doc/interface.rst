@@ -401,7 +401,9 @@ An OVERHEAD block has header ``2'b10`` and this payload:
      - PHY number, from ``OH_ID``
    * - ``[23:16]``
      - group number, from ``OH_ID``
-   * - ``[31:24]``
+   * - ``[24]``
+     - ``rpf``, from ``OH_ID`` (from release 1.2, 0 before)
+   * - ``[31:25]``
      - 0
    * - ``[35:32]``
      - O code 0x5
@@ -411,7 +413,9 @@ An OVERHEAD block has header ``2'b10`` and this payload:
      - CRC-16 in index 7, 0 in the others
 
 Each OVERHEAD block carries ``OH_ID`` as it stood in the cycle before its
-slot starts, and the CRC covers the blocks as sent.
+slot starts, and the CRC covers the blocks as sent. From release 1.2 this
+includes ``rpf``, the remote PHY fault, which software sets to report a
+fault to the far end and which the design only carries.
 
 The CRC-16 uses the polynomial ``x^16 + x^12 + x^5 + 1``, starts at
 0xFFFF at index 0, and takes payload bits 0 to 47 of indices 0 to 7 in
@@ -475,6 +479,11 @@ write.
      - ``SCRATCH``
      - RW
      - ``[31:0]``, reset 0
+   * - 0x0002
+     - ``REVISION``
+     - RO
+     - 0x00000102, ``[15:8]`` major 1, ``[7:0]`` minor 2 (from release
+       1.2, unmapped before)
    * - 0x0008 + L
      - ``LANE_DISCARD[L]``
      - counter
@@ -537,11 +546,16 @@ write.
    * - 0x1021 + 0x100K
      - ``OH_ID[K]``
      - RW
-     - ``[2:0]`` PHY number, ``[15:8]`` group number
+     - ``[2:0]`` PHY number, ``[15:8]`` group number, ``[16]`` ``rpf``
+       (from release 1.2)
    * - 0x0020 + K
      - ``PART_STATUS[K]``
      - RO
      - ``[0]`` partition K ready (``part_ready``)
+
+``REVISION`` tells software whether ``rpf`` exists, since release 1.1
+reads 0 at its address. It is a top register, so the top answers it as it
+answers ``ID``, and writes to it are ignored.
 
 All registers reset to 0 on ``core_rst_n``. The top forwards an access
 in a partition's window (0x1000 + 0x100K to 0x103F + 0x100K) to that
@@ -588,6 +602,9 @@ run is named only where the case really occurs in it. Where the
 scoreboard accepts more than one outcome, the column says so. A case
 marked "not covered by the bench" occurs in no run, and its outcome rests on the RTL
 alone.
+The rows added for release 1.2 were not counted by the monitor. Each
+names a run whose own checks show that the case occurred, except where it
+says otherwise.
 
 Register port and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -631,6 +648,14 @@ Register port and registers
        order is free.
      - ``test=directed``, ``directed_counters`` (checks only ``avail`` <=
        words in use <= ``size``)
+   * - A write to ``REVISION`` (from release 1.2)
+     - Ignored, and acknowledged as a top register with ``reg_rdata`` 0.
+       ``REVISION`` still reads 0x00000102, and no other register
+       changes.
+     - ``test=rpf`` (all ones and the complement written, then
+       ``REVISION``, ``SCRATCH``, ``ID`` and the unmapped 0x0003, 0x0006
+       and 0x8002 read, and the answer time held to that of ``ID``);
+       ``test=directed``, ``directed_registers``
 
 Calendars, switch and overhead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -677,13 +702,33 @@ Calendars, switch and overhead
    * - ``core_rst_n`` with a switch pending
      - The request is lost and table A is active.
      - not covered by the bench
-   * - ``OH_ID`` written near an overhead slot
+   * - ``OH_ID`` written near an overhead slot, ``rpf`` included from
+       release 1.2
      - An OVERHEAD block carries ``OH_ID`` as it stood in the cycle before
-       its slot starts, and its CRC covers the block as sent.
-     - not covered by the bench at the slot. ``OH_ID`` is written while
-       the partitions run in ``test=workload,phy_clocks=8``, ``test=switch`` and
-       others, and the scoreboard accepts the old or the new value near
-       the write
+       its slot starts. A write whose write cycle comes before that cycle
+       is carried, and a write in that cycle or later is seen first by
+       the next OVERHEAD block, so every field is old or every field is
+       new. The CRC covers the block as sent.
+     - ``make formal-rpf`` proves the cycle for ``rpf`` and its CRC term.
+       The bench cannot place a write on a cycle. ``test=rpf`` toggles
+       ``rpf`` on PHYs 0 to 3 under traffic around OVERHEAD index 1, and
+       ``OH_ID`` is written while the partitions run in
+       ``test=workload,phy_clocks=8``, ``test=switch`` and others. The
+       scoreboard accepts the old or the new value near a write. Every
+       odd PHY completes a frame with ``rpf`` under its CRC in
+       ``test=switch``
+   * - ``phy_rst_nK`` with ``rpf`` set (from release 1.2)
+     - ``rpf`` is kept like the rest of ``OH_ID``, and the restart's
+       OVERHEAD index 0 carries it.
+     - ``test=rpf`` (PHYs 1 and 5, the restart's block and an ``OH_ID``
+       read); ``test=resets`` (PHY 5, ``OH_ID`` read); ``test=switch``
+       (PHY 7, whose frame after the restart carries ``rpf`` under its
+       CRC)
+   * - ``core_rst_n`` with ``rpf`` set (from release 1.2)
+     - ``rpf`` is cleared, and every OVERHEAD block after the restart
+       carries 0.
+     - ``test=rpf`` (PHYs 1, 3, 5 and 7, the restart's blocks and
+       ``OH_ID`` reads); ``test=resets`` (PHY 7, ``OH_ID`` read)
 
 Client changes
 ~~~~~~~~~~~~~~
