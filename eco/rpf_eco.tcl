@@ -207,6 +207,44 @@ proc limit_repair {} {
     }
 }
 
+# A clock net that gained a sink is a little slower at every register on
+# it. Each such register whose hold slack on the extracted wires falls
+# under the margin gets one buffer in front of its D input, which the
+# estimates of the repair would overdo.
+proc clock_hold_pins {margin} {
+    global block
+    set pins {}
+    foreach name [touched_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set data [[$iterm getInst] findITerm D]
+            if {[$iterm isInputSignal] && $data ne "NULL" && [$data getNet] ne "NULL"} {
+                set pin [get_pins [[$iterm getInst] getName]/D]
+                if {[get_property $pin slack_min] < $margin} {
+                    lappend pins [[$iterm getInst] getName]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+set pads 0
+proc pad_hold {registers} {
+    global pads
+    foreach register $registers {
+        set net [pin_net $register D]
+        set padded [new_net rpf_net_hold_$pads]
+        reconnect $register D $padded
+        new_cell rpf_eco_hold_$pads BUFx2_ASAP7_75t_R [list A $net Y $padded]
+        puts "eco: $register padded for hold"
+        incr pads
+    }
+}
+
 proc route_touched {} {
     global block
     set names [touched_nets]
@@ -243,15 +281,27 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 
 # REPAIR
-for {set round 1} {$round <= 3 && ($setup < 0 || $hold < 0)} {incr round} {
+# Hold is repaired to a few ps over the limit, as the flow's and
+# sign-off's extractions can differ by that much.
+set hold_margin 2.0
+set padded [clock_hold_pins $hold_margin]
+# Rounds stop early once hold is met and setup gains no more, which is
+# left to the threshold swaps below.
+set previous ""
+for {set round 1} {$round <= 3 && ($setup < 0 || $hold < 0 || [llength $padded])} {incr round} {
+    if {$previous ne "" && $hold >= 0 && ![llength $padded] && $setup < $previous + 1.0} {
+        break
+    }
+    set previous $setup
     global_route -start_incremental
-    estimate_parasitics -global_routing
+    pad_hold $padded
     limit_repair
+    estimate_parasitics -global_routing
     if {$setup < 0} {
         repair_timing -setup
     }
     if {$hold < 0} {
-        repair_timing -hold
+        repair_timing -hold -hold_margin $hold_margin
     }
     unset_dont_touch [get_cells *]
     unset_dont_touch [get_nets *]
@@ -261,7 +311,9 @@ for {set round 1} {$round <= 3 && ($setup < 0 || $hold < 0)} {incr round} {
     read_extracted
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    puts [format "eco: after repair round %d setup %.1f ps, hold %.1f ps" $round $setup $hold]
+    set padded [clock_hold_pins $hold_margin]
+    puts [format "eco: after repair round %d setup %.1f ps, hold %.1f ps, %d registers under the hold margin" \
+        $round $setup $hold [llength $padded]]
 }
 
 # THRESHOLD SWAPS
