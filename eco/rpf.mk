@@ -176,3 +176,57 @@ release:
 .PHONY: rpf-own-check-cases
 rpf-own-check-cases:
 	$(MAKE) own-check-cases $(RPF_OWN_VARS)
+
+# PATHS THROUGH THE ECO
+# Setup and hold of the paths that start at, end at or pass through a cell
+# of the 1.2 netlist that the 1.1 netlist lacks, for each level at each
+# corner in each mode. The partition is timed alone, the top over the
+# partition's 1.2 Liberty. The inputs default to the sign-off outputs.
+RPF_PATHS = $(RPF_DIR)/paths.txt
+RPF_PATHS_DIR = $(RPF_DIR)/paths
+RPF_PATHS_PHY_NETLIST ?= $(RPF_SIGNOFF_OUT)/fra_phy_rpf/layout/final.v
+RPF_PATHS_TOP_NETLIST ?= $(RPF_SIGNOFF_OUT)/fra_top_rpf/layout/final.v
+RPF_PATHS_PHY_PARASITICS ?= $(RPF_SIGNOFF_OUT)/fra_phy_rpf/parasitics
+RPF_PATHS_TOP_PARASITICS ?= $(RPF_SIGNOFF_OUT)/fra_top_rpf/parasitics
+RPF_PATHS_PHY_BEFORE ?= $(PHY_RESULTS)/6_final.v
+RPF_PATHS_TOP_BEFORE ?= $(TOP_ECO)/6_final.v
+RPF_PATHS_PHY_VIEWS ?= $(FRA_ROOT)/$(RPF_PHY_VIEWS)
+RPF_PATHS_TOP_VIEWS = $(foreach corner,slow typical fast,$(corner) {$(RPF_PATHS_PHY_VIEWS)/fra_phy_$(corner).lib $(MACRO_LIBS)})
+
+.PHONY: rpf-paths
+rpf-paths:
+	rm -rf $(RPF_PATHS_DIR) && mkdir -p $(RPF_PATHS_DIR)
+	status=0; \
+	for level in fra_phy fra_top; do \
+		if [ $$level = fra_top ]; then \
+			netlist=$(RPF_PATHS_TOP_NETLIST); before=$(RPF_PATHS_TOP_BEFORE); \
+			parasitics=$(RPF_PATHS_TOP_PARASITICS); views="$(RPF_PATHS_TOP_VIEWS)"; \
+		else \
+			netlist=$(RPF_PATHS_PHY_NETLIST); before=$(RPF_PATHS_PHY_BEFORE); \
+			parasitics=$(RPF_PATHS_PHY_PARASITICS); views=""; \
+		fi; \
+		for entry in $(OWN_CORNERS); do \
+			name=$${entry%%:*}; \
+			for mode in $(OWN_MODES); do \
+				out=$(RPF_PATHS_DIR)/$${level}_$${name}_$$mode; \
+				LEVEL=$$level CORNER=$${entry##*:} CORNER_NAME=$$name MODE=$$mode NETLIST=$$netlist \
+				BEFORE_NETLIST=$$before SPEF=$$parasitics/$$name.spef MACRO_VIEWS="$$views" \
+				PHY_LEF=$(RPF_PATHS_PHY_VIEWS)/fra_phy.lef ROW=$$out.row \
+				$(LAYOUT_SHELL) eco/rpf_paths.tcl > $$out.log 2>&1; \
+				if [ $$? -eq 0 ] && [ -s $$out.row ]; then \
+					cat $$out.row >> $(RPF_PATHS_DIR)/rows.txt; \
+				else \
+					status=1; \
+					echo "FAIL: $$level at $$name in $$mode, see $$out.log"; \
+					grep "^FAIL" $$out.log || tail -3 $$out.log; \
+				fi; \
+			done; \
+		done; \
+	done; \
+	{ \
+		printf "%-8s %-6s %-6s %8s %-40s %9s %8s %-40s %9s\n" level corner mode "setup ps" "worst setup endpoint" \
+			endpoints "hold ps" "worst hold endpoint" endpoints; \
+		cat $(RPF_PATHS_DIR)/rows.txt 2>/dev/null; \
+	} > $(RPF_PATHS); \
+	cat $(RPF_PATHS); \
+	exit $$status
