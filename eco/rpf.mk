@@ -128,7 +128,8 @@ rpf-start-check:
 # SIGN-OFF
 # Release 1.1 from the sources, its layouts checked against the 1.1
 # release, the ECO and the 1.2 sign-off of each level, the partition
-# first, the own checks on the ECO layouts and their hold-buffer report.
+# first, the own checks on the ECO layouts, their hold-buffer report and
+# the slack of the paths through the new cells.
 # Each 1.2 step runs, and the run fails at the end if any of them failed.
 RPF_SIGNOFF_OUT = $(FRA_ROOT)/build/signoff
 RPF_OWN_VARS = OWN_DIR=$(FRA_ROOT)/build/own_rpf \
@@ -159,6 +160,7 @@ signoff:
 	signoff run signoff/fra_top_rpf.toml $(SIGNOFF_ARGS) || failed="$$failed fra_top_rpf"; \
 	$(MAKE) rpf-own-checks || failed="$$failed own-checks"; \
 	$(MAKE) rpf-hold-report || failed="$$failed hold-report"; \
+	$(MAKE) rpf-paths || failed="$$failed paths"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 rpf-own-checks:
