@@ -34,27 +34,29 @@
      real overhead_id_end[PHYS];
      int expected_table[PHYS];
      bit switch_pending[PHYS];
-@@ -271,6 +275,9 @@
+@@ -271,6 +275,10 @@
      longint early_substitutes[PHYS];
      longint overheads[PHYS];
      longint frames_checked[PHYS];
 +    bit frame_remote_fault[PHYS];
 +    longint remote_fault_overheads[PHYS];   // OVERHEAD blocks checked with rpf set
 +    longint remote_fault_frames[PHYS];      // frames with CRC that carried rpf in some block
++    longint overheads_near_write[PHYS];     // OVERHEAD blocks whose slot may have met an OH_ID write
  
      function new();
        errors = 0;
-@@ -297,6 +304,9 @@
+@@ -297,6 +305,10 @@
          early_substitutes[k] = 0;
          overheads[k] = 0;
          frames_checked[k] = 0;
 +        frame_remote_fault[k] = 0;
 +        remote_fault_overheads[k] = 0;
 +        remote_fault_frames[k] = 0;
++        overheads_near_write[k] = 0;
          entries[k] = 0;
        end
      endfunction
-@@ -337,6 +347,8 @@
+@@ -337,6 +349,8 @@
        group_number[k] = 0;
        phy_number_old[k] = 0;
        group_number_old[k] = 0;
@@ -63,7 +65,7 @@
        overhead_id_end[k] = 0.0;
        expected_table[k] = 0;
        switch_pending[k] = 0;
-@@ -430,14 +442,20 @@
+@@ -430,14 +444,20 @@
          clients[client].exact = 0;
      endfunction
  
@@ -87,11 +89,13 @@
      // The end time stays open until the register port acknowledges
      function void switch_request(int k, real start_ns);
        if (switch_pending[k])
-@@ -967,22 +985,30 @@
+@@ -967,22 +987,32 @@
          crc_field = crc[k];
  
        id_free = bound <= overhead_id_end[k];
 -      expected = overhead_block(table_bit, pending, overhead_index[k], phy_number[k], group_number[k], crc_field);
++      if (id_free)
++        overheads_near_write[k]++;
 +      expected = overhead_block(table_bit, pending, overhead_index[k], phy_number[k], group_number[k],
 +                                remote_fault[k], crc_field);
        if (table_free)
@@ -269,7 +273,7 @@
      end
  
      for (int c = 0; c < CLIENTS; c++)
-@@ -1879,12 +1896,118 @@
+@@ -1879,12 +1896,138 @@
          for (int s = 0; s < SLOTS; s++)
            reg_expect(calendar_address(k, t, s), calendar_values[k][t][s] & 32'h3F,
                       $sformatf("PHY %0d table %0d slot %0d read-back", k, t, s));
@@ -282,16 +286,22 @@
  
 +  // REMOTE PHY FAULT
 +  // A slot starts some 30 ns before its block leaves, and a write takes effect some 10 ns after its
-+  // request. With writes 64 ns apart, the second and third toggles therefore fall near the slots.
-+  localparam int TOGGLE_LEAD = 80;          // output blocks before the OVERHEAD block
++  // request. Three writes 64 ns apart from this lead therefore span the slot.
++  localparam int TOGGLE_LEAD = 75;          // output blocks before the OVERHEAD block
 +
++  // The group number changes too, so that a block with a mix of old and new fields fails
 +  task automatic toggle_remote_fault(int k);
-+    write_overhead_id(k, sb.overhead_id_read(k) ^ 32'h00010000);
++    bit [31:0] value;
++    value = sb.overhead_id_read(k);
++    value[16] = !value[16];
++    value[15:8] = value[15:8] + 8'h1;
++    write_overhead_id(k, value);
 +  endtask
 +
 +  task automatic test_rpf();
 +    int list[$];
 +    int toggles;
++    longint overheads_first[PHYS];
 +    int slowest_id;
 +    int slowest_revision;
 +    bit [31:0] value;
@@ -323,6 +333,13 @@
 +    if (slowest_revision > slowest_id)
 +      sb.fail($sformatf("REVISION answered in %0d reg_clk cycles, ID in %0d", slowest_revision, slowest_id));
 +
++    // PHYs 0 to 3 restart 250 ns apart, so that their overhead slots come one at a time
++    for (int k = 0; k < 4; k++) begin
++      start_phy_reset(k, 16);
++      #(250.0);
++    end
++    wait (phy_reset_busy == '0);
++
 +    // traffic on PHYs 0 to 3, rpf on the odd PHYs
 +    for (int k = 0; k < 4; k++)
 +      setup_standard_phy(k, 1);
@@ -332,17 +349,22 @@
 +      reg_expect(overhead_id_address(k), sb.overhead_id_read(k), $sformatf("PHY %0d OH_ID", k));
 +
 +    // toggles around OVERHEAD index 1, where the scoreboard takes the old or the new value
-+    while (sb.position[0] < FRAME_BLOCKS - TOGGLE_LEAD)
-+      #(5.0);
 +    toggles = 0;
-+    while (toggles < 32 && (sb.overheads[0] < 2 || sb.overheads[1] < 2 || sb.overheads[2] < 2 ||
-+                            sb.overheads[3] < 2 || toggles < 12)) begin
-+      toggle_remote_fault(toggles % 4);
-+      toggles++;
-+    end
-+    for (int k = 0; k < 4; k++)
-+      if (sb.overheads[k] < 2)
++    foreach (overheads_first[k])
++      overheads_first[k] = sb.overheads[k];
++    for (int k = 0; k < 4; k++) begin
++      while (sb.overheads[k] == overheads_first[k] && sb.position[k] < FRAME_BLOCKS - TOGGLE_LEAD)
++        #(2.0);
++      repeat (3) begin
++        toggle_remote_fault(k);
++        toggles++;
++      end
++      #(40.0);
++      if (sb.overheads[k] == overheads_first[k])
 +        sb.fail($sformatf("PHY %0d took no OVERHEAD block while rpf toggled", k));
++      if (sb.overheads_near_write[k] == 0)
++        sb.fail($sformatf("the OVERHEAD slot of PHY %0d met no rpf write", k));
++    end
 +    for (int k = 0; k < PHYS; k++) begin
 +      set_overhead_id(k, 3'(k), (k < 4) ? 8'h2A : 8'h60 + 8'(k), k % 2 == 1);
 +      reg_expect(overhead_id_address(k), sb.overhead_id_read(k), $sformatf("PHY %0d OH_ID after the toggles", k));
@@ -384,13 +406,15 @@
 +      reg_expect(overhead_id_address(k), 32'h0, $sformatf("PHY %0d OH_ID after a core reset", k));
 +    end
 +    reg_expect(REVISION, REVISION_WORD, "REVISION after a core reset");
-+    $display("BENCH NOTE rpf: %0d toggles around OVERHEAD index 1", toggles);
++    $display("BENCH NOTE rpf: %0d writes around OVERHEAD index 1, met by the slots of PHYs 0 to 3 %0d, %0d, %0d and %0d times",
++             toggles, sb.overheads_near_write[0], sb.overheads_near_write[1], sb.overheads_near_write[2],
++             sb.overheads_near_write[3]);
 +  endtask
 +
    // MAIN
    initial begin
      bit minimum;
-@@ -1996,6 +2119,7 @@
+@@ -1996,6 +2139,7 @@
        "minimum_resets": test_minimum_resets();
        "read_back": test_read_back();
        "rotation": test_rotation();
