@@ -710,11 +710,14 @@ Calendars, switch and overhead
        the next OVERHEAD block, so every field is old or every field is
        new. The CRC covers the block as sent.
      - ``make formal-rpf`` proves the cycle for ``rpf`` and its CRC term.
-       The bench cannot place a write on a cycle. ``test=rpf`` toggles
-       ``rpf`` on PHYs 0 to 3 under traffic around OVERHEAD index 1, and
-       ``OH_ID`` is written while the partitions run in
-       ``test=workload,phy_clocks=8``, ``test=switch`` and others. The
-       scoreboard accepts the old or the new value near a write. Every
+       The bench cannot place a write on a cycle. In ``test=rpf`` PHYs 0
+       to 3 restart 250 ns apart and run traffic, and each takes three
+       writes of ``rpf`` and the group number that span the slot of its
+       OVERHEAD index 1. The scoreboard accepts the old or the new value
+       of the whole register near a write, and the run fails unless each
+       of these slots lies, by its bounds, within a write. ``OH_ID`` is
+       also written while the partitions run in
+       ``test=workload,phy_clocks=8``, ``test=switch`` and others. Every
        odd PHY completes a frame with ``rpf`` under its CRC in
        ``test=switch``
    * - ``phy_rst_nK`` with ``rpf`` set (from release 1.2)
