@@ -232,3 +232,12 @@ rpf-paths:
 	} > $(RPF_PATHS); \
 	cat $(RPF_PATHS); \
 	exit $$status
+
+# Pictures of both ECO layouts for the README and the release record
+.PHONY: rpf-pictures
+rpf-pictures:
+	$(MAKE) picture-top PICTURE_DIR=$(RPF_DIR)/pictures PICTURE_TOP_DEF=$(RPF_TOP_RESULTS)/6_final.def \
+		PICTURE_TOP_LEFS="$(PICTURE_CELL_LEFS) $(PICTURE_LEF_DIR)/fakeregfile_64x64.lef $(abspath $(RPF_PHY_VIEWS))/fra_phy.lef"
+	$(MAKE) picture-phy PICTURE_DIR=$(RPF_DIR)/pictures PICTURE_PHY_DEF=$(RPF_PHY_RESULTS)/6_final.def
+	cp $(RPF_DIR)/pictures/fra_top_final.png runs/fra_top_1_2.png
+	cp $(RPF_DIR)/pictures/fra_phy_final.png runs/fra_phy_1_2.png
