@@ -545,6 +545,43 @@ partition's LEF is the same as in release 1.0, while its netlist,
 parasitics and Liberty views follow its 1.1 layout, so the views of 1.0
 must not be mixed with those of 1.1.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the remote PHY fault, ``rpf``, in ``OH_ID[K]`` bit 16 and
+in bit 24 of each OVERHEAD payload, and the read-only ``REVISION`` register
+at 0x0002, which reads 0x00000102 (see the Interface specification,
+Release 1.2). Software that finds 0 at 0x0002 is talking to 1.1, which has
+no ``rpf``. No port, pin or clock changes.
+
+The change is an ECO on the 1.1 layouts of both levels, so every figure
+of these notes that comes from the floorplan, the clock trees or the power
+grid holds for 1.2 too. No start cell moved, and the new cells sit in
+free sites beside the cells that they connect to. The ECO's own figures
+are in the release record, Release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 1.2 against 1.1
+   * - partition LEF, top LEF
+     - unchanged, byte for byte
+   * - partition Liberty
+     - ``cfg_wdata[16]`` gains setup and hold arcs to ``core_clk``, as the
+       other write data bits have. ``cfg_rdata[16]`` keeps its clock arc,
+       now from a register that can be 1
+   * - netlists, SPEF, GDS
+     - the new cells, and the nets that the ECO routed again
+   * - constraints
+     - unchanged
+
+``make rpf-views`` builds the 1.2 views into ``build/rpf/views`` and reads
+them back as ``make views`` does for 1.1. The two sets must not be mixed.
+Each top goes with the partition views of its own release, since the 1.2
+top was timed against the 1.2 arcs on ``cfg_wdata[16]`` and the 1.1 top
+without them.
+
 What the integrator has to do
 -----------------------------
 
