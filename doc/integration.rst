@@ -6,7 +6,8 @@ eight ``fra_phy`` partitions and eight banks inside it. These notes are for
 the chip team that places it. The ports and registers are in the Interface
 specification, and the floorplan, clocks and budgets in the design plan.
 
-These notes describe release 1.1. The figures below come from the release
+These notes describe release 1.1, and release 1.2 where its own section
+(Release 1.2) says what changed. The figures below come from the release
 run of ``f0359c4``, ``make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8``
 from a fresh clone of ``f0359c4`` with an empty build folder. It builds
 both levels from their sources, writes the hand-off views, runs the

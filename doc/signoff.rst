@@ -302,3 +302,13 @@ arrives at 561.0 ps, under the 595 ps limit. The check still fails, but on
 skew (177.3 ps across the hierarchy at SS), so ``make own-check-cases``
 reports the case as failing otherwise and stops there. The case is kept as
 it is and listed as a miss. The cases after it were run with ``make -i``.
+
+For release 1.2 the case delays the wire into the bank's ``wclk`` pin by
+200 ps (``set_assigned_delay -net``), so that the delay adds to the write
+clock gate's. We ran every case on the 1.2 ECO layouts of the release run
+of ``bc8a032`` (``make -i rpf-own-check-cases``, pointed at that build).
+Each failed with the message that it is made for, the bank leaf with
+``FAIL: core_clk insertion 623.9 ps at u_queue.g_bank[0].u_bank.u_macro/wclk
+(bank clock pins) at slow is over 595 ps``. The own checks themselves
+passed on those layouts in the release run (``make rpf-own-checks``); their
+figures are in the release record, Release 1.2.

@@ -49,3 +49,5 @@ release_1_1_f578868,fra_phy,f578868,sign-off (whole run),+26.9,0,+1.0,0,0,1608.7
 release_1_1_f578868,fra_top,f578868,sign-off (whole run; recorded run fails levels by run order),+15.7,0,+5.1,,0,11141.3,59876,release_1_1.rst
 release_1_1_f0359c4,fra_phy,f0359c4,sign-off (recorded and release runs pass),+26.9,0,+1.0,0,0,1608.7,8357,release_1_1.rst
 release_1_1_f0359c4,fra_top,f0359c4,sign-off (recorded and release runs pass),+15.7,0,+5.1,,0,11141.3,59876,release_1_1.rst
+release_1_2_bc8a032,fra_phy,bc8a032,ECO on the 1.1 routed layout and sign-off (recorded and release runs pass),+23.7,0,+0.9,0,0,1611.7,8354,release_1_2.rst
+release_1_2_bc8a032,fra_top,bc8a032,ECO on the 1.1 routed layout and sign-off (recorded and release runs pass),+18.1,0,+4.7,,0,11142.3,60267,release_1_2.rst
