@@ -96,14 +96,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_if.acknowledge", "u_reg_if.hold_write", "u_reg_if.request"]
+from = ["u_reg_if.acknowledge", "u_reg_if.request"]
 reason = "register port handshake: request into core_clk and acknowledge into reg_clk, each a level held until the other side answers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_if.hold_address", "u_reg_if.hold_wdata"]
-to = ["u_reg_if.access_address", "u_reg_if.access_wdata"]
-reason = "address and write data are held stable from the request until the acknowledge, and taken in core_clk after the synchronized request"
+from = ["u_reg_if.hold_address", "u_reg_if.hold_wdata", "u_reg_if.hold_write"]
+to = ["u_reg_if.access_address", "u_reg_if.access_wdata", "u_reg_if.access_write"]
+reason = "address, write data and the write flag are held stable from the request until the acknowledge, and taken in core_clk after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
