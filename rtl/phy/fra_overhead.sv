@@ -8,6 +8,7 @@ module fra_overhead (
   input  logic        switch_pending,
   input  logic [2:0]  phy_number,
   input  logic [7:0]  group_number,
+  input  logic        rpf,             // remote PHY fault
   output logic [65:0] block
 );
 
@@ -39,7 +40,7 @@ module fra_overhead (
   // so their share of the CRC is taken a cycle ahead. The CRC is linear, and
   // only the table and pending bits, which a switch can change in the cycle
   // before the slot, are added at the slot itself.
-  assign fixed_payload = {12'h0, 4'h5, 8'h0, group_number, phy_number, index, 2'b00, 8'h4B};
+  assign fixed_payload = {12'h0, 4'h5, 7'h0, rpf, group_number, phy_number, index, 2'b00, 8'h4B};
   assign crc_start = index == 3'd0 ? CRC_INITIAL : crc;
 
   always_ff @(posedge core_clk) begin

@@ -52,6 +52,7 @@ module fra_phy #(
   logic                  oh_id_clock;
   logic [2:0]            phy_number;
   logic [7:0]            group_number;
+  logic                  rpf;
   logic [5:0]            table_read_data;
   logic [31:0]           read_value;
 
@@ -139,9 +140,11 @@ module fra_phy #(
     if (core_reset) begin
       phy_number <= '0;
       group_number <= '0;
+      rpf <= 1'b0;
     end else begin
       phy_number <= cfg_wdata_in[2:0];
       group_number <= cfg_wdata_in[15:8];
+      rpf <= cfg_wdata_in[16];
     end
   end
 
@@ -152,6 +155,7 @@ module fra_phy #(
     end else if (cfg_addr_in == ADDR_CAL_CTRL) begin
       read_value[1:0] = {switch_pending, active_table};
     end else if (cfg_addr_in == ADDR_OH_ID) begin
+      read_value[16] = rpf;
       read_value[15:8] = group_number;
       read_value[2:0] = phy_number;
     end
@@ -204,6 +208,7 @@ module fra_phy #(
     .switch_pending (overhead_pending),
     .phy_number     (phy_number),
     .group_number   (group_number),
+    .rpf            (rpf),
     .block          (overhead_block)
   );
 

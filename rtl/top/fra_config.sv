@@ -42,6 +42,7 @@ module fra_config (
 );
 
   localparam logic [31:0] ID = 32'h46524131;
+  localparam logic [31:0] REVISION = 32'h00000103;  // major 1, minor 3
   localparam logic [16:0] INCREMENT_LIMIT = 17'h10000;
 
   // Words of a client's block of 16 addresses
@@ -59,6 +60,7 @@ module fra_config (
   logic              operation_write;
   logic              select_id;
   logic              select_scratch;
+  logic              select_revision;
   logic [2:0][7:0]   select_counter;  // discard, header error, conflict
   logic [31:0]       select_client;
   logic [7:0]        select_word;
@@ -113,6 +115,7 @@ module fra_config (
     operation_write <= access_write;
     select_id <= access_address == 16'h0000;
     select_scratch <= access_address == 16'h0001;
+    select_revision <= access_address == 16'h0002;
     for (int g = 0; g < 3; g++) begin
       for (int i = 0; i < 8; i++) begin
         select_counter[g][i] <= address_counter && access_address[4:3] == 2'(g + 1) && access_address[2:0] == 3'(i);
@@ -275,7 +278,8 @@ module fra_config (
       client_word[7] = client_word[7] | ({32{select_client[c]}} & {16'h0, delete_count[c]});
     end
 
-    read_value = ({32{select_id}} & ID) | ({32{select_scratch}} & scratch);
+    read_value = ({32{select_id}} & ID) | ({32{select_scratch}} & scratch)
+                 | ({32{select_revision}} & REVISION);
     for (int w = 0; w < 8; w++) begin
       read_value = read_value | ({32{select_word[w]}} & client_word[w]);
     end
