@@ -1,6 +1,6 @@
 // PHY partition: calendar, overhead, merge and elastic FIFO for one PHY output.
 module fra_phy #(
-  parameter int DEPTH = 24
+  parameter int DEPTH = 16
 ) (
   input  logic        core_clk,
   input  logic        phy_clk,
