@@ -12,7 +12,7 @@ MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # SYNTHESIS
 # One run per level; the partition's FIFO depth is a parameter.
-PHY_DEPTH ?= 24
+PHY_DEPTH ?= 16
 PHY_SYNTH_DIR ?= build/synth/fra_phy
 TOP_SYNTH_DIR ?= build/synth/fra_top
 
