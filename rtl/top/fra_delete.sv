@@ -2,10 +2,8 @@
 module fra_delete (
   input  logic        above_watermark,
   input  logic [65:0] block,
-  input  logic [4:0]  client,
-  input  logic        last_valid,
-  input  logic [65:0] last_block,
-  input  logic [4:0]  last_client,
+  input  logic        last_valid,     // the client has a last queued block
+  input  logic [65:0] last_block,     // the client's last queued block
   output logic        drop
 );
 
@@ -20,7 +18,7 @@ module fra_delete (
   assign is_sequence = block[1:0] == 2'b10 && block[9:2] == 8'h4B && block[37:34] == 4'h0;
 
   // The first copy of a run is always queued, so a lone set never drops.
-  assign repeated = is_sequence && last_valid && last_client == client && last_block == block;
+  assign repeated = is_sequence && last_valid && last_block == block;
 
   assign drop = above_watermark && (is_idle || repeated);
 

@@ -14,6 +14,8 @@ module fra_ingress #(
   input  logic [31:0]      enable,
   input  logic [31:0][2:0] lane,
   input  logic [31:0]      above_watermark,
+  input  logic [31:0]      sequence_valid,
+  input  logic [31:0][51:0] sequence_data,
   // WRITE STAGE
   input  logic             write_hold,
   input  logic             write_discard,
@@ -60,18 +62,12 @@ module fra_ingress #(
   logic              drop;
   logic              keep;
   logic              written;
-  logic              written_sequence;
-  logic              queued_sequence;
-  logic [4:0]        queued_client;
-  logic [51:0]       queued_data;     // bits of a sequence ordered set that vary
   logic              last_valid;
-  logic [4:0]        last_client;
   logic [65:0]       last_block;
   logic              write_free;
   logic              first_clock;
   logic              second_clock;
   logic              write_clock;
-  logic              queued_clock;
 
   // SKID BUFFER
   // A block discarded from the write stage takes its cycle, so that the
@@ -149,57 +145,31 @@ module fra_ingress #(
   assign boundary = header_valid && is_control && (is_start || is_idle_type || is_ordered_set);
   assign end_flag = header_valid && is_control && (is_terminate || is_idle_type || is_ordered_set);
 
-  // LAST QUEUED BLOCK
-  // A block discarded from the write stage was never queued, so the last
-  // block written is kept beside the write stage. Only a sequence ordered
-  // set can be repeated, so the copy holds the bits of one that vary.
+  // LAST QUEUED BLOCK OF THE CLIENT
+  // A pop never meets a held or discarded block, so a valid write stage at
+  // the pop is being written. A block of the same client there is the
+  // client's last queued block, and otherwise the client's entry in the
+  // table of last sequence ordered sets is.
   assign written = write_valid && !write_hold && !write_discard;
-  assign written_sequence = write_control && write_payload[7:0] == 8'h4B && write_payload[35:32] == 4'h0;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      queued_sequence <= 1'b0;
-    end else if (written) begin
-      queued_sequence <= written_sequence;
+  always_comb begin
+    if (write_valid && write_client == first_client) begin
+      last_valid = 1'b1;
+      last_block = {write_payload, write_control, !write_control};
+    end else begin
+      last_valid = sequence_valid[first_client];
+      last_block = {sequence_data[first_client][51:24], 4'h0, sequence_data[first_client][23:0], 8'h4B, 2'b10};
     end
-  end
-
-  fra_clock_gate u_queued_gate (
-    .clk         (clk),
-    .enable      (written && written_sequence),
-    .test_enable (scan_en),
-    .gated_clk   (queued_clock)
-  );
-
-  always_ff @(posedge queued_clock) begin
-    queued_client <= write_client;
-    queued_data <= {write_payload[63:36], write_payload[31:8]};
   end
 
   // DELETION
-  // A pop never meets a held or discarded block, so a valid write stage at
-  // the pop is being written and is the last queued block.
-  always_comb begin
-    if (write_valid) begin
-      last_valid = 1'b1;
-      last_client = write_client;
-      last_block = {write_payload, write_control, !write_control};
-    end else begin
-      last_valid = queued_sequence;
-      last_client = queued_client;
-      last_block = {queued_data[51:24], 4'h0, queued_data[23:0], 8'h4B, 2'b10};
-    end
-  end
-
   // The check takes the block before the ERROR substitution, which cannot
   // turn a block into an idle or a sequence ordered set.
   fra_delete u_delete (
     .above_watermark (above),
     .block           (first_data),
-    .client          (first_client),
     .last_valid      (last_valid),
     .last_block      (last_block),
-    .last_client     (last_client),
     .drop            (drop)
   );
 

@@ -100,6 +100,8 @@ module fra_top (
   logic [7:0]          write_discard;
   logic [7:0]          write_error;
   logic [31:0]         above_watermark;
+  logic [31:0]         sequence_valid;
+  logic [31:0][51:0]   sequence_data;
   logic [7:0]          discard_event;
   logic [7:0]          header_error_event;
   logic [7:0]          delete_event;
@@ -244,6 +246,8 @@ module fra_top (
       .enable             (enable),
       .lane               (lane),
       .above_watermark    (above_watermark),
+      .sequence_valid     (sequence_valid),
+      .sequence_data      (sequence_data),
       .write_hold         (write_hold[l]),
       .write_discard      (write_discard[l]),
       .write_valid        (write_valid[l]),
@@ -261,6 +265,22 @@ module fra_top (
       .stall_client       (stall_client[l])
     );
   end
+
+  // LAST SEQUENCE ORDERED SETS
+  fra_last_sequence u_last_sequence (
+    .clk            (core_clock),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .enable         (enable),
+    .write_valid    (write_valid),
+    .write_hold     (write_hold),
+    .write_discard  (write_discard),
+    .write_client   (write_client),
+    .write_payload  (write_payload),
+    .write_control  (write_control),
+    .sequence_valid (sequence_valid),
+    .sequence_data  (sequence_data)
+  );
 
   // SLOT PATH
   fra_demand u_demand (
