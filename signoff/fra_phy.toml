@@ -85,5 +85,5 @@ reason = "FIFO words are written before the write pointer that covers them cross
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wdata[6]", "cfg_wdata[7]"]
-reason = "the configuration bus carries the top's 32-bit register word, of which the partition's registers use bits 15:8 and 5:0"
+names = ["cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wdata[6]", "cfg_wdata[7]"]
+reason = "the configuration bus carries the top's 32-bit register word, of which the partition's registers use bits 16:8 and 5:0"
