@@ -11,10 +11,11 @@ include ci.mk
 include model/model.mk
 include picture.mk
 include formal/formal.mk
+include tests/bench/bench.mk
 include tests/bank_rates/bank_rates.mk
 include power.mk
 
-.PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top net-table-top signoff-1.1 release-1.1 grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
+.PHONY: synth-phy synth-top place-phy place-top cts-phy cts-top route-top eco-top finish-top top-gds clock-top net-table-top signoff signoff-phy signoff-top release grt-phy route-phy finish-phy phy-gds check-phy check-top hold-phy hold-top ci-flow ci-check-cases equivalence-phy clean-flow
 
 # SYNTHESIS
 synth-phy: $(PHY_SYNTH_DIR)/fra_phy.v
@@ -229,50 +230,52 @@ own-checks:
 
 # SUPPLY BUMPS
 # The bump pattern follows the top's die. make bumps writes it into the
-# top's sign-off configurations, and make signoff checks it there.
+# top's sign-off configuration, and make signoff checks it there.
 BUMPS_DIR = build/bumps
 .PHONY: bumps bumps-check
 bumps bumps-check:
 	mkdir -p $(BUMPS_DIR)
 	DB=$(TOP_RESULTS)/2_floorplan.odb $(LAYOUT_SHELL) flow/scripts/bumps_top.tcl > $(BUMPS_DIR)/bumps.txt
-	for config in signoff/fra_top.toml signoff/fra_top_rpf.toml; do \
-		python3 flow/scripts/update_bumps.py $(if $(filter bumps,$@),write,check) $(BUMPS_DIR)/bumps.txt $$config || exit 1; \
-	done
+	python3 flow/scripts/update_bumps.py $(if $(filter bumps,$@),write,check) $(BUMPS_DIR)/bumps.txt signoff/fra_top.toml
 
 # SIGN-OFF
-# Release 1.1: every level from its sources to GDS, the partition first,
-# the hand-off views, then the sign-off command on each level, the
-# project's own checks and the hold-buffer report by cause. Each step runs,
-# and the run fails at the end if any of them failed. SIGNOFF_ARGS passes
-# options such as --record to the sign-off command. make signoff, in
-# eco/rpf.mk, builds 1.1 the same way and signs off release 1.2 on it.
+# Both levels from their sources to GDS, the partition first, the hand-off
+# views, then the sign-off command on each level, the project's own checks
+# and the hold-buffer report by cause. Each step after the layouts runs, and
+# the run fails at the end if any of them failed. SIGNOFF_ARGS passes
+# options such as --record to the sign-off command.
 SIGNOFF_ARGS ?=
-signoff-1.1:
+signoff:
+	$(MAKE) bench-sources
 	$(MAKE) phy-gds
 	$(MAKE) top-gds
 	failed=""; \
 	$(MAKE) bumps-check || failed="$$failed bumps"; \
 	$(MAKE) views-top || failed="$$failed views"; \
-	signoff run signoff/fra_phy.toml $(SIGNOFF_ARGS) || failed="$$failed fra_phy"; \
-	signoff run signoff/fra_top.toml $(SIGNOFF_ARGS) || failed="$$failed fra_top"; \
+	$(MAKE) signoff-phy || failed="$$failed fra_phy"; \
+	$(MAKE) signoff-top || failed="$$failed fra_top"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) hold-report || failed="$$failed hold-report"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+# The sign-off command runs from targets of its own, because make -n
+# carries out a recipe line that calls make and would start it there.
+signoff-phy:
+	signoff run signoff/fra_phy.toml $(SIGNOFF_ARGS)
+
+signoff-top:
+	signoff run signoff/fra_top.toml $(SIGNOFF_ARGS)
 
 # RELEASE
 # The release bars on each level, after a recorded sign-off in the same
 # build: the partition first, then the top, which reads the partition's GDS
 # verdict and power from the partition's recorded run. Each has its own
-# output folder, and the step stops at the first that fails. make release,
-# in eco/rpf.mk, does the same for release 1.2.
+# output folder, and the step stops at the first that fails.
 RELEASE_DIR = build/release
 RELEASE_ARGS ?=
-release-1.1:
+release:
 	signoff run signoff/fra_phy.toml --release --out $(RELEASE_DIR)/fra_phy $(RELEASE_ARGS)
 	signoff run signoff/fra_top.toml --release --out $(RELEASE_DIR)/fra_top $(RELEASE_ARGS)
 
 clean-flow:
 	rm -rf build/flow build/views
-
-# RELEASE 1.2
-include eco/rpf.mk

@@ -8,10 +8,12 @@ CI_STEPS = ci-lock ci-bench-top ci-bench-phy ci-flow ci-equivalence ci-check-cas
 
 .PHONY: ci $(CI_STEPS)
 
+# The lists are made in the loop's own line, which make -n carries out too
+# because it calls make.
 ci:
-	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/passed $(CI_OUT)/failed; touch $(CI_OUT)/passed $(CI_OUT)/failed
-	@rm -f $(CI_OUT)/open; touch $(CI_OUT)/open
-	@for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/passed $(CI_OUT)/failed $(CI_OUT)/open; \
+	touch $(CI_OUT)/passed $(CI_OUT)/failed $(CI_OUT)/open; \
+	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
 		row=$$(echo $$step | tr - _); \
 		if $(MAKE) --no-print-directory $$step; then echo $$step >> $(CI_OUT)/passed; \
@@ -24,7 +26,7 @@ ci:
 	@echo "$$(wc -l < $(CI_OUT)/passed) passed, $$(cat $(CI_OUT)/failed $(CI_OUT)/open | wc -l) failed"
 	@test ! -s $(CI_OUT)/failed
 
-# The locked files, and the 1.1 configurations' own lock check
+# The locked files, and each level's lock check
 ci-lock:
 	signoff lock
 	signoff run signoff/fra_phy.toml --only lock --out $(CI_OUT)/phy-lock
@@ -37,18 +39,12 @@ ci-equivalence:
 	$(MAKE) equivalence-phy-case EQ_DIR=$(EQ_DIR) EQ_DB=$(EQ_DB)
 
 # Bench, coverage, mutants and the design description of each level, on
-# the patched copy of release 1.2. The 1.1 benches are left out to hold
-# the run's time; make ci-bench-1.1 runs them.
-ci-bench-top: rpf-sources
-	signoff run signoff/fra_top_rpf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-bench
+# the patched copy of the testbench
+ci-bench-top: bench-sources
+	signoff run signoff/fra_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-bench
 
-ci-bench-phy: rpf-sources
-	signoff run signoff/fra_phy_rpf.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/phy-bench
-
-.PHONY: ci-bench-1.1
-ci-bench-1.1:
-	signoff run signoff/fra_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-bench-1.1
-	signoff run signoff/fra_phy.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/phy-bench-1.1
+ci-bench-phy: bench-sources
+	signoff run signoff/fra_phy.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/phy-bench
 
 # Constraints in every mode and corner, on the placed partition and the
 # top's synthesized netlist
