@@ -26,15 +26,15 @@ formal-bank:
 			|| { echo "$$task did not fail on $$assertion"; exit 1; }; \
 	done
 
-# The overhead generator of the patched RTL against a reference that keeps
-# its own copy of the cycle before a slot and its own CRC. Each bad case is
-# a patch in the proof's folder on a copy of the generator.
+# The overhead generator against a reference that keeps its own copy of
+# the cycle before a slot and its own CRC. Each bad case is a patch in the
+# proof's folder on a copy of the generator.
 RPF_PROOF_DIR = $(abspath build/formal/overhead_rpf)
 RPF_BAD_CASES = slot_cycle:payload_rpf crc_slot_cycle:block_crc crc_without_rpf:block_crc \
 	reserved_bit:payload_reserved_zero
 
 .PHONY: formal-rpf
-formal-rpf: rpf-sources
+formal-rpf:
 	mkdir -p $(RPF_PROOF_DIR)
 	for task in prove cover; do \
 		(cd formal/overhead_rpf && sby -f -d $(RPF_PROOF_DIR)/$$task overhead_rpf.sby $$task) > $(RPF_PROOF_DIR)/$$task.log 2>&1; \

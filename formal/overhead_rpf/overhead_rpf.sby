@@ -35,4 +35,4 @@ slot_cycle.patch
 crc_slot_cycle.patch
 crc_without_rpf.patch
 reserved_bit.patch
-../../build/rpf/src/rtl/phy/fra_overhead.sv
+../../rtl/phy/fra_overhead.sv
