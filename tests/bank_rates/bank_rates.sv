@@ -1,4 +1,4 @@
-// Counts the core cycles in which each bank reads and writes, over a run of the locked testbench.
+// Counts the core cycles in which each bank reads and writes, over a run of the testbench.
 module bank_rates;
 
   fra_tb u_bench ();
