@@ -55,7 +55,7 @@ equivalence-phy:
 	tools/remove_port.py $(EQ_DIR)/in/placed.v $(EQ_DIR)/in/net.v fra_phy scan_out
 	$(SYNTHESIS) ref --top fra_phy $(addprefix --lib ,$(CELL_LIBS)) -G DEPTH=$(PHY_DEPTH) --remove-port scan_out \
 		--findings $(EQ_DIR)/findings.txt -o $(EQ_DIR)/in/ref.v $(PHY_SOURCES) > $(EQ_DIR)/reference.log 2>&1
-	grep -v '^#' tools/equivalence_phy_open.txt > $(EQ_DIR)/open_accepted.txt
+	sed '/^#/d' tools/equivalence_phy_open.txt > $(EQ_DIR)/open_accepted.txt
 	if grep -E '^(x|z|undriven|full_case|parallel_case) |^warning .* can pass the end' $(EQ_DIR)/findings.txt \
 		| grep -vxE -f $(EQ_DIR)/open_accepted.txt; then \
 		echo "values left open beyond tools/equivalence_phy_open.txt"; exit 1; \
