@@ -15,6 +15,7 @@
     "rtl/top/fra_reg_if.sv",
     "rtl/top/fra_config.sv",
     "rtl/top/fra_delete.sv",
+    "rtl/top/fra_last_sequence.sv",
     "rtl/top/fra_ingress.sv",
     "rtl/top/fra_credit.sv",
     "rtl/top/fra_queue.sv",
@@ -136,8 +137,8 @@
   "bench": {
     "top": "fra_tb",
     "files": [
-      "tb/fra_model.sv",
-      "tb/fra_tb.sv"
+      "build/bench/tb/fra_model.sv",
+      "build/bench/tb/fra_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -152,12 +153,14 @@
       "+test=resets +seed=3",
       "+test=minimum_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=read_back",
-      "+test=rotation"
+      "+test=rotation",
+      "+test=rpf",
+      "+test=shared_lane"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "tb/fra_model.sv",
+  "model": "build/bench/tb/fra_model.sv",
   "macros": [
     "fakeregfile_64x64",
     "fra_phy"
