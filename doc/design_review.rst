@@ -1,20 +1,22 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work
-started, by working concrete cases through it (R1 to R10). A second
-reading of the plan added S1 to S3. The revised plan, with the conflict
-check in a stage of its own (P1), and the interface specification were
-then read by a reviewer who had only the requirements and those two
-documents, which gave V1 to V10. The floorplan revised at RTL freeze for
-the 3:1 outline, with its reset distribution and shift-mode clocking, was
-read the same way, which gave F1 to F6. The clock gates on the bank ports,
-added after release 1.0 for power, were worked through the same way,
-which gave G1 to G3. The plan for release 1.2, which adds ``rpf`` and
-``REVISION`` as an ECO on the 1.1 layouts, was read against the 1.1 RTL,
-flow and records, which gave E1 to E4. Each row gives the failing case, its severity, the
-fix now in the plan or the specification, and the run that covers it.
-Runs are named by their testbench plusargs.
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it (R1 to R10). A second reading of the
+plan added S1 to S3. The revised plan, with the conflict check in a stage
+of its own (P1), and the interface specification were then read by a
+reviewer who had only the requirements and those two documents, which gave
+V1 to V10. The floorplan revised at RTL freeze for the 3:1 outline, with
+its reset distribution and shift-mode clocking, was read the same way,
+which gave F1 to F6. The clock gates on the bank ports, added after
+release 1.0 for power, were worked through the same way, which gave G1 to
+G3. The plan for release 1.2, which adds ``rpf`` and ``REVISION`` as an
+ECO on the 1.1 layouts, was read against the 1.1 RTL, flow and records,
+which gave E1 to E4. A run with two clients on one lane within the pacing
+rule showed D1 in the per-lane repeat rule of deletion, and D2 is the
+hazard of the per-client table that replaced it. Each row gives the
+failing case, its severity, the fix now in the plan or the specification,
+and the run that covers it. Runs are named by their testbench plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +53,8 @@ Runs are named by their testbench plusargs.
        at once, and a sample during the change reads a false count. The
        round trip also needs more than 12 entries.
      - serious
-     - Depth from 14 to 24, 16 planned. A depth that is not a power of
-       two uses codes centred in the next larger reflected Gray code.
+     - Depth from 14 to 24, and 16 is taken. A depth that is not a power
+       of two uses codes centred in the next larger reflected Gray code.
      - ``test=workload,phy_clocks=8``; workload underrun count 0
    * - R4
      - A client at 9,999 blocks per 10,000 slots, or with a queue running
@@ -238,15 +240,17 @@ Runs are named by their testbench plusargs.
        one pin, and the partition's own timing sees the split.
      - flat timing in shift at SS, TT and FF (own checks)
    * - F2
-     - The partition's core at 58% leaves 1.24 times the synthesized area
-       for scan twins, the tree, repair and hold buffers, and ``DEPTH`` 24
-       was chosen as the depth nearest the size estimate.
+     - ``DEPTH`` 24 was chosen as the depth nearest the partition's size
+       estimate, not from the function. The eight entries beyond 16 cost
+       about 1,400 cells and 566 flops in each partition, about 11,200
+       cells in the block, and about 8 PHY cycles (10 ns) of latency on
+       every PHY, since the sequencer keeps the FIFO full.
      - serious
-     - No change. The partition is laid out at the specification's 58%,
-       and its routed cells and hold buffers fit (layout record).
-       ``DEPTH`` stays as frozen with the RTL; it lies inside the accepted
-       range, and a change now would reopen the outline and every run.
-     - the partition's sign-off
+     - ``DEPTH`` is 16, from the round-trip budget, which needs 14. The
+       partition has the width that the 3:1 outline leaves it and is as
+       high as its cells need at the specification's 58%.
+     - ``test=fill``, ``test=resets`` and ``test=workload,phy_clocks=8``
+       at depth 16; the partition's sign-off
    * - F3
      - The 20 ps hold margin at the partition's core-side ports against
        10 ps of skew plus 5% derates on the partition's 220 ps tree and
@@ -359,3 +363,34 @@ Runs are named by their testbench plusargs.
      - CI runs coverage and mutants on the patched configurations too.
      - CI runs lock, design, bench, coverage and mutants on
        ``fra_phy_rpf`` and ``fra_top_rpf``
+   * - D1
+     - Client 0 sends one sequence ordered set in every other cycle of
+       lane 0, and client 1 its own blocks in the cycles between, both
+       within the pacing rule. Each copy of client 0 is compared with the
+       lane's last queued block, which is client 1's, so none is dropped.
+       Client 0's region fills, the write stage holds its block, and
+       ``ing_ready[0]`` is low for 5,405 of 6,375 cycles while client 1's
+       blocks wait. Client 4, alone on lane 1 with the same set in every
+       cycle, has 5,898 drops and no stall. A client that carries a fault
+       sends its ordered sets at its own clock, up to 200 ppm faster than
+       its slots drain, and stalls every client of its lane.
+     - serious
+     - A repeat is judged against the last block queued for the same
+       client, whatever the lane queued for other clients in between. A
+       table of 32 entries beside the lanes keeps a valid bit and the 52
+       varying bits of each client's last queued sequence ordered set,
+       written from whichever lane queues the client.
+     - ``test=shared_lane``; ``test=directed``, ``directed_deletion``
+   * - D2
+     - The table is written with the queue write, and the check is made a
+       cycle earlier at the skid buffer's pop. A block popped while the
+       client's previous block is being written would be compared with
+       the entry from before that write. Above ``hwm``, after sequence
+       ordered set S and a signal ordered set, a second S would be
+       dropped although the signal set came between, and after S, T, T
+       the second T would be queued.
+     - serious
+     - The check compares with the write stage when it holds a block of
+       the same client, and with the table otherwise.
+     - reached in ``test=workload,phy_clocks=8``, ``test=switch`` and
+       ``test=resets``, whose scoreboard accepts either outcome there

@@ -6,8 +6,8 @@ eight ``fra_phy`` partitions and eight banks inside it. These notes are for
 the chip team that places it. The ports and registers are in the Interface
 specification, and the floorplan, clocks and budgets in the design plan.
 
-These notes describe release 1.1, and release 1.2 where its own section
-(Release 1.2) says what changed. The figures below come from the release
+These notes describe release 1.1, and releases 1.2 and 1.3 where their
+own sections (Release 1.2, Release 1.3) say what changed. The figures below come from the release
 run of ``f0359c4``, ``make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8``
 from a fresh clone of ``f0359c4`` with an empty build folder. It builds
 both levels from their sources, writes the hand-off views, runs the
@@ -259,9 +259,8 @@ falls. A typical start is:
 #. Wait for ``PART_STATUS[K]`` bit 0 before relying on PHY K's output.
    Until then, and whenever its FIFO is empty, PHY K sends LOCAL_FAULT.
 
-After a release, ``ing_ready`` rises within 8 ``core_clk`` cycles, the
-register port answers within 8 ``reg_clk`` cycles, and LOCAL_FAULT stops
-within 200 ns once the PCS takes blocks. Each reset can be applied alone,
+The Interface specification, Resets, gives what each reset loses and how
+soon each port recovers after a release. Each reset can be applied alone,
 and a PHY reset loses only what was on its way to that PHY. In shift mode
 the test controller drives the resets like the scan inputs, on
 ``scan_clk`` with 2.0 ns of budget, and holds them between patterns.
@@ -290,12 +289,9 @@ excess when the client runs fast.
 Pacing rule for the switch core
 -------------------------------
 
-Each client must be paced to its slot rate within a burst allowance
-``B``, as the Interface specification states. Choose ``hwm`` and ``size``
-so that ``hwm + B + 2 <= size``, and ``start_level`` at least the number
-of block times by which a block may be late within a burst. A client that
-breaks the rule stalls its whole ingress lane, and its ``STALL`` counter
-shows it.
+The switch core must pace each client, and software must size its queue
+region and levels, as the Interface specification states in Pacing rule
+and Credit rules.
 
 Scan
 ----
@@ -551,8 +547,8 @@ Release 1.2
 
 Release 1.2 adds the remote PHY fault, ``rpf``, in ``OH_ID[K]`` bit 16 and
 in bit 24 of each OVERHEAD payload, and the read-only ``REVISION`` register
-at 0x0002, which reads 0x00000102 (see the Interface specification,
-Release 1.2). Software that finds 0 at 0x0002 is talking to 1.1, which has
+at 0x0002, which reads 0x00000102 in this release (see the Interface
+specification, Overhead and Register port). Software that finds 0 at 0x0002 is talking to 1.1, which has
 no ``rpf``. No port, pin or clock changes.
 
 The change is an ECO on the 1.1 layouts of both levels, so every figure
@@ -583,11 +579,58 @@ Each top goes with the partition views of its own release, since the 1.2
 top was timed against the 1.2 arcs on ``cfg_wdata[16]`` and the 1.1 top
 without them.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of both levels from the RTL, which now holds
+``rpf`` and ``REVISION`` itself. ``REVISION`` reads 0x00000103. Two things
+change in the design.
+
+* Deletion judges a repeated sequence ordered set against the last block
+  queued for the same client, whatever the lane queued for other clients
+  in between (see the Interface specification, Deletion). In 1.2 a
+  client whose repeats were interleaved on its lane with another client's
+  blocks had none of them dropped, and could fill its region and stall
+  the lane within the pacing rule.
+* The partition's FIFO has 16 entries instead of 24. The sequencer keeps
+  the FIFO full, so every PHY output sends a block about 8 PHY cycles
+  (10 ns) sooner after its slot.
+
+No port, pin edge or clock changes. The partitions keep their width, and
+each is as high as its cells need. The figures of the sections above come
+from the 1.1 layouts and do not hold for 1.3. The table gives those of
+the new layouts that the chip needs first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.3
+   * - ``fra_top`` die
+     - 422.928 x 140.400 um
+     - 422.928 x 140.400 um
+   * - ``fra_phy`` die
+     - 47.088 x 65.340 um
+     - 47.088 x 49.680 um
+   * - cells after synthesis, ``fra_phy`` and ``fra_top``
+     - 8,354 and 60,267 (1.2's patched RTL)
+     - 6,307 and 74,328
+   * - the top's ``core_clk`` registers
+     - 12,408
+     - 13,641
+   * - scan chains 0 to 3, 4, 5 + 2K and 6 + 2K
+     - 3,102 each, 88, 2,196 and 100
+     - 3,411, 3,411, 3,411 and 3,408, 88, 1,637 and 95
+   * - scan flops in the 21 chains
+     - 30,864
+     - 27,585
+
 What the integrator has to do
 -----------------------------
 
-* Place ``fra_top`` in its 422.9 x 140.4 um slot, with the PHY pins to the
-  south, and keep every cell and wire of the chip off its outline, apart
+* Place ``fra_top`` in its 422.9 x 140.4 um slot, with the PHY pins to
+  the south, and keep every cell and wire of the chip off its outline, apart
   from M7 wires in the kept stripes.
 * Reach the M5 pins on the north and south edges from outside the outline.
 * Place the supply bumps at the listed points on the M9 straps, and keep

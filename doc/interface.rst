@@ -17,7 +17,9 @@ Header ``2'b01`` is a data block and ``2'b10`` a control block. For a
 control block, payload bits ``[7:0]`` are the block type. The bank holds
 the payload, and the control flag beside it records the header.
 
-The design recognises these blocks. All payload bits not named are zero.
+The design recognises these blocks. A block is classed by its header and
+type, and idle and sequence ordered set also by the bits named. Other
+payload bits are free.
 
 .. list-table::
    :header-rows: 1
@@ -223,21 +225,23 @@ has yet taken. When ``avail`` is greater than the client's ``hwm``, the
 unit drops the block if it is
 
 * an idle (the IDLE value exactly), or
-* a sequence ordered set equal in all 66 bits to the last block that
-  lane L queued, for any client, where that block was for the same
-  client.
+* a sequence ordered set equal in all 66 bits to the last block queued
+  for the same client, whatever the lane queued for other clients in
+  between.
 
 The check is made when the block leaves the lane's skid buffer, a cycle
 before its queue write at the earliest. It uses a registered flag,
-``avail > hwm``, that does not yet count the lane's last two queue writes
-or the client's last two sent blocks. Up to two more deletable blocks
-than the rule alone allows can therefore be queued above ``hwm``, which
-the sizing rule below counts, and a deletable block can be dropped
+``avail > hwm``, that misses exactly the client's queue writes and sends
+in the cycle of the check and the cycle before it. Up to two more deletable
+blocks than the rule alone allows can therefore be queued above ``hwm``,
+which the sizing rule below counts, and a deletable block can be dropped
 although ``avail`` has just fallen to ``hwm`` or below.
 
 Data, start, terminate and every other block are never dropped. A lone
 ordered set is never dropped, because the first copy of a run is always
-queued. ``DELETE`` of the client counts each dropped block.
+queued. A client that is enabled afresh has no last block, so its first
+sequence ordered set is queued. ``DELETE`` of the client counts each
+dropped block.
 
 Queues
 ~~~~~~
@@ -275,10 +279,12 @@ with ``n`` slots in the active table is
 ``r = n / 10 * 781.25e6 * (1 - 100e-6) * 10230 / 10231 * (1 - g) * inc / ONE``
 
 blocks per second, where ``g`` is the share of PHY cycles that the PCS
-holds ``pcs_ready`` low. Over any interval of length ``t`` the switch
-core may send at most ``r * t + B`` blocks of the client that are not
-deletable (idles and repeated sequence ordered sets are deletable), where
-``B`` is the burst allowance. The registers must satisfy
+holds ``pcs_ready`` low. The PCS spreads its gaps as alignment-marker gaps
+are spread, so that over any interval of length ``t`` they take at most
+``g * t`` plus one gap, which ``B`` covers. Over any interval of length
+``t`` the switch core may send at most ``r * t + B`` blocks of the client
+that are not deletable (idles and repeated sequence ordered sets, see
+Deletion), where ``B`` is the burst allowance. The registers must satisfy
 
 * ``start_level <= hwm``, and
 * ``hwm + B + 5 <= size``, and
@@ -415,7 +421,10 @@ An OVERHEAD block has header ``2'b10`` and this payload:
 Each OVERHEAD block carries ``OH_ID`` as it stood in the cycle before its
 slot starts, and the CRC covers the blocks as sent. From release 1.2 this
 includes ``rpf``, the remote PHY fault, which software sets to report a
-fault to the far end and which the design only carries.
+fault to the far end and which the design only carries. ``cr`` is set
+when a switch request's write cycle (see Requests on one address or
+resource) comes before the cycle in which the slot starts. Index 0
+carries 0.
 
 The CRC-16 uses the polynomial ``x^16 + x^12 + x^5 + 1``, starts at
 0xFFFF at index 0, and takes payload bits 0 to 47 of indices 0 to 7 in
@@ -431,13 +440,16 @@ The PCS takes the block on ``phy_dataK`` at each rising edge of
 port after that edge. While ``pcs_readyK`` is low the port holds its
 block, which gives the PCS its alignment-marker gaps.
 
-At each edge with ``pcs_readyK`` high, the output loads the oldest FIFO
-entry. When the FIFO is empty, or the partition's core side is in reset,
-it loads LOCAL_FAULT instead, and that block is an underrun substitute.
-From reset the port holds LOCAL_FAULT. The FIFO is empty until the core
-side is out of reset and has written its first entry, which is OVERHEAD
-index 0, so normal output always resumes at the start of an overhead
-frame.
+Each partition's FIFO has 16 entries, and every slot reserves one when it
+starts. At each edge with ``pcs_readyK`` high, the output loads the oldest
+FIFO entry. When the FIFO is empty, or the partition's core side is in
+reset, it loads LOCAL_FAULT instead, and that block is an underrun
+substitute. From reset the port holds LOCAL_FAULT. The FIFO is empty until
+the core side is out of reset and has written its first entry, which is
+OVERHEAD index 0, so normal output always resumes at the start of an
+overhead frame. In a PHY reset the port loads LOCAL_FAULT at once,
+whatever ``pcs_readyK`` is. After a core reset it changes only at an edge
+with ``pcs_readyK`` high.
 
 Throughput
 ~~~~~~~~~~
@@ -482,8 +494,8 @@ write.
    * - 0x0002
      - ``REVISION``
      - RO
-     - 0x00000102, ``[15:8]`` major 1, ``[7:0]`` minor 2 (from release
-       1.2, unmapped before)
+     - 0x00000103, ``[15:8]`` major 1, ``[7:0]`` minor 3 (from release
+       1.2, where it reads 0x00000102, unmapped before)
    * - 0x0008 + L
      - ``LANE_DISCARD[L]``
      - counter
@@ -525,7 +537,8 @@ write.
    * - 0x0106 + 16c
      - ``STALL[c]``
      - counter
-     - cycles that lane ``lane`` held a block of this client
+     - cycles in which the write stage of lane ``lane`` held a block of
+       this client
    * - 0x0107 + 16c
      - ``DELETE[c]``
      - counter
@@ -580,8 +593,9 @@ over the eight columns in cycle 5.
 Writes to ``CLIENT_CFG`` change ``lane``, ``base`` and ``size`` only when
 the client is disabled before the write. A write that enables a disabled
 client empties its queue and sets its credit to 0. A write with the enable
-bit set to a client that is already enabled keeps its queue and credit. A write that disables it
-discards its queued blocks, which are lost.
+bit set to a client that is already enabled keeps its queue and credit. A
+write that disables it discards its queued blocks, which are lost, and
+frees their words, so ``CLIENT_STATUS`` reads 0.
 
 Requests on one address or resource
 -----------------------------------
@@ -602,9 +616,9 @@ run is named only where the case really occurs in it. Where the
 scoreboard accepts more than one outcome, the column says so. A case
 marked "not covered by the bench" occurs in no run, and its outcome rests on the RTL
 alone.
-The rows added for release 1.2 were not counted by the monitor. Each
-names a run whose own checks show that the case occurred, except where it
-says otherwise.
+The rows added for release 1.2, and the deletion rows added or changed
+for release 1.3, were not counted by the monitor. Each names a run whose
+own checks show that the case occurred, except where it says otherwise.
 
 Register port and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,7 +664,7 @@ Register port and registers
        words in use <= ``size``)
    * - A write to ``REVISION`` (from release 1.2)
      - Ignored, and acknowledged as a top register with ``reg_rdata`` 0.
-       ``REVISION`` still reads 0x00000102, and no other register
+       ``REVISION`` still reads 0x00000103, and no other register
        changes.
      - ``test=rpf`` (all ones and the complement written, then
        ``REVISION``, ``SCRATCH``, ``ID`` and the unmapped 0x0003, 0x0006
@@ -837,9 +851,10 @@ Ingress and deletion
        ``DELETE`` exactly, never reach ``avail`` = ``hwm``
    * - A deletable block checked while queue writes or reads of the
        client are not yet counted in the flag
-     - The flag decides. The block can be dropped although the client's
-       last two sends took ``avail`` to ``hwm`` or below, and kept
-       although the lane's last two writes took it above ``hwm``.
+     - The flag decides (see Deletion). The block can be dropped although
+       sends of those two cycles took ``avail`` to ``hwm`` or below, and
+       kept although queue writes of those two cycles took it above
+       ``hwm``.
      - both occur in ``test=resets`` and ``test=minimum_resets``, drops
        also in ``test=conflict``, ``test=directed`` and ``test=switch``.
        The scoreboard accepts either outcome
@@ -854,15 +869,22 @@ Ingress and deletion
      - ``test=workload,phy_clocks=8``, ``test=switch``, ``test=resets``; the scoreboard
        accepts either outcome
    * - A repeated sequence ordered set whose first copy is queued
-     - Compared with the lane's copy of its last queued block, and dropped
-       above ``hwm``.
+     - Compared with the client's own last queued block, kept beside the
+       lanes, and dropped above ``hwm``.
      - ``test=directed``, ``directed_deletion``; ``test=rotation``,
        ``rotation_deletion_step``. Both check ``DELETE`` and
        ``CLIENT_STATUS`` exactly
    * - A sequence ordered set equal to the lane's last queued block, which
        was for another client
-     - Queued.
-     - ``test=directed``, ``directed_deletion``
+     - Decided by the client's own last queued block alone. Dropped above
+       ``hwm`` if it equals that block, and queued otherwise.
+     - ``test=directed``, ``directed_deletion`` (both outcomes)
+   * - Repeats of one client's sequence ordered set interleaved on its lane
+       with blocks of another client
+     - Each copy after the first is a repeat and is dropped above
+       ``hwm``. Within the pacing rule the lane does not stall.
+     - ``test=shared_lane``, which checks ``DELETE`` and that the lane
+       does not stall
    * - A full queue with a read in flight
      - The write stage holds the block until the read samples its word,
        and ``STALL`` counts each held cycle.
@@ -1123,27 +1145,30 @@ falls, the time of its synchronizer. A transfer accepted, or a block sent,
 within that window may be lost. A reset of one domain alone does this:
 
 * ``core_rst_n``: ``ing_ready`` falls, all queued and in-flight blocks are
-  lost, the configuration returns to its reset values, and every PHY
-  output sends LOCAL_FAULT until the core side writes OVERHEAD index 0
-  again. The FIFO is flushed, and no entry written before the reset is
-  sent after the PHY side has seen it. A register request whose
-  acknowledge the register port has not yet seen when the reset takes
-  effect is carried out after the reset, against the reset state, and
-  the top answers it if it is in a partition's window, since
-  ``part_ready`` is then low. A write in progress is therefore either
-  cleared by the reset or carried out after it, and a read returns the
-  value before the reset or the value after it.
+  lost, and the configuration returns to its reset values. The PHY side of
+  each partition sees the reset at most 4 ``phy_clkK`` cycles after it
+  takes effect, and from then on its port loads LOCAL_FAULT at each edge
+  with ``pcs_readyK`` high. After the block already on the port, every
+  block that the PCS takes is LOCAL_FAULT up to the restart's OVERHEAD
+  index 0, since the FIFO is flushed. A register request whose acknowledge
+  the register port has not yet seen when the reset takes effect is
+  carried out after the reset, against the reset state, and the top
+  answers it if it is in a partition's window, since ``part_ready`` is
+  then low. A write in progress is therefore either cleared by the reset
+  or carried out after it, and a read returns the value before the reset
+  or the value after it.
 * ``reg_rst_n``: ``reg_ack`` stays low. A request in progress may or may
   not have taken effect. The core logic is not disturbed, and the first
   request after the reset completes normally. A request that the
   requester holds through the reset starts again when the reset ends and
   is carried out, so a write may be carried out twice.
-* ``phy_rst_nK``: ``phy_dataK`` sends LOCAL_FAULT. Partition K empties
-  its FIFO on both sides, lowers ``part_ready``, waits for the answers to
-  its open demands and discards them, and then starts again at OVERHEAD
-  index 0. Blocks already taken from client queues by those demands are
-  lost. The calendars and ``OH_ID`` are kept. Other partitions and the
-  top are not disturbed.
+* ``phy_rst_nK``: ``phy_dataK`` sends LOCAL_FAULT. Partition K empties its
+  FIFO on both sides, lowers ``part_ready``, waits for the answers to its
+  open demands and discards them, and then starts again at OVERHEAD
+  index 0. Blocks already taken from client queues by those demands are lost. A
+  PHY reset loses at most 17 blocks of the partition that the PCS has not
+  taken (16 in the FIFO and the one on the port). The calendars and
+  ``OH_ID`` are kept. Other partitions and the top are not disturbed.
 
 The FIFO's two sides reset each other through two ready flags, one from
 each side, each passed through a synchronizer:
@@ -1186,5 +1211,6 @@ request or block offered in the first cycle after a reset ends waits until
 the logic is ready and then completes normally.
 
 Recovery after the reset pin rises: ``ing_ready`` within 8 ``core_clk``
-cycles, the register port within 8 ``reg_clk`` cycles, and LOCAL_FAULT
-stops within 200 ns once the PCS takes blocks.
+cycles, and LOCAL_FAULT stops within 200 ns once the PCS takes blocks.
+The register port takes a request within 8 ``reg_clk`` cycles of the
+release and answers it within the 40-cycle bound (see Register port).

@@ -15,10 +15,10 @@ Levels
 
 The design has two levels.
 
-* ``fra_top`` holds the shared logic and all eight banks, about 20,000
-  cells.
+* ``fra_top`` holds the shared logic and all eight banks, 74,328 cells
+  after synthesis.
 * ``fra_phy`` is one partition per PHY, hardened once and placed eight
-  times as ``u_phy0`` to ``u_phy7``, about 18,000 cells each.
+  times as ``u_phy0`` to ``u_phy7``, 6,307 cells each after synthesis.
 
 The partition contains the calendar sequencer with its A and B tables,
 the overhead generator with its CRC-16, idle and fault substitution, the
@@ -48,6 +48,9 @@ Units
    * - fra_top
      - ``fra_delete`` (x8)
      - ordered-set-aware deletion
+   * - fra_top
+     - ``fra_last_sequence``
+     - last sequence ordered set queued for each client
    * - fra_top
      - ``fra_queue``
      - per-client pointers and counts, bank writes and reads, flag flops
@@ -103,6 +106,19 @@ Data flow decisions
 * A packet does not start from a queue that could run dry inside it. The
   start level holds a start block until enough of the packet, or its
   end, is queued.
+* Deletion judges a repeated sequence ordered set against the last block
+  queued for the same client, because other clients' blocks may come
+  between two copies on a lane. The check is made at the skid buffer's
+  pop, a cycle before the write. When the write stage holds a block of
+  the same client, that block is the one compared. Otherwise
+  ``fra_last_sequence`` gives it, a table of 32 entries with a valid bit
+  and the 52 bits that vary in a sequence ordered set. An entry is
+  written from whichever lane queues its client and is cleared while the
+  client is disabled, so a client enabled afresh queues its first copy.
+  The table costs 32 x 53 flops, the merge of the eight lanes' writes and
+  one 32-way read in each lane. It adds about 14,000 cells to the top
+  after synthesis (74,328 cells, against 60,267 for release 1.2's patched
+  RTL).
 
 Slot pipeline
 -------------
@@ -185,10 +201,15 @@ refill.
      - 16.07 ns, 12.6 PHY cycles
 
 The refilled entry is readable at PHY edge 13, or 14 with a 10-cycle
-pipeline, so the depth must be at least 14. The plan took 16, within the
-accepted 12 to 24, and trial synthesis moved it to 24 (see Floorplan). A depth that is not a power of two steps its pointers
-through ``2 * DEPTH`` codes taken evenly about the middle of the next
-larger reflected Gray code, so that the wrap changes one bit too.
+pipeline, so the depth must be at least 14. We take ``DEPTH`` = 16,
+within the accepted 12 to 24, because a power of two keeps the pointers a
+plain reflected Gray code. The sequencer keeps the FIFO full, so each
+entry beyond the round trip would add a PHY cycle of latency and about
+175 cells.
+
+The FIFO also takes a depth that is not a power of two. Its pointers then
+step through ``2 * DEPTH`` codes taken evenly about the middle of the
+next larger reflected Gray code, so that the wrap changes one bit too.
 
 Memories
 --------
@@ -373,16 +394,7 @@ unit sit in the middle columns, and the register front end at the north
 centre by its pins. The crossbar buses (8 x 65 bits) run east and west
 across the strip.
 
-The first estimate, at 0.14 um2 a cell and 10% growth for the tree and
-repair, was 2,800 um2 of cells per partition. At 58% that is a partition
-of about 50 x 96 um. With channels of 5 um the row is about 445 um wide,
-the die about 445 x 150 um, and the strip about 42 um high. The synthesis
-figures in the runs record replace these estimates.
-
-Synthesis replaced these estimates. The partition's FIFO costs about 175
-cells an entry, so no depth in the accepted range brings it near 18,000
-cells. We chose ``DEPTH`` = 24, the nearest, and the split between the
-levels moved from the plan's 8 x 18,000 and 20,000 to the figures below.
+Synthesis gives the sizes below.
 
 .. list-table::
    :header-rows: 1
@@ -391,25 +403,31 @@ levels moved from the plan's 8 x 18,000 and 20,000 to the figures below.
      - cells after synthesis
      - flops
      - cell area
-   * - ``fra_phy`` (``DEPTH`` 24)
-     - 8,362
-     - 2,296
-     - 1,324 um2
+   * - ``fra_phy`` (``DEPTH`` 16)
+     - 6,307
+     - 1,732
+     - 991.5 um2
    * - ``fra_top``
-     - about 59,700
-     - about 12,500
-     - about 8,400 um2
+     - 74,328
+     - 13,729
+     - 10,690.0 um2
 
 The top's size comes from its per-client state: 32 clients with their
-table rows, credits, pointers, counts and three 16-bit counters each, and
-the flag flops beside the banks. The partition is therefore smaller and
-the strip taller than planned.
+table rows, credits, pointers, counts, three 16-bit counters and last
+sequence ordered set each, and the flag flops beside the banks.
 
 The outline is fixed at RTL freeze within 59,500 um2 for the top and
 3,100 um2 for a partition, and its aspect is about 3:1, since that is the
-slot that the chip keeps for the block. We hold the partition's area and
-make it wider, so that the row sets the width and the strip takes the
-height that 3:1 leaves.
+slot that the chip keeps for the block. The row of partitions sets the
+width. A 3:1 outline of 59,500 um2 is 422.5 um wide, and less the top's
+side margins of 5.4 um and seven channels of 5 um it leaves 47.09 um for
+each partition. Inside its 1.08 um inset that is a core of 104 sites
+(44.928 um). The partition is as high as its cells need at 58%, with
+each register counted at its scan twin and 10% added for the tree and
+repair. The top is as high as 3:1 allows within its area, in whole rows,
+and the strip takes what the row leaves. The strip must hold the banks
+and the top's cells at 60%, counted with scan twins and 70% for the tree
+and repair, or the die grows taller.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +437,7 @@ height that 3:1 leaves.
      - now
    * - partition die
      - 43.2 x 71.3 um
-     - 47.1 x 65.3 um (core 44.9 x 63.2 um at 58%)
+     - 47.1 x 49.7 um (core 44.9 x 47.5 um at 58%)
    * - row width, 8 partitions, 7 channels of 5 um, 5.4 um margins
      - 391.8 um
      - 422.5 um, rounded up to 422.9 um, a multiple of 0.432 um
@@ -428,20 +446,21 @@ height that 3:1 leaves.
      - 422.9 x 140.4 um, 3.01:1, 59,379 um2
    * - strip above the row
      - 73.4 um
-     - 68.6 um, 28,860 um2 of core
+     - 84.2 um, 35,420 um2 of core
    * - banks (8.36 x 28 um)
      - one per column, pin edge west
      - unchanged
 
-The strip keeps its area, so the top's cells, counted with scan twins and
-70% for the tree and repair, fill it at about 60% as before. Each column
-is 52.1 um wide instead of 48.2, so the bank and a lane's deletion unit
+The top's cells, counted with scan twins and 70% for the tree and
+repair, fill 38.3% of the strip with the banks. Each column is 52.1 um wide instead
+of 48.2, so the bank and a lane's deletion unit
 and crossbar select leave more room beside each other, and the crossbar
 buses cross 422 um of strip instead of 392. The read address and read
 data each cross at most about 420 um in their cycle. The 9-cycle pipeline
-has no transport register, and the 10-cycle bound leaves room for one. The middle columns, where
-every lane's demand and crossbar bus meet, are the congestion risk; the
-height lost there is 4.8 um of 73.4.
+has no transport register, and the 10-cycle bound leaves room for one.
+The middle columns, where every lane's demand and crossbar bus meet, are
+the congestion risk, and the strip is 84.2 um high there against
+73.4 um at freeze.
 
 The configuration read return also crosses the strip, from each column's
 capture of its partition's answer to the register front end at the north
@@ -627,12 +646,14 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 adds ``rpf`` to ``OH_ID`` and the ``REVISION`` register (see
-the interface specification, Release 1.2). We take the change as a
+the interface specification, Register port). It took the change as a
 functional ECO on the 1.1 routed databases of both levels, so the 1.1 RTL,
-scripts and sign-off configurations stay as they are and make still
-rebuilds 1.1. The RTL and bench change is a patch in ``eco/`` that make
-applies to a copy in the build folder. Synthesis of the patched copy is
-only the reference for equivalence.
+scripts and sign-off configurations stayed as they were. The RTL and
+bench change is a patch in ``eco/`` that make applies to a copy in the
+build folder, and synthesis of the patched copy is only the reference for
+equivalence. From release 1.3 ``rpf`` and ``REVISION`` are in the RTL and
+both levels are laid out again, so the ECO below describes release 1.2
+alone.
 
 The netlist patch is written by hand from the RTL change, because the
 patched synthesis would bring about a hundred new XOR2 cells into the CRC

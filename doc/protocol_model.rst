@@ -49,8 +49,10 @@ Every size is the smallest at which the requests of interest meet.
    * - queue region
      - 2 words
      - 2 words
-     - a full queue with a read in flight, and ``hwm`` = 0, B = 0,
-       ``start_level`` = 0 meet ``hwm + B + 2 <= size``
+     - a full queue with a read in flight, with ``hwm``, B and
+       ``start_level`` at 0. The region is smaller than the sizing rule
+       of the interface specification (Pacing rule) asks, so the model
+       also reaches the stalls that the rule keeps a paced client from
    * - FIFO depth
      - 2
      - 2
