@@ -7,7 +7,9 @@
 # the eight, at SS in func, takes the size of its driver that brings it
 # nearest partition_aim before the median, with the pin's clock slew kept
 # under partition_slew. Only a driver that feeds the pin alone is resized,
-# so that no top register moves with it.
+# so that no top register moves with it. An early pin whose driver feeds
+# other sinks first takes a buffer of its own from that driver's net,
+# placed beside the pin and routed, and that buffer is then sized.
 # Expects timing annotated with extracted wires. The changed nets are routed
 # again and extracted, and the script stops with an error where a pin stays
 # early.
@@ -52,9 +54,61 @@ proc partition_report {scene label} {
     return $worst
 }
 
+# Routes the named nets again and reads their extracted wires
+proc route_changed {names} {
+    set block [ord::get_db_block]
+    global_connect
+    detailed_placement
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # Extraction reaches the timer through SPEF.
+    write_spef $::env(RESULTS_DIR)/5_2_partition.spef
+    read_spef $::env(RESULTS_DIR)/5_2_partition.spef
+}
+
 set scene [lindex $::env(CORNERS) 0]
 partition_report $scene before
 set median [partition_median $scene]
+
+# OWN BUFFERS
+set changed {}
+foreach iterm [partition_clock_pins] {
+    set pin [iterm_pin $iterm]
+    set early [expr {$median - [scene_arrival $pin $scene core_clk]}]
+    set net [$iterm getNet]
+    if {$early <= $partition_early || [llength [$net getITerms]] == 2} {
+        continue
+    }
+    set name partition_clock_[[$iterm getInst] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] $name]
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    set box [$iterm getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + round(3.0 * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    dict set changed [$net getName] 1
+    dict set changed [$pin_net getName] 1
+    puts [format "partition clock: %s, %.1f ps early, takes a buffer of its own from %s" \
+        [get_full_name $pin] $early [[[net_driver $net] getInst] getName]]
+}
+if {[dict size $changed]} {
+    route_changed [dict keys $changed]
+    partition_report $scene buffered
+    set median [partition_median $scene]
+}
 
 # SIZES
 set changed {}
@@ -98,20 +152,7 @@ foreach iterm [partition_clock_pins] {
 
 # ROUTING OF THE CHANGED NETS
 if {[dict size $changed]} {
-    detailed_placement
-    global_route -start_incremental
-    foreach name [dict keys $changed] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    # Extraction reaches the timer through SPEF.
-    write_spef $::env(RESULTS_DIR)/5_2_partition.spef
-    read_spef $::env(RESULTS_DIR)/5_2_partition.spef
+    route_changed [dict keys $changed]
 }
 
 # CHECK
