@@ -12,12 +12,10 @@ set_propagated_clock [all_clocks]
 # constraints keep 20 ps of hold margin behind it, so registers clocked at
 # the mean need some 35 ps of hold delay at FF. Their clock pins, or the
 # clock gates ahead of them, are moved off their leaves onto a branch of
-# their own: a buffer for each group of registers, driven straight from a
-# tree net that every register's path shares, so that the branch has one
-# buffer where the tree has two or more below that net. The buffers are
-# sized at SS, where the offset is about twice that at FF, so that each
-# group's earliest register comes early_offset before the mean of all
-# registers. Sign-off allows
+# their own: a trunk buffer from a tree net above the leaves and a buffer
+# for each group of registers. The buffers are sized at SS, where the
+# offset is about twice that at FF, so that each group's earliest register
+# comes early_offset before the mean of all registers. Sign-off allows
 # 47 ps on port paths. The placement estimates here read the offsets up to
 # 7 ps short of the routed ones, and the ECO trims any group that then
 # passes 44 ps. The output registers stay on the tree, where output hold
@@ -128,7 +126,8 @@ foreach sink $sinks {
 }
 puts "early branch: taps [lmap net $taps {$net getName}]"
 
-# A buffer a group at the group's centre, from the first shared net
+# A trunk buffer from the first shared net at the sinks' centre, and a buffer a
+# group at the group's centre
 proc early_buffer {name master input sinks} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
@@ -147,11 +146,13 @@ proc early_buffer {name master input sinks} {
     $buffer setPlacementStatus PLACED
     return $buffer
 }
+set trunk [early_buffer early BUFx8_ASAP7_75t_R [lindex $taps 0] $sinks]
+set trunk_net [[$trunk findITerm Y] getNet]
 set groups {}
 set old_leaves {}
 set index 0
 foreach group [split_sinks $sinks $early_cluster] {
-    set buffer [early_buffer early_$index BUFx8_ASAP7_75t_R [lindex $taps 0] $group]
+    set buffer [early_buffer early_$index BUFx8_ASAP7_75t_R $trunk_net $group]
     foreach sink $group {
         dict set old_leaves [[$sink getNet] getName] 1
         $sink disconnect
@@ -171,29 +172,40 @@ foreach name [dict keys $old_leaves] {
     }
 }
 
-# Sizes in rounds until none changes. Each group takes the tap and size
-# that bring its earliest register nearest the target. A size whose slew at
-# the registers passes early_slew at SS is taken only where every size
-# does, and then the sharpest.
+# Sizes in rounds until none changes. The trunk takes the tap and size
+# that bring the groups' mean offset nearest the target, then each group
+# the size that brings its earliest register nearest it. A size whose
+# slew at the registers or at the group buffers passes early_slew at SS is
+# taken only where every size does, and then the sharpest.
+proc group_offsets {groups mean scene} {
+    lmap group $groups {early_offset_of [lindex $group 1] $mean $scene}
+}
 proc worst_slew {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]
 }
+set group_inputs [lmap group $groups {get_pins [[lindex $group 0] getName]/A}]
 set changed 1
 for {set round 1} {$round <= 4 && $changed} {incr round} {
     estimate_parasitics -placement
     set mean [mean_arrival $early_scene]
     set changed 0
-    foreach item $groups {
+    foreach item [concat [list [list $trunk $group_inputs]] $groups] {
         lassign $item buffer pins
         set previous [list [[$buffer findITerm A] getNet] [[$buffer getMaster] getName]]
+        set inputs [expr {$buffer eq $trunk ? $taps : [list [[$buffer findITerm A] getNet]]}]
         set best {}
-        foreach tap $taps {
+        foreach tap $inputs {
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $tap
             foreach master $early_masters {
                 $buffer swapMaster [[ord::get_db] findMaster $master]
                 estimate_parasitics -placement
-                set offset [early_offset_of $pins $mean $early_scene]
+                if {$buffer eq $trunk} {
+                    set offsets [group_offsets $groups $mean $early_scene]
+                    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+                } else {
+                    set offset [early_offset_of $pins $mean $early_scene]
+                }
                 set slew [worst_slew $pins]
                 set score [expr {$slew > $early_slew ? 1000.0 + $slew : abs($offset - $early_offset)}]
                 if {![llength $best] || $score < [lindex $best 0]} {
