@@ -64,22 +64,23 @@ Checks
      - ``own_flat_timing.tcl``
      - no negative slack, in ``func`` and ``shift`` at SS, TT and FF
      - ``own_flat_timing_late.tcl``
-     - PASS: worst setup 15.4 ps (SS, func), worst hold 4.8 ps (SS,
-       func)
+     - PASS: worst setup 11.6 ps (SS, func), worst hold 8.2 ps (FF,
+       func and shift)
    * - ``core_clk`` tree
      - ``own_clock_tree.tcl``
      - insertion 595 ps and skew 100 ps over the top's registers, the
        banks and the partitions' flops, at each corner
      - ``own_clock_tree_late.tcl``, ``own_clock_tree_bank_leaf.tcl``
-     - PASS: insertion 460.1, 333.5 and 261.0 ps (a top register at each
-       corner), skew 76.3, 60.1 and 50.0 ps at SS, TT and FF
+     - PASS: insertion 358.6, 274.6 and 232.4 ps (a bank's ``rclk`` at
+       SS, a top register at TT and FF), skew 73.7, 70.2 and 72.9 ps at
+       SS, TT and FF
    * - ``phy_clkK`` trees
      - ``own_clock_tree.tcl``
      - insertion 350 ps and skew 80 ps at partition K's flops, at each
        corner
      - ``own_clock_tree_phy_leaf.tcl``
-     - PASS: insertion at most 110.1, 79.6 and 62.4 ps, skew at most 8.8,
-       7.5 and 6.6 ps
+     - PASS: insertion at most 95.4, 69.1 and 54.6 ps, skew at most 4.6,
+       4.2 and 4.1 ps
    * - clock-path slew
      - ``own_clock_slew.tcl``
      - the constraints' ``set_max_transition -clock_path``, at every tree
@@ -90,13 +91,13 @@ Checks
      - ``own_hold_budget.tcl``
      - 8% of the level's standard-cell area
      - ``own_hold_every_cell.tcl``
-     - PASS: 0.86% in the partition (171 buffers), 1.80% at the top
-       (2,456)
+     - PASS: 2.07% in the partition (334 buffers), 1.29% at the top
+       (2,292)
    * - die area
      - ``own_floorplan_targets.tcl``
      - 3,100 um2 for the partition, 59,500 um2 for the top
      - ``own_floorplan_tall.tcl``
-     - PASS: 3,076.7 and 59,379.1 um2, as in release 1.0
+     - PASS: 2,339.3 and 59,379.1 um2
    * - outline aspect
      - ``own_floorplan_targets.tcl``
      - 2.9:1 to 3.1:1 at the top, from the database's die
@@ -106,12 +107,12 @@ Checks
      - ``own_floorplan_targets.tcl``
      - 35% of the level's cells
      - ``own_floorplan_slvt.tcl``
-     - PASS: 0.6% in the partition, 9.1% at the top
+     - PASS: 2.1% in the partition, 11.0% at the top
    * - partition utilization
      - ``own_floorplan_targets.tcl``
      - 58%, within a point
      - ``own_floorplan_sparse.tcl``
-     - PASS: 57.3%
+     - PASS: 57.6%
    * - channels
      - ``own_floorplan_targets.tcl``
      - 10 um between neighbouring partitions
@@ -127,7 +128,7 @@ Checks
      - ``own_ir_sum.tcl``
      - 3% on each rail
      - ``own_ir_partition.json``, ``own_ir_top.json``
-     - PASS: 1.180% on ``VDD``, 1.253% on ``VSS``
+     - PASS: 1.081% on ``VDD``, 0.932% on ``VSS``
    * - control outputs after reset
      - ``own_reset_tb.sv``
      - no unknown ``ing_ready``, ``reg_ack`` or ``phy_dataK[1:0]``
@@ -138,23 +139,20 @@ Checks
      - every flop on one chain, each chain's length and inversion as
        traced
      - ``own_scan_stuck_phy.v``
-     - PASS: 21 chains hold all 30,864 scan flops, and every chain shifts
+     - PASS: 21 chains hold all 27,585 scan flops, and every chain shifts
 
-The figures are those of the release run of ``f0359c4``, ``make signoff
-SIGNOFF_ARGS="--record -j 8" THREADS=8`` from a fresh clone of
-``f0359c4`` with an empty build folder. Its ``make own-checks`` read the
-final views of that clone (top 422.9 x 140.4 um, partition 47.1 x
-65.3 um) with the clone's constraints and sign-off's parasitics, and every
-check passed. Among them are the ``core_clk`` skew and the partition's
-utilization, which failed on the layouts of the 1.1 attempt at
-``7ebcd40`` (Release 1.1, section Attempt 2 at sign-off). Flat timing's
-worst setup slack, 15.4 ps at SS in ``func`` on ``core_clk``, is close to
-the 15.7 ps that the sign-off command gave with the partition's Liberty
-view, and its worst hold slack, 4.8 ps, to the command's 5.1 ps. The IR
-check reads both levels' figures from that run's sign-off reports, whose
-verdicts were SIGNOFF PASS at both levels. The release bars that
-``make release`` then ran in the same build, and their verdict, are in
-Release 1.1, section Release run.
+The figures are those of the release run of ``0828863`` (release 1.3),
+``make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8`` in a fresh clone
+of ``0828863`` with a build folder of its own. Its ``make own-checks``
+read the final views of that clone (top 422.9 x 140.4 um, partition 47.1
+x 49.7 um) with the clone's constraints and sign-off's parasitics, and
+every check passed. Flat timing's worst setup slack, 11.6 ps at SS in
+``func`` on ``core_clk``, is close to the 12.1 ps that the sign-off
+command gave with the partition's Liberty view, and its worst hold slack,
+8.2 ps at FF on ``core_clk``, equals the command's. The IR check reads
+both levels' figures from that run's sign-off reports, whose verdicts were
+SIGNOFF PASS at both levels. The release bars (``make release``) were not
+part of that run.
 
 Notes on each check:
 
@@ -177,11 +175,11 @@ Notes on each check:
   register, and every partition must be reached by exactly one PHY clock.
   ``reg_clk`` is printed for the port budgets, without a limit. In 1.1 the
   banks' ``rclk`` and ``wclk`` pins sit behind the banks' port clock gates,
-  and the check times them through the gates. At ``f0359c4`` the top's
-  registers spread over 66.8 ps at SS, the bank clock pins over 34.9 ps
-  and the partitions' flops over 67.3 ps, and the skew of 76.3 ps runs
-  from a partition flop at 383.7 ps to the top register
-  ``u_config.cfg_write[4]`` at 460.1 ps. In release 1.0 at ``5dce4f4`` the
+  and the check times them through the gates. At ``0828863`` the top's
+  registers spread over 67.7 ps at SS, the bank clock pins over 50.8 ps
+  and the partitions' flops over 42.6 ps, and the skew of 73.7 ps runs
+  from a top register at 284.9 ps to the ``rclk`` of ``g_bank[3]`` at
+  358.6 ps. In release 1.0 at ``5dce4f4`` the
   skew was 72.0 ps, from a top register at 448.5 ps to the ``rclk`` of
   ``g_bank[1]`` at 520.6 ps. At c3b9239 it was 117.2 ps, because bank
   clock pins arrived as early as 384.9 ps.
@@ -194,9 +192,9 @@ Notes on each check:
   classification as ``make hold-report``: partition ports, macro pins,
   shift-mode domain boundaries and other. The check prints the classes and
   holds their total share of the level's standard-cell area to the budget.
-  At ``f0359c4`` the partition's 171 buffers are 157 at partition ports
-  and 14 other, and the top's 2,456 are 65 at partition ports, 489 at
-  macro pins, 142 at shift-mode boundaries and 1,760 other.
+  At ``0828863`` the partition's 334 buffers are 332 at partition ports
+  and 2 other, and the top's 2,292 are 278 at partition ports, 63 at
+  macro pins, 88 at shift-mode boundaries and 1,863 other.
 * The M7 check reads the stripes from the routing blockages on M7 in the
   top's final database, since the final DEF does not carry them. It
   requires them to take a third of the die's width, finds every M7 wire
