@@ -51,3 +51,9 @@ release_1_1_f0359c4,fra_phy,f0359c4,sign-off (recorded and release runs pass),+2
 release_1_1_f0359c4,fra_top,f0359c4,sign-off (recorded and release runs pass),+15.7,0,+5.1,,0,11141.3,59876,release_1_1.rst
 release_1_2_bc8a032,fra_phy,bc8a032,ECO on the 1.1 routed layout and sign-off (recorded and release runs pass),+23.7,0,+0.9,0,0,1611.7,8354,release_1_2.rst
 release_1_2_bc8a032,fra_top,bc8a032,ECO on the 1.1 routed layout and sign-off (recorded and release runs pass),+18.1,0,+4.7,,0,11142.3,60267,release_1_2.rst
+layout_1_3_working,fra_phy,cdfd83d,sign-off of layout; logic and timing (structure failed on a stale allowance),+8.7,0,+6.1,0,0,1216.7,6307,release_1_3.rst
+layout_1_3_working,fra_top,cdfd83d,sign-off of layout; logic and timing (power and ir not run: bench not written),+12.1,0,+8.2,,0,14220.4,74328,release_1_3.rst
+layout_1_3_branch,fra_phy,8e290f7,sign-off of layout; logic and timing,+22.2,0,+5.4,0,0,1209.0,6307,release_1_3.rst
+layout_1_3_branch,fra_top,7c84377,sign-off (slack failed min_period at the partition clock pins by 27.5 ps),,,,,,,74328,release_1_3.rst
+release_1_3_0828863,fra_phy,0828863,sign-off (recorded and release runs pass),+8.7,0,+6.1,0,0,1216.7,6307,release_1_3.rst
+release_1_3_0828863,fra_top,0828863,sign-off (recorded and release runs pass),+12.1,0,+8.2,,0,14220.4,74328,release_1_3.rst
