@@ -242,9 +242,9 @@ failures below were seen on the layouts of c3b9239 at commit ``705afea``.
      - ``core_clk`` 300 ps late at its port
      - insertion 796.9 ps at the partitions' flops, against 496.9 ps
    * - ``own_clock_tree_bank_leaf.tcl``
-     - the clock buffer of ``g_bank[0]`` given 200 ps of delay
-     - insertion 655.2 ps at its ``wclk``, with the partitions' flops at
-       511.9 ps (release layouts of a56c77d)
+     - the wire into ``g_bank[0]``'s ``wclk`` given 300 ps of delay
+     - insertion 627.8 ps at its ``wclk`` and skew 342.9 ps at SS (release
+       layouts of 0828863)
    * - ``own_clock_tree_phy_leaf.tcl``
      - one leaf driver of ``phy_clk3`` given 300 ps of delay
      - ``phy_clk3`` insertion 378.6 ps and skew 267.0 ps, against 114.5 ps
@@ -256,8 +256,9 @@ failures below were seen on the layouts of c3b9239 at commit ``705afea``.
      - every cell taken for a hold buffer
      - 100% of the partition's area
    * - ``own_floorplan_tall.tcl``
-     - the die a quarter taller
-     - 3,849.1 um2 for the partition and 74,054.7 um2 for the top
+     - the die grown to a quarter over the area fixed for its level
+     - 3,875.0 um2 for the partition and 74,374.8 um2 for the top (release
+       layouts of 0828863)
    * - ``own_floorplan_wide.tcl``
      - the die a fifth wider and a fifth lower, at the same area
      - 3.732:1 at the top. The top of c3b9239 misses the aspect without the
@@ -310,3 +311,18 @@ Each failed with the message that it is made for, the bank leaf with
 (bank clock pins) at slow is over 595 ps``. The own checks themselves
 passed on those layouts in the release run (``make rpf-own-checks``); their
 figures are in the release record, Release 1.2.
+
+We ran every case on the 1.3 layouts of the release run of ``0828863``
+(``make -i own-check-cases`` in that build). Two did not fail as they
+are made to. The partition of 1.3 is a quarter lower than before, and a quarter
+more of its height (2,924 um2) stays under the 3,100 um2 limit, so
+``own_floorplan_tall.tcl`` passed the partition's check. The bank's clock
+pin now arrives at about 328 ps, and 200 ps more stays under the 595 ps
+insertion limit, so ``own_clock_tree_bank_leaf.tcl`` failed otherwise
+than on insertion. The tall case now grows each die to a quarter over the
+area fixed for its level, and the bank-leaf case gives the wire 300 ps;
+rerun on the same layouts, they failed with ``FAIL: fra_phy die area
+3875.0 um2 is over 3100 um2``, ``FAIL: fra_top die area 74374.8 um2 is over
+59500 um2`` and ``FAIL: core_clk insertion 627.8 ps at
+u_queue.g_bank[0].u_bank.u_macro/wclk (bank clock pins) at slow is over
+595 ps``. Every other case failed with the message that it is made for.

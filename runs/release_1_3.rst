@@ -225,6 +225,27 @@ What failed on the way
   errors, because the design description named the patched bench before
   ``make bench-sources`` had written it. ``make signoff`` writes it first.
 - The attempts above.
+- The commit that brought in the per-client table quotes 74,422 cells
+  for the top's synthesis. That synthesis ran before the partition's
+  views existed and before ``REVISION`` took 0x00000103; with both, as
+  every later run has them, the top synthesizes to 74,328 cells.
+
+Bad cases of the own checks
+---------------------------
+
+Run on this run's layouts after the release (``make -i own-check-cases``
+in the same build), every case failed with its message but two.
+``own_floorplan_tall.tcl`` passed the partition's check, since a quarter
+more of the lower partition's height (2,924 um2) stays under 3,100 um2,
+and ``own_clock_tree_bank_leaf.tcl`` failed otherwise than on insertion,
+since the bank's clock pin arrives at about 328 ps and 200 ps more stays
+under 595 ps. The cases were made to grow the die to a quarter over the
+area fixed for its level and to give the wire 300 ps, and then failed on
+the same layouts::
+
+   FAIL: fra_phy die area 3875.0 um2 is over 3100 um2
+   FAIL: fra_top die area 74374.8 um2 is over 59500 um2
+   FAIL: core_clk insertion 627.8 ps at u_queue.g_bank[0].u_bank.u_macro/wclk (bank clock pins) at slow is over 595 ps
 
 Not checked
 -----------
