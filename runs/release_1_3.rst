@@ -57,7 +57,8 @@ Release 1.3 is signed off at commit ``0828863``. CI (``.ci/run``, ``make
 ci THREADS=8``, with an empty ``HOME``) passed on a fresh clone of
 ``8e290f7``, whose later commits change only the partition's clock-tree
 script and the top's routed stage, which CI does not run: 8 passed, 0
-failed, in 11 min 54 s.
+failed, in 11 min 54 s. It passed again on a fresh clone of ``361c7d3``,
+the commit that records this run: 8 passed, 0 failed, in 13 min 54 s.
 
 Layouts
 -------
